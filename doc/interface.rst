@@ -103,7 +103,7 @@ The east ports are listed below. They all lie below the keep-out.
      - trace_clk
      - East
      - Up trace record
-     - Not defined
+     - Zero
    * - trace_up_valid
      - out
      - 1
@@ -138,7 +138,7 @@ The east ports are listed below. They all lie below the keep-out.
      - trace_clk
      - East
      - Down trace record
-     - Not defined
+     - Zero
    * - trace_down_valid
      - out
      - 1
@@ -297,7 +297,8 @@ and data hold until the record is transferred. A reset of either the core or the
 and it drops valid without a transfer (specification, section 13.3). ready may change in any cycle and need not wait
 for valid. It acts in the cycle in which it is sampled, so while ready is high one record is transferred in every
 trace_clk cycle in which the FIFO holds one, and no record is repeated or skipped. Data is meaningful only while valid
-is high.
+is high. It reads zero from a reset of either domain until the first record, and keeps the last record while valid is
+low, so the port never shows an unknown value.
 
 Records leave in the order in which they entered the staging queue. Within one core cycle the packet record of slot 0
 comes first, then that of slot 1, then the event record.

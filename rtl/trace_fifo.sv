@@ -150,7 +150,14 @@ module trace_fifo (
       capture_data <= macro_data;
     if (prefetch_free)
       prefetch_data <= capture_data;
-    if (output_free)
+  end
+
+  // The port register is cleared in reset and loads only a valid record, so
+  // the port shows zero until the first record and never an unknown value.
+  always_ff @(posedge read_clk) begin
+    if (read_rst)
+      output_data <= '0;
+    else if (output_free & (prefetch_valid | capture_valid))
       output_data <= prefetch_valid ? prefetch_data : capture_data;
   end
 

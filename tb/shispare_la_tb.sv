@@ -369,6 +369,8 @@ module shispare_la_tb;
   // Port values are sampled at the falling edge, ahead of the rising edge that transfers them.
   bit        held_valid[2];
   bit [63:0] held_data[2];
+  bit        shown[2];
+  bit        idle_known[2];
 
   always @(negedge trace_clk) begin
     if (trace_rst_n_low >= 4)
@@ -401,6 +403,22 @@ module shispare_la_tb;
       else if (data != held_data[d])
         fail($sformatf("%s_data changed from %016h to %016h before it was taken", name, held_data[d], data));
     end
+
+    // Data is zero from reset to the first record and holds while valid is low
+    if (!trace_rst_n || !core_rst_n)
+      shown[d] = 0;
+    if (trace_cycle > 20 && $isunknown(data))
+      fail($sformatf("%s_data is unknown", name));
+    if (!valid && trace_rst_n && core_rst_n && trace_cycle - trace_reset_cycle > 2 &&
+        trace_cycle - core_reset_trace_cycle > 6) begin
+      if (!shown[d] && data != '0)
+        fail($sformatf("%s_data is %016h before the first record after reset", name, data));
+      else if (shown[d] && idle_known[d] && data != held_data[d])
+        fail($sformatf("%s_data changed from %016h to %016h while valid is low", name, held_data[d], data));
+    end
+    if (valid)
+      shown[d] = 1;
+    idle_known[d] = trace_cycle > 20;
 
     held_valid[d] = valid && !ready;
     held_data[d]  = data;
