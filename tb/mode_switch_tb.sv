@@ -94,19 +94,6 @@ module mode_switch_tb;
     .scan_out         (scan_out)
   );
 
-`ifdef NETLIST
-  // Icarus ignores the TIMESCALE of an SDF file and reads each figure in the
-  // time unit of its cell, so the run-time cell models are in picoseconds.
-  string sdf_path;
-
-  initial begin
-    if ($value$plusargs("sdf=%s", sdf_path))
-      $sdf_annotate(sdf_path, dut);
-    else
-      $display("ERROR: no +sdf= file given");
-  end
-`endif
-
   // ===========================================================================
   // Clocks
   // ===========================================================================
@@ -194,9 +181,7 @@ module mode_switch_tb;
   // ===========================================================================
 
 `ifdef NETLIST
-  // The netlist copy spells the escaped instance name with its dot as _2e_,
-  // because the Icarus SDF reader matches no escaped name.
-  wire mux_output = dut.u_rate_mux_2e_u_join.Y;
+  wire mux_output = dut.\u_rate_mux.u_join .Y;
 `else
   wire mux_output = dut.u_rate_mux.u_join.Y;
 `endif
@@ -444,6 +429,7 @@ module mode_switch_tb;
   longint   reset_early[2][16];
   longint   reset_late[2][16];
   bit       reset_in_segment = 0;
+  int       credit_percent;
 
   // Both directions in step, each acking the other four flits behind and
   // returning the credits it was sent four flits earlier.
@@ -876,10 +862,15 @@ module mode_switch_tb;
     stream[UP]   = new(32'h5157_0001);
     stream[DOWN] = new(32'h5157_0002);
 
-    // Every credit owed is returned at the next packet start, so that no VC
-    // runs dry over 3,000 flits and the run carries no credit event.
-    stream[UP].credit_percent   = 100;
-    stream[DOWN].credit_percent = 100;
+    // By default every credit owed is returned at the next packet start, so
+    // that no VC runs dry over 3,000 flits and the run carries no credit
+    // event. +credit_percent=N returns credits at N% of packet starts
+    // instead, which runs VCs dry and raises overruns.
+    if (!$value$plusargs("credit_percent=%d", credit_percent))
+      credit_percent = 100;
+    stream[UP].credit_percent   = credit_percent;
+    stream[DOWN].credit_percent = credit_percent;
+    $display("INFO  credit returns at %0d%% of packet starts", credit_percent);
     next_seq[UP]   = 0;
     next_seq[DOWN] = 0;
     foreach (returned_base[d, v])
@@ -936,9 +927,12 @@ endmodule
 // Netlist-only models
 // =============================================================================
 
-// The macros keep the 218 ps clock-to-output delay of their Liberty views,
-// because a read that changed at the clock edge would race the capture flops.
-module fakeram_256x128 (
+// The macros keep the clock-to-output delay of their Liberty views, 218 ps
+// unless the netlist sets it from the SDF, because a read that changed at the
+// clock edge would race the capture flops.
+module fakeram_256x128 #(
+  parameter real READ_DELAY_PS = 218.0
+) (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
   input  logic         we_in,
@@ -958,11 +952,13 @@ module fakeram_256x128 (
     end
   end
 
-  assign #0.218 rd_out = read_word;
+  assign #(READ_DELAY_PS / 1000.0) rd_out = read_word;
 
 endmodule
 
-module fakeram7_128x64 (
+module fakeram7_128x64 #(
+  parameter real READ_DELAY_PS = 218.0
+) (
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,
   input  logic        we_in,
@@ -982,11 +978,13 @@ module fakeram7_128x64 (
     end
   end
 
-  assign #0.218 rd_out = read_word;
+  assign #(READ_DELAY_PS / 1000.0) rd_out = read_word;
 
 endmodule
 
-module fakeregfile_128x64 (
+module fakeregfile_128x64 #(
+  parameter real READ_DELAY_PS = 218.0
+) (
   output logic [63:0] rdata_out,
   input  logic [6:0]  raddr_in,
   input  logic        ren_in,
@@ -1011,7 +1009,7 @@ module fakeregfile_128x64 (
       read_word <= memory[raddr_in];
   end
 
-  assign #0.218 rdata_out = read_word;
+  assign #(READ_DELAY_PS / 1000.0) rdata_out = read_word;
 
 endmodule
 

@@ -323,8 +323,22 @@ package shispare_la_model_pkg;
     int        order;
     bit        is_event;
     int        code;
+    bit        late_expected;
     bit [63:0] data;
   } candidate_t;
+
+  // Packet events reach the record writer a fixed number of cycles after the
+  // records of packets that drained with them. The delay of each code is free
+  // at the ports, so these are the pipeline's own: the malformed flag leaves
+  // the extractor one stage ahead of the filter register, and the credit
+  // checker registers its inputs and then its per-VC terms.
+  localparam int WRITER_DELAY_MALFORMED = -1;
+  localparam int WRITER_DELAY_CREDIT    = 2;
+
+  // The model moves expected at the verdict, the tracker at beat 0 of the
+  // drained flit. A packet event record therefore shows the value the model
+  // held this many cycles after the record's own cycle.
+  localparam int EXPECTED_LAG = 5;
 
   typedef struct {
     longint cycle;
@@ -398,6 +412,15 @@ package shispare_la_model_pkg;
     int         dropped_candidates[$];
     int         candidate_total;
 
+    // Expected sequence number after each change, with the model cycle
+    longint     expected_cycle[$];
+    bit [7:0]   expected_value[$];
+
+    // Staging queue between settles, and the last model cycle run
+    int         queue_occupancy;
+    longint     queue_cycle;
+    longint     last_cycle;
+
     function new(int direction_number);
       direction = direction_number;
       entries = 8;
@@ -407,6 +430,7 @@ package shispare_la_model_pkg;
         limit[v] = 0;
       order = 0;
       candidate_total = 0;
+      last_cycle = 0;
       core_reset();
     endfunction
 
@@ -438,6 +462,8 @@ package shispare_la_model_pkg;
       trace_enable = 0;
       event_enable = 0;
       filter_enable = '0;
+      queue_occupancy = 0;
+      queue_cycle = 0;
       foreach (match[e]) begin
         match[e] = '0;
         mask[e] = '0;
@@ -450,12 +476,13 @@ package shispare_la_model_pkg;
       return slot_valid[seq[6:0]] && slot_lap[seq[6:0]] == seq[7] && distance < 128;
     endfunction
 
-    function void add_candidate(longint cycle, bit is_event, int code, bit [63:0] data);
+    function void add_candidate(longint cycle, bit is_event, int code, bit [63:0] data, bit late_expected = 0);
       candidate_t item;
       item.cycle = cycle;
       item.order = order++;
       item.is_event = is_event;
       item.code = code;
+      item.late_expected = late_expected;
       item.data = data;
       candidates.push_back(item);
     endfunction
@@ -466,6 +493,31 @@ package shispare_la_model_pkg;
         add_candidate(cycle, 1, code, {2'b01, code[3:0], expected, 50'd0});
     endfunction
 
+    // Events of a packet, given the cycle of the packet's own record
+    function void packet_event_fired(int code, longint cycle);
+      int delay;
+      delay = (code == EV_MALFORMED) ? WRITER_DELAY_MALFORMED : WRITER_DELAY_CREDIT;
+      count[counter_of(code)]++;
+      if (event_enable)
+        add_candidate(cycle + delay, 1, code, {2'b01, code[3:0], 58'd0}, 1);
+    endfunction
+
+    function void note_expected(longint cycle);
+      last_cycle = cycle;
+      if (expected_value.size() == 0 || expected_value[$] != expected) begin
+        expected_cycle.push_back(cycle);
+        expected_value.push_back(expected);
+      end
+    endfunction
+
+    // The value held after the given cycle; a cycle not yet run gives the latest
+    function bit [7:0] expected_at(longint cycle);
+      for (int i = expected_cycle.size() - 1; i >= 0; i--)
+        if (expected_cycle[i] <= cycle)
+          return expected_value[i];
+      return (expected_value.size() > 0) ? expected_value[0] : expected;
+    endfunction
+
     function int select_entry(bit [63:0] first64);
       for (int e = 0; e < entries; e++)
         if (filter_enable[e] && ((first64 & mask[e]) == (match[e] & mask[e])))
@@ -473,28 +525,45 @@ package shispare_la_model_pkg;
       return -1;
     endfunction
 
-    // Staging queue and trace FIFO write, with the FIFO taken as never full
-    function void settle_records();
+    // Staging queue and trace FIFO write, with the FIFO taken as never full.
+    // Candidates from the horizon on are kept for a later call, and the queue
+    // carries its occupancy over, so a settle in mid-traffic neither looks up
+    // an expected value the model has not reached nor empties the queue. The
+    // default horizon is the first cycle whose expected value is not known.
+    function void settle_records(longint horizon = -1);
       candidate_t sorted[$];
-      longint     now;
-      int         occupancy;
+      candidate_t later[$];
       int         index;
 
-      sorted = candidates;
+      if (horizon < 0)
+        horizon = last_cycle - EXPECTED_LAG;
+
+      foreach (candidates[i])
+        if (candidates[i].cycle < horizon)
+          sorted.push_back(candidates[i]);
+        else
+          later.push_back(candidates[i]);
+      candidates = later;
       sorted.sort() with (item.cycle * 64'd1048576 + (item.is_event ? 64'd524288 + 64'(item.code) : 64'(item.order)));
-      candidates.delete();
-      occupancy = 0;
       index = 0;
-      now = (sorted.size() > 0) ? sorted[0].cycle : 0;
 
       while (index < sorted.size()) begin
         int free;
         int start;
         int event_seen;
-        start = occupancy;
-        free = 4 - occupancy;
+
+        // One entry leaves in every cycle up to the next candidate
+        while (queue_cycle < sorted[index].cycle && queue_occupancy > 0) begin
+          queue_occupancy--;
+          queue_cycle++;
+        end
+        if (queue_cycle < sorted[index].cycle)
+          queue_cycle = sorted[index].cycle;
+
+        start = queue_occupancy;
+        free = 4 - queue_occupancy;
         event_seen = 0;
-        while (index < sorted.size() && sorted[index].cycle == now) begin
+        while (index < sorted.size() && sorted[index].cycle <= queue_cycle) begin
           candidate_t item;
           item = sorted[index];
           index++;
@@ -503,10 +572,12 @@ package shispare_la_model_pkg;
             continue;
           if (item.is_event)
             event_seen++;
+          if (item.late_expected)
+            item.data[57:50] = expected_at(item.cycle + EXPECTED_LAG);
           candidate_total++;
           if (free > 0) begin
             free--;
-            occupancy++;
+            queue_occupancy++;
             count[CNT_WRITTEN]++;
             all_records.push_back(item.data);
             if (item.is_event)
@@ -519,10 +590,8 @@ package shispare_la_model_pkg;
           end
         end
         if (start > 0)
-          occupancy--;
-        now++;
-        if (occupancy == 0 && index < sorted.size() && sorted[index].cycle > now)
-          now = sorted[index].cycle;
+          queue_occupancy--;
+        queue_cycle++;
       end
     endfunction
   endclass
@@ -555,7 +624,9 @@ package shispare_la_model_pkg;
     // -------------------------------------------------------------------------
 
     function void core_reset();
-      settle();
+      process_credit(now + 64);
+      side[UP].settle_records(now + 1024);
+      side[DOWN].settle_records(now + 1024);
       credit_ops.delete();
       ack_queue_value.delete();
       ack_queue_target.delete();
@@ -670,6 +741,8 @@ package shispare_la_model_pkg;
       lane_input(DOWN, down_data, down_valid);
       while (ack_queue_value.size() > 0)
         receive_ack(ack_queue_target.pop_front(), ack_queue_value.pop_front());
+      side[UP].note_expected(now);
+      side[DOWN].note_expected(now);
       now++;
     endfunction
 
@@ -882,7 +955,7 @@ package shispare_la_model_pkg;
 
       length = header[13:8];
       if (length < 2)
-        m.event_fired(EV_MALFORMED, when);
+        m.packet_event_fired(EV_MALFORMED, when);
 
       if (!replay && header[3:0] == 1)
         queue_credit(when, 1 - d, 1, header[6:4], header[23:16]);
@@ -988,12 +1061,12 @@ package shispare_la_model_pkg;
           if (m.available[ready[i].vc] > m.limit[ready[i].vc]) begin
             m.available[ready[i].vc] = m.limit[ready[i].vc];
             if (flags)
-              m.event_fired(EV_OVER_RETURN, ready[i].cycle);
+              m.packet_event_fired(EV_OVER_RETURN, ready[i].cycle);
           end
         end else begin
           if (m.available[ready[i].vc] == 0) begin
             if (flags)
-              m.event_fired(EV_CREDIT_OVER, ready[i].cycle);
+              m.packet_event_fired(EV_CREDIT_OVER, ready[i].cycle);
           end else begin
             m.available[ready[i].vc]--;
           end
@@ -1001,7 +1074,7 @@ package shispare_la_model_pkg;
       end
     endfunction
 
-    // Completes every pending operation and record of the traffic so far
+    // Completes every pending operation and the records of the traffic so far
     function void settle();
       process_credit(now + 64);
       side[UP].settle_records();

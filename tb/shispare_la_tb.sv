@@ -1353,8 +1353,11 @@ module shispare_la_tb;
     bit [31:0] counts_before[2][16];
     bit [31:0] counts_after[2][16];
 
+    // Event records alone, so that every credit event record is compared
+    // and the staging queue never meets two candidates in one cycle
+    reg_write(12'h100, 32'hC);
+
     // A flit of padding first, so that no packet of the stream is left open
-    reg_write(12'h100, 32'h0);
     for (int d = 0; d < 2; d++) begin
       stream[d].pad_percent    = 100;
       stream[d].credit_percent = 0;
@@ -1407,6 +1410,20 @@ module shispare_la_tb;
     for (int d = 0; d < 2; d++)
       if (counts_after[d][CNT_OVER_RETURN] == counts_before[d][CNT_OVER_RETURN])
         fail($sformatf("credit returns: no over-return on %s", direction_name(d)));
+
+    // Both credit codes reached the port
+    for (int d = 0; d < 2; d++) begin
+      int credit_records[2];
+      credit_records = '{0, 0};
+      foreach (observed[d][i])
+        if (observed[d][i][63:62] == 2'b01 && observed[d][i][61:58] inside {4'd9, 4'd10})
+          credit_records[observed[d][i][61:58] - 4'd9]++;
+      $display("credit pairs: %s event records, %0d overrun and %0d over-return", direction_name(d),
+               credit_records[0], credit_records[1]);
+      if (credit_records[0] == 0 || credit_records[1] == 0)
+        fail($sformatf("credit returns: %s gave %0d overrun and %0d over-return records, expected some of each",
+                       direction_name(d), credit_records[0], credit_records[1]));
+    end
 
     // Credit returns stay off from here on, since every case starts from reset.
     for (int d = 0; d < 2; d++) begin
