@@ -36,12 +36,27 @@ foreach macro $::env(MACROS) {
 # Elaboration
 # ------------------------------------------------------------------------------
 
-read_slang {*}$::env(RTL_FILES) --top $top
+read_slang {*}$::env(RTL_FILES) --top $top --keep-hierarchy
 hierarchy -check -top $top
 
 # Kit cells placed by hand in the RTL (rate mux gates, clock gates, test clock
 # muxes) must reach the netlist exactly as written.
 setattr -set keep 1 t:*_ASAP7_75t_*
+
+# ------------------------------------------------------------------------------
+# Register names
+# ------------------------------------------------------------------------------
+
+# Each register output wire is marked in its own module before flattening.
+# The marked wire then wins over the parent nets it is joined to, so every
+# flip-flop is named after its RTL register, as the equivalence check expects.
+# Register arrays are mapped to words first, because memory widening would
+# otherwise regroup their bits under new word names.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+setattr -set rtl_register 1 t:\$*dff* t:\$*dlatch* %u {%co:+[Q]} w:* %i
 
 # ------------------------------------------------------------------------------
 # Generic synthesis

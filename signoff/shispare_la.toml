@@ -2,7 +2,7 @@
 # shispare_la.toml : sign-off configuration of the analyzer slice
 # ==============================================================================
 
-include  = ["signoff/shispare_la.limits.toml", "signoff/shispare_la.flow.toml"]
+include  = ["signoff/shispare_la.limits.toml", "signoff/shispare_la.flow.toml", "signoff/shispare_la.bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -26,7 +26,7 @@ reason = "APB accesses are word aligned and the register map ignores address bit
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_up_fifo.read_gray", "u_down_fifo.read_gray", "u_up_fifo.u_write_pointer_sync.d", "u_down_fifo.u_write_pointer_sync.d"]
+from   = ["u_up_fifo.read_gray", "u_down_fifo.read_gray", "u_up_fifo.write_gray", "u_down_fifo.write_gray"]
 reason = "trace FIFO Gray pointers, one bit changes per step, two flops in the other clock"
 
 [[crossing]]
@@ -41,17 +41,17 @@ reason = "event counters in Gray code, stepping at most once a core cycle, read 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["rate_select", "u_rate_mux.enable_a", "u_rate_mux.enable_b"]
+from   = ["u_apb.rate_select", "u_rate_mux.enable_a", "u_rate_mux.enable_b"]
 reason = "rate select into each PLL branch and each branch enable into the other branch and into apb_clk for RATE_STATUS"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["bridge_write", "bridge_wdata", "bridge_addr"]
+from   = ["u_apb.bridge_write", "u_apb.bridge_wdata", "u_apb.bridge_addr"]
 reason = "bridge operands held stable by the APB side from before the request rises until the acknowledge falls"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["bridge_rdata", "bridge_error"]
+from   = ["u_bridge.bridge_rdata", "u_bridge.bridge_error"]
 reason = "bridge read data and error held by the core side while the acknowledge is up, captured on the synchronized acknowledge"
 
 [[crossing]]
