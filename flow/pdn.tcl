@@ -19,7 +19,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset 4.0
+
+# The M9 straps follow the bumps: a VDD strap 6.25 um east of each VDD bump
+# centre and a VSS strap 6.25 um west of each VSS bump centre, both under the
+# 16 um pads. pdngen draws VSS first, VDD 12.5 um after it.
+set block [ord::get_db_block]
+set bump_x [lindex [bump_origin $block] 0]
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set m9_offset [expr {fmod($bump_x + 6.25 - 12.5 - $core_x + 50.0, 25.0)}]
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 10.9  -pitch 25.0 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

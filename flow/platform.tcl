@@ -86,3 +86,26 @@ proc hold_shift_on_scan_flops {} {
 proc allow_hold_cells {} {
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 }
+
+# ------------------------------------------------------------------------------
+# Bumps
+# ------------------------------------------------------------------------------
+
+# Each rail has bumps on a 50 um grid with 16 um pads, VSS offset from VDD by
+# half a pitch in x and y, and the whole array centred on the die. Returns the
+# centre of the lower left VDD bump in um.
+set bump_pitch    50.0
+set bump_pad_half 8.0
+
+proc bump_origin {block} {
+  global bump_pitch bump_pad_half
+  set die  [$block getDieArea]
+  set step [expr {$bump_pitch / 2.0}]
+  set origin {}
+  foreach size [list [$die dx] [$die dy]] {
+    set size  [ord::dbu_to_microns $size]
+    set count [expr {int(floor(($size - 2.0 * $bump_pad_half) / $step)) + 1}]
+    lappend origin [expr {($size - ($count - 1) * $step) / 2.0}]
+  }
+  return $origin
+}
