@@ -138,6 +138,55 @@ note "[llength $tree_nets] nets get trees, [llength $gates] of them behind clock
 clock_tree_synthesis -clk_nets [join $tree_nets " "] {*}$::env(CTS_OPTIONS)
 detailed_placement
 
+# ------------------------------------------------------------------------------
+# Far leaves
+# ------------------------------------------------------------------------------
+
+# The builder can leave a leaf buffer tens of um from its cluster, and the
+# long wire then breaks the clock pin slew limit at TT. Such a leaf gets a
+# relay buffer at the centre of its sinks.
+set reach $::env(LEAF_REACH_UM)
+set relay 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf* [$driver getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [center_of $driver] driver_x driver_y
+  set far 0.0
+  set x_sum 0.0
+  set y_sum 0.0
+  set pins {}
+  foreach iterm $sinks {
+    lassign [center_of [$iterm getInst]] x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    lappend pins "[[$iterm getInst] getName]/CLK"
+  }
+  if {$far <= $reach || [llength $pins] != [expr {[llength [$net getITerms]] - 1}]} {
+    continue
+  }
+  insert_buffer -buffer_cell $::env(CLOCK_RELAY_CELL) -net [get_nets -of_objects [get_pins "[$driver getName]/Y"]] \
+    -load_pins [get_pins $pins] -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
+    -buffer_name clock_relay_$relay -net_name clock_relay_net_$relay
+  incr relay
+}
+note "$relay leaf nets longer than $reach um got a relay buffer"
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -244,12 +293,20 @@ foreach gate $gates {
 }
 set tap_master [[ord::get_db] findMaster $::env(CLOCK_TAP_CELL)]
 set tap 0
+# Each tap stands on the line from its driver towards its gate, at most
+# GATE_TAP_REACH_UM from the driver. Taps that all stood on one driver made a
+# hot spot on the supply rails.
+set tap_reach $::env(GATE_TAP_REACH_UM)
 foreach move $moves {
   lassign $move clock driver
   set buffer [odb::dbInst_create $block $tap_master gate_tap_$tap]
   set output [odb::dbNet_create $block gate_tap_$tap]
-  set location [$driver getLocation]
-  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  lassign [center_of $driver] driver_x driver_y
+  lassign [center_of [$clock getInst]] gate_x gate_y
+  set distance [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]
+  set share [expr {$distance > $tap_reach ? $tap_reach / $distance : 1.0}]
+  $buffer setLocation [ord::microns_to_dbu [expr {$driver_x + $share * ($gate_x - $driver_x)}]] \
+    [ord::microns_to_dbu [expr {$driver_y + $share * ($gate_y - $driver_y)}]]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect [[$driver findITerm Y] getNet]
   [$buffer findITerm Y] connect $output
@@ -275,6 +332,40 @@ foreach inst [$block getInsts] {
   }
 }
 note "$removed leaf buffers left without loads removed"
+
+# The tap delay above is an estimate. With the taps in place, a gate whose
+# flops still land late moves its tap one level up the register tree, while
+# that brings its flops nearer the ungated mean.
+for {set pass 0} {$pass < 3} {incr pass} {
+  detailed_placement
+  estimate_parasitics -placement
+  set target [mean_arrival $plain]
+  set moved 0
+  for {set index 0} {$index < $tap} {incr index} {
+    set buffer [$block findInst gate_tap_$index]
+    foreach iterm [[$block findNet gate_tap_$index] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    set excess [expr {[mean_arrival [flops_below [[$gate findITerm GCLK] getNet]]] - $target}]
+    set input  [[$buffer findITerm A] getNet]
+    set driver [buffer_driver $input]
+    set upper  [buffer_driver [[$driver findITerm A] getNet]]
+    if {$excess > 0 && $upper ne "NULL" && ![string match core_clk_trunk* [$upper getName]]} {
+      set step [expr {[arrival_at [$driver findITerm Y]] - [arrival_at [$upper findITerm Y]]}]
+      if {abs($excess - $step) < $excess} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$upper findITerm Y] getNet]
+        incr moved
+      }
+    }
+  }
+  note [format "tap pass %d: ungated mean %.1f ps, %d taps moved up" $pass $target $moved]
+  if {!$moved} {
+    break
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins on the trees
