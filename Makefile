@@ -42,15 +42,18 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
-	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) check-floorplan check-floorplan-fault check-bumps check-bumps-fault
 
 # -----------------------------------------------------------------------------
 # Full sign-off from a clean checkout
 # -----------------------------------------------------------------------------
 
-OWN_CHECKS := four-state mode-switch scan-sim scan-sim-fault clock-report layout-report mode-switch-netlist
+OWN_CHECKS := check-bumps check-bumps-fault four-state four-state-fault mode-switch mode-switch-fault scan-sim scan-sim-fault \
+              clock-report clock-report-fault layout-report layout-report-fault mode-switch-netlist
 
-signoff: final
+# The own checks run even where sign-off fails, and the target fails if any
+# of them does.
+signoff: final views
 	@failed=0; $(SIGNOFF) run $(CONFIG) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) $$check > $(BUILD)/own_$$check.log 2>&1; then echo "PASS  $$check"; \

@@ -1,13 +1,12 @@
 # ==============================================================================
-# extract.tcl : parasitics of the routed database
+# extract.tcl : parasitics of a routed database
 # ==============================================================================
 
 # The kit has one set of extraction rules, so one SPEF serves every corner.
 # The database is not written again here: extraction drops the router's
 # patches.
-set build $::env(FLOW_BUILD)
-read_db $build/final.odb
+read_db $::env(EXTRACT_DB)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final.spef
+write_spef $::env(SPEF_OUT)

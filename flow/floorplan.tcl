@@ -35,6 +35,13 @@ set row_height 0.270
 set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
 set core_width  [expr {$site_width * round($core_height * $::env(CORE_ASPECT) / $site_width)}]
 
+# The outline fixed at RTL freeze wins over the one computed here, which is
+# only reported.
+set computed [format "%.3f x %.3f" $core_width $core_height]
+if {$::env(CORE_SIZE_UM) ne ""} {
+  lassign $::env(CORE_SIZE_UM) core_width core_height
+}
+
 set margin [expr {$row_height * round($::env(CORE_MARGIN_UM) / $row_height)}]
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -47,7 +54,9 @@ source $platform/openRoad/make_tracks.tcl
 set sizing [open $build/reports/floorplan.txt w]
 puts $sizing [format "cell area        %10.1f um2" $cell_area]
 puts $sizing [format "macro area       %10.1f um2" $macro_area]
-puts $sizing [format "core             %10.2f x %.2f um" $core_width $core_height]
+puts $sizing [format "core             %10.2f x %.2f um (computed %s um)" $core_width $core_height $computed]
+puts $sizing [format "utilization      %10.1f %% of the core less the keep-out" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height * (1.0 - $keepout_share))}]]
 puts $sizing [format "die              %10.2f x %.2f um" $die_width $die_height]
 
 # ------------------------------------------------------------------------------

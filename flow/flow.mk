@@ -26,6 +26,9 @@ export DONT_USE        := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 export SYNTH_PERIOD_PS := 800
 
 # Floorplan
+# The core size was fixed at RTL freeze from CORE_UTILIZATION and CORE_ASPECT
+# (specification, section 17.1.1).
+export CORE_SIZE_UM      := 266.976 166.86
 export CORE_UTILIZATION  := 0.54
 export CORE_ASPECT       := 1.6
 export CORE_MARGIN_UM    := 2.16
@@ -40,15 +43,19 @@ export FLOW_SDC          := constraints/mode_a.sdc
 export PLACE_DENSITY     := 0.60
 export SIGNAL_TOP_LAYER  := M7
 
-# Clock tree. The trunk cell stays out of the tree builder's buffer list, or
-# the builder takes the trunk for a finished tree and skips the tap net.
-export TRUNK_CELL         := BUFx24_ASAP7_75t_L
+# Clock tree, in SLVT for insertion delay. The trunk cell stays out of the
+# tree builder's buffer list, or the builder takes the trunk for a finished
+# tree and skips the tap net.
+export TRUNK_CELL         := BUFx24_ASAP7_75t_SL
 export TRUNK_STAGES       := 0.0 0.5 1.0
-export CTS_OPTIONS        := -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                             -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable \
+export CTS_OPTIONS        := -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                             -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable \
                              -sink_clustering_size 30 -sink_clustering_max_diameter 60
-export CLOCK_TAP_CELL     := BUFx8_ASAP7_75t_L
+export CLOCK_TAP_CELL     := BUFx8_ASAP7_75t_SL
 export GATE_TAP_DELAY_PS  := 25
+export GATE_TAP_REACH_UM  := 8
+export CLOCK_RELAY_CELL   := BUFx12f_ASAP7_75t_SL
+export LEAF_REACH_UM      := 25
 
 # Repair after the tree and at global route
 export SETUP_MARGIN_PS   := 10
@@ -58,16 +65,17 @@ export HOLD_MARGIN_PS    := 8
 export GRT_ADJUSTMENT    := 0.25
 
 SYNTH_SETTINGS := $(TOP) $(VT_LIST) $(DONT_USE) $(SYNTH_PERIOD_PS) $(RTL_FILES)
-FLOOR_SETTINGS := $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(KEEPOUT_WIDTH) $(KEEPOUT_HEIGHT) $(MACRO_HALO_UM) $(WEST_ZONE_UM) $(EAST_READ_SIDE_UM)
+FLOOR_SETTINGS := $(CORE_SIZE_UM) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(KEEPOUT_WIDTH) $(KEEPOUT_HEIGHT) $(MACRO_HALO_UM) $(WEST_ZONE_UM) $(EAST_READ_SIDE_UM)
 PLACE_SETTINGS := $(FLOW_SDC) $(PLACE_DENSITY) $(SIGNAL_TOP_LAYER)
-CTS_SETTINGS   := $(FLOW_SDC) $(TRUNK_CELL) $(TRUNK_STAGES) $(CTS_OPTIONS) $(CLOCK_TAP_CELL) $(GATE_TAP_DELAY_PS) $(DONT_USE)
+CTS_SETTINGS   := $(FLOW_SDC) $(TRUNK_CELL) $(TRUNK_STAGES) $(CTS_OPTIONS) $(CLOCK_TAP_CELL) $(GATE_TAP_DELAY_PS) \
+                  $(GATE_TAP_REACH_UM) $(CLOCK_RELAY_CELL) $(LEAF_REACH_UM) $(DONT_USE)
 REPAIR_SETTINGS := $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(DONT_USE)
 ROUTE_SETTINGS := $(FLOW_SDC) $(SIGNAL_TOP_LAYER) $(GRT_ADJUSTMENT) $(REPAIR_SETTINGS)
 
 SDC_FILES   := $(wildcard constraints/*.sdc)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
 
-.PHONY: platform synth scan floorplan place timing cts-trial picture flow-all bumps \
+.PHONY: platform synth scan floorplan place timing cts-trial picture flow-all bumps check-bumps check-bumps-fault \
         ci-place check-floorplan check-floorplan-fault \
         cts post_cts global_route route extract gds final timing-final picture-final eco views
 
@@ -126,15 +134,37 @@ route: global_route
 	@$(STAGE) route "$(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/route.guide flow/route.tcl" "$(SIGNAL_TOP_LAYER)" -- \
 	  $(OPENROAD) flow/route.tcl
 
-extract: route
-	@$(STAGE) extract "$(FLOW_BUILD)/final.odb flow/extract.tcl" "" -- $(OPENROAD) flow/extract.tcl
+# ------------------------------------------------------------------------------
+# ECO rounds on the routed database, one session per mode
+# ------------------------------------------------------------------------------
 
-gds: route
+# Each round reads the database and parasitics of the one before, repairs its
+# mode and routes only what changed. The last round's result is the final
+# database.
+ECO_MODES := scan_shift mode_a mode_b
+ECO_INPUTS = flow/eco.tcl flow/platform.tcl $(SDC_FILES)
+
+eco: route
+	@previous=$(FLOW_BUILD)/filled; \
+	for mode in $(ECO_MODES); do \
+	  $(STAGE) extract_$$(basename $$previous) "$$previous.odb flow/extract.tcl" "" -- \
+	    env EXTRACT_DB=$$previous.odb SPEF_OUT=$$previous.spef $(OPENROAD) flow/extract.tcl || exit 1; \
+	  $(STAGE) eco_$$mode "$$previous.odb $$previous.spef $(ECO_INPUTS)" "$$mode $(REPAIR_SETTINGS) $(SIGNAL_TOP_LAYER)" -- \
+	    env ECO_MODE=$$mode ECO_IN=$$previous ECO_OUT=$(FLOW_BUILD)/eco_$$mode $(OPENROAD) flow/eco.tcl || exit 1; \
+	  previous=$(FLOW_BUILD)/eco_$$mode; \
+	done; \
+	for kind in odb def v; do cmp -s $$previous.$$kind $(FLOW_BUILD)/final.$$kind || cp $$previous.$$kind $(FLOW_BUILD)/final.$$kind; done
+
+extract: eco
+	@$(STAGE) extract "$(FLOW_BUILD)/final.odb flow/extract.tcl" "" -- \
+	  env EXTRACT_DB=$(FLOW_BUILD)/final.odb SPEF_OUT=$(FLOW_BUILD)/final.spef $(OPENROAD) flow/extract.tcl
+
+gds: eco
 	@$(STAGE) gds "$(FLOW_BUILD)/final.def flow/gds.py" "" -- klayout -zz -r flow/gds.py
 
-final: route gds
+final: eco gds extract
 
-picture-final: route
+picture-final: eco
 	@$(STAGE) picture_final_boxes "$(FLOW_BUILD)/final.odb flow/layout_boxes.tcl" "" -- $(OPENROAD_ONE) flow/layout_boxes.tcl
 	@$(STAGE) picture_final "$(FLOW_BUILD)/reports/final_boxes.txt flow/layout_picture.py" "" -- \
 	  env PICTURE=$(FLOW_BUILD)/reports/final.png klayout -zz -r flow/layout_picture.py
@@ -153,17 +183,6 @@ timing-final: extract
 	   env MODE=$$0 CORNER=$$1 TIMING_DB=$(FLOW_BUILD)/final.odb SPEF=$(FLOW_BUILD)/final.spef CLOCK_TREE=1 \
 	   FLOW_BUILD=$(FINAL_TIMING) $(OPENROAD_ONE) flow/timing.tcl'
 	@cat $(FINAL_TIMING)/reports/timing_*.summary.txt
-
-# ------------------------------------------------------------------------------
-# ECO on the routed database
-# ------------------------------------------------------------------------------
-
-export ECO_MODE ?= mode_a
-
-eco: extract
-	@$(STAGE) eco "$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/eco.tcl flow/platform.tcl $(SDC_FILES)" \
-	  "$(ECO_MODE) $(REPAIR_SETTINGS) $(SIGNAL_TOP_LAYER)" -- $(OPENROAD) flow/eco.tcl
-	@$(STAGE) eco_gds "$(FLOW_BUILD)/eco.def flow/gds.py" "" -- env LAYOUT_NAME=eco klayout -zz -r flow/gds.py
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -226,7 +245,22 @@ picture: place
 # ------------------------------------------------------------------------------
 
 bumps: floorplan
-	@$(STAGE) bumps "$(FLOW_BUILD)/floorplan.odb flow/bumps.tcl" "" -- $(OPENROAD_ONE) flow/bumps.tcl
+	@$(STAGE) bumps "$(FLOW_BUILD)/floorplan.odb flow/bumps.tcl flow/platform.tcl" "" -- $(OPENROAD_ONE) flow/bumps.tcl
+
+# The committed copy in signoff/ must equal the generated one.
+BUMPS_TOML := signoff/shispare_la.bumps.toml
+
+check-bumps: bumps
+	@cmp $(FLOW_BUILD)/reports/bumps.toml $(BUMPS_TOML) || \
+	  { echo "check-bumps: FAIL, $(BUMPS_TOML) differs from $(FLOW_BUILD)/reports/bumps.toml"; exit 1; }
+	@echo "check-bumps: PASS"
+
+check-bumps-fault: bumps
+	@mkdir -p $(FLOW_BUILD)/broken
+	@sed '0,/"M9", /s/"M9", \([0-9]*\)/"M9", 1\1/' $(FLOW_BUILD)/reports/bumps.toml > $(FLOW_BUILD)/broken/bumps.toml
+	@if $(MAKE) --no-print-directory check-bumps BUMPS_TOML=$(FLOW_BUILD)/broken/bumps.toml > $(FLOW_BUILD)/broken/bumps.log 2>&1; then \
+	  echo "check-bumps passed a moved source point"; exit 1; fi
+	@echo "check-bumps failed on a copy with one source point moved, as it must"
 
 flow-all: timing cts-trial picture bumps
 

@@ -30,9 +30,9 @@ check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------------------------
-# Final database, DEF and netlist
+# Routed and filled database, ahead of the ECO rounds
 # ------------------------------------------------------------------------------
 
-write_db  $build/final.odb
-write_def $build/final.def
-write_verilog -remove_cells $fillers $build/final.v
+write_db  $build/filled.odb
+write_def $build/filled.def
+write_verilog -remove_cells $fillers $build/filled.v
