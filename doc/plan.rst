@@ -972,6 +972,20 @@ outline is fixed as listed below. Later RTL changes need a reason from a report,
      - 57.64
      - 3,972
 
+The flow holds the core at this size (CORE_SIZE_UM) and only reports the size that its own calculation gives. The
+RTL changes made after the freeze are listed below with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Commit
+     - Change
+     - Reason
+   * - 37382c9
+     - The trace FIFO port data register is cleared by the read-side reset and loads only a record
+     - The four-state simulation failed: trace_up_data and trace_down_data were unknown for 654 cycles after reset
+
 17.2 Zones
 ----------
 
@@ -1085,8 +1099,11 @@ Pins are placed by script from the groups listed below, with M4 on the west and 
 
 The grid has M1 and M2 rails, M5 and M6 straps, and an M7 to M9 mesh, with M8 and M9 straps added over the shadow row.
 The macros take their supply from M4 stripes, reached from the M5 straps. The block's supply pins are on M9. Sign-off
-feeds each rail from bumps at a 50 um pitch with 16 um pads, and each bump is modelled as points along the M9 straps
-under its pad rather than as one point. Signals are routed on M2 to M7. M1 carries cell pins and rails only, and M8
+feeds each rail from bumps at a 50 um pitch with 16 um pads, and each bump is modelled as points along the M9 strap
+under its pad rather than as one point. The bump array is centred on the die, VSS offset from VDD by half a pitch in
+x and y, and bumps over the keep-out serve the PLL, not this grid. The M9 straps (25 um pitch for each net) are
+offset so that every pad covers a strap of its own net, 6.25 um from the pad centre. The chip's bump map must keep
+this position relative to the block. Signals are routed on M2 to M7. M1 carries cell pins and rails only, and M8
 and M9 carry power only.
 
 17.5 IR budget
@@ -1139,7 +1156,8 @@ left for clock-to-output, logic, wire and setup. The same steps give 1,210 ps in
 
 Insertion delay is measured from the clock port to the register clock pins. For core_clk it is budgeted as 120 ps from
 clk_a or clk_b to the tree root (port buffer, NAND2 branch gate and NAND3 join) and at most 230 ps of tree, which is
-the 350 ps target. The root sits at the centre of the sinks, and the trunk runs on M6 and M7 in LVT buffers. trace_clk
+the 350 ps target. The root sits at the centre of the sinks, and the trunk runs on M6 and M7. The trunk and tree
+buffers are SLVT, for insertion delay. trace_clk
 has the same budget with its test clock mux in place of the rate mux. Skew is held to 80 ps over register clock pins.
 Macro clock pins may be clocked early for hold at their inputs and are left out of the skew figure. A trial clock tree
 on the first placement confirms the budget before routing.
