@@ -48,7 +48,7 @@ ci:
 # Full sign-off from a clean checkout
 # -----------------------------------------------------------------------------
 
-OWN_CHECKS := check-bumps check-bumps-fault four-state four-state-fault mode-switch mode-switch-fault scan-sim scan-sim-fault \
+OWN_CHECKS := check-bumps check-bumps-fault four-state four-state-fault mode-switch mode-switch-credit mode-switch-fault scan-sim scan-sim-fault \
               clock-report clock-report-fault layout-report layout-report-fault mode-switch-netlist
 
 # The own checks run even where sign-off fails, and the target fails if any

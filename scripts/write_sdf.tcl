@@ -25,22 +25,21 @@ set_load 10.0 [all_outputs]
 # Parasitics
 # ------------------------------------------------------------------------------
 
-# An extracted SPEF is used when the flow has written one, and otherwise the
-# wires are estimated from placement with the platform's layer RC.
-if {[info exists ::env(SDF_SPEF)] && [file exists $::env(SDF_SPEF)]} {
-  read_spef $::env(SDF_SPEF)
-  puts "write_sdf: parasitics from $::env(SDF_SPEF)"
-} else {
-  estimate_parasitics -placement
-  puts "write_sdf: parasitics estimated from placement"
+# The simulation is only worth its run time on extracted parasitics, so a
+# missing SPEF stops the script rather than falling back to estimates.
+if {![info exists ::env(SDF_SPEF)] || ![file exists $::env(SDF_SPEF)]} {
+  puts "write_sdf: no extracted SPEF given (SDF_SPEF)"
+  exit 1
 }
+read_spef $::env(SDF_SPEF)
+puts "write_sdf: parasitics from $::env(SDF_SPEF)"
 
 # ------------------------------------------------------------------------------
 # SDF
 # ------------------------------------------------------------------------------
 
-# Four digits in ns keep 0.1 ps, finer than the rise and fall mismatch that
-# the phase measurement has to see at the rate mux.
+# The SDF is written in ps, and four digits are finer than the 10 fs to which
+# the netlist simulation rounds its delays.
 file mkdir [file dirname $sdf_file]
 write_sdf -digits 4 -no_timestamp $sdf_file
 puts "write_sdf: $corner corner written to $sdf_file"

@@ -8,16 +8,7 @@ SWITCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open
 SWITCH_MODELS  := tb/models/asap7_cells.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
                   tb/models/fakeregfile_128x64.sv
 
-FINAL_NETLIST  ?= build/flow/final.v
-FINAL_DB       ?= build/flow/final.odb
-FINAL_SPEF     ?= build/flow/final.spef
-
-PLATFORM_DIR   ?= $(FLOW_HOME)/platforms/asap7
-LIB_COPY       ?= build/flow/platform/lib
-VT_LIST        ?= LVT RVT SLVT
-MACROS         ?= fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
-
-.PHONY: mode-switch mode-switch-netlist mode-switch-fault four-state four-state-fault
+.PHONY: mode-switch mode-switch-credit mode-switch-netlist mode-switch-fault four-state four-state-fault
 
 # ------------------------------------------------------------------------------
 # Shared steps
@@ -62,67 +53,73 @@ $(SWITCH_RTL_LOG): tb/mode_switch_tb.sv tb/shispare_la_model.sv $(SWITCH_RTL) $(
 mode-switch: $(SWITCH_RTL_LOG)
 	@$(call switch_judge,$<,mode-switch)
 
+# The same bench with credits returned at 30% of packet starts, so that VCs run
+# dry and every credit event reaches the trace records.
+SWITCH_CREDIT_LOG := $(SWITCH_BUILD)/credit/run.log
+
+$(SWITCH_CREDIT_LOG): $(SWITCH_RTL_LOG)
+	@mkdir -p $(@D)
+	@$(call switch_run,$@,$(SWITCH_BUILD)/rtl/obj/mode_switch_tb +credit_percent=30 +vectors=$(@D)/vectors.txt)
+
+mode-switch-credit: $(SWITCH_CREDIT_LOG)
+	@$(call switch_judge,$<,mode-switch-credit)
+
 # ------------------------------------------------------------------------------
 # Final netlist with delays at SS and FF
 # ------------------------------------------------------------------------------
 
-SWITCH_NET := $(SWITCH_BUILD)/netlist
-CELL_FILES  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
-SDF_ENV     = env PLATFORM_DIR=$(PLATFORM_DIR) LIB_COPY=$(LIB_COPY) VT_LIST="$(VT_LIST)" MACROS="$(MACROS)" \
-              SDF_DB=$(FINAL_DB) SDF_SPEF=$(FINAL_SPEF)
+# The database, SPEF and Liberty copy are taken from one flow folder, so that
+# an earlier routed run can be simulated in place of the current one.
+SWITCH_NETLIST_DIR ?= build/flow
+SWITCH_NET         := $(SWITCH_BUILD)/netlist
+SWITCH_SELECT_SS   := max
+SWITCH_SELECT_FF   := min
+SWITCH_MACROS      := fakeram_256x128 fakeram7_128x64 fakeregfile_128x64
+SWITCH_CELL_FILES   = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
+                      $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+SWITCH_DATABASE    := $(addprefix $(SWITCH_NETLIST_DIR)/,final.v final.odb final.spef)
 
-# The kit models are RVT only and in 10 ps steps. The run-time copy is in
-# picoseconds to the femtosecond, because Icarus reads SDF figures in the
-# cell's own time unit, and holds each cell under its R, L and SL names with
-# every primitive once. Edge paths under ifnone, which Icarus refuses, only
-# appear in cells with asynchronous set or reset and are dropped.
-$(SWITCH_NET)/cells.v: $(CELL_FILES)
-	@mkdir -p $(@D)
-	@echo '`timescale 1ps/1fs' > $@
-	@for vt in R L SL; do \
-	  sed -E -e '/`timescale/d' -e '/ifnone.*(posedge|negedge)/d' $(CELL_FILES) | awk -v vt=$$vt ' \
-	    /^primitive/ { keep = (vt == "R") && !seen[$$2]++; inside = 1 } \
-	    inside { if (keep) print; if (/^endprimitive/) inside = 0; next } \
-	    /^module/ { body = 1 } \
-	    body { line = $$0; gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" vt, line); print line; if (/^endmodule/) body = 0 }' >> $@; \
+# Icarus takes 14 minutes to annotate an SDF file of this size and cannot
+# annotate its INTERCONNECT entries in useful time, so the delays are written
+# into the netlist as instance parameters and compiled in. Every corner runs
+# on one thread, SDF included.
+$(SWITCH_NET)/%/run.log: $(SWITCH_RTL_LOG) $(SWITCH_DATABASE) tb/mode_switch_tb.sv scripts/write_sdf.tcl \
+                         scripts/timed_netlist.py
+	@rm -rf $(@D); mkdir -p $(@D)
+	@start=$$SECONDS; \
+	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_COPY=$(SWITCH_NETLIST_DIR)/platform/lib VT_LIST="LVT RVT SLVT" \
+	  MACROS="$(SWITCH_MACROS)" SDF_DB=$(SWITCH_NETLIST_DIR)/final.odb SDF_SPEF=$(SWITCH_NETLIST_DIR)/final.spef \
+	  SDF_CORNER=$* SDF_FILE=$(@D)/final.sdf \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/write_sdf.tcl > $(@D)/sdf.log 2>&1 \
+	  || { tail -n 20 $(@D)/sdf.log; exit 1; }; \
+	echo "INFO  $*: SDF written in $$((SECONDS - start)) s" > $(@D)/steps.log; start=$$SECONDS; \
+	python3 scripts/timed_netlist.py --netlist $(SWITCH_NETLIST_DIR)/final.v --sdf $(@D)/final.sdf \
+	  --select $(SWITCH_SELECT_$*) --cell-files $(SWITCH_CELL_FILES) --macros $(SWITCH_MACROS) \
+	  --out-netlist $(@D)/netlist.v --out-cells $(@D)/cells.v > $(@D)/delays.log 2>&1 \
+	  || { cat $(@D)/delays.log; exit 1; }; \
+	echo "INFO  $*: $(SWITCH_SELECT_$*) delays written into the netlist in $$((SECONDS - start)) s" >> $(@D)/steps.log; \
+	sed 's/^timed_netlist: /INFO  $*: /' $(@D)/delays.log >> $(@D)/steps.log; start=$$SECONDS; \
+	iverilog -g2012 -gspecify -DNETLIST -s mode_switch_tb -o $(@D)/sim.vvp tb/mode_switch_tb.sv $(@D)/netlist.v \
+	  $(@D)/cells.v > $(@D)/compile.log 2>&1 || { grep -v warning $(@D)/compile.log | head -n 30; exit 1; }; \
+	echo "INFO  $*: compiled in $$((SECONDS - start)) s" >> $(@D)/steps.log; start=$$SECONDS; \
+	vvp -n $(@D)/sim.vvp +vectors=$(SWITCH_BUILD)/rtl/vectors.txt 2>&1 \
+	  | perl -MTime::HiRes=time -ne 'BEGIN { $$| = 1; $$t = time } print STDOUT $$_; printf STDERR "%8.1f %s", time - $$t, $$_' \
+	  > $(@D)/run.log.part 2> $(@D)/timeline.log && status=0 || status=$$?; \
+	cat $(@D)/steps.log $(@D)/run.log.part > $(@D)/run.log.full; \
+	echo "run time $$((SECONDS - start)) s, exit status $$status" >> $(@D)/run.log.full; \
+	rm $(@D)/run.log.part; mv $(@D)/run.log.full $@
+
+mode-switch-netlist: $(SWITCH_RTL_LOG)
+	@for file in $(SWITCH_DATABASE) $(SWITCH_NETLIST_DIR)/platform/lib; do \
+	  test -e $$file || { echo "mode-switch-netlist: FAIL, $$file does not exist (the routed run of the physical design flow)"; exit 1; }; \
 	done
-
-# Icarus matches no escaped instance name from an SDF file, so every escaped
-# name is rewritten alike in the netlist and the SDF, with each character
-# outside [A-Za-z0-9_] as _xx_ in hex (u_rate_mux.u_join as u_rate_mux_2e_u_join).
-NAME_NETLIST := perl -pe 's/\\(\S+)\s/my $$n = $$1; $$n =~ s{([^A-Za-z0-9_])}{sprintf("_%02x_", ord($$1))}ge; "$$n "/ge'
-NAME_SDF     := perl -pe 's/\\([^A-Za-z0-9_])/sprintf("_%02x_", ord($$1))/ge'
-
-# Icarus cannot use the SDF as written, so the cell delays are kept and the
-# rest is dropped. It parses no COND, so each conditional IOPATH becomes a
-# plain one and the last of a pin pair stands. It ignores timing checks. It
-# annotates the 165,000 INTERCONNECT entries too slowly to finish (no start
-# after 30 minutes), so wire delays are left out. The cell delays still carry
-# the wire loads and slews, and the wires into the rate mux gates are below
-# 0.2 ps at SS. The macro bus paths do not parse either, and the macro models
-# of the bench hold the same 218 ps.
-CELL_DELAYS_ONLY := perl -ne 'if (/^\s*\(TIMINGCHECK/) { $$skip = 1; next } if ($$skip) { $$skip = 0 if /^\s*\)\s*$$/; next } print unless /^\s*\(INTERCONNECT /' \
-                    | perl -0777 -pe 's/\(COND [^\n]*\n\s*(\(IOPATH [^\n]*\))\)/$$1/g; s/\(CELL\s*\(CELLTYPE "shispare_la"\)\s*\(INSTANCE\)\s*\(DELAY\s*\(ABSOLUTE\s*\)\s*\)\s*\)//; s/\n \(CELL\n  \(CELLTYPE "fake[^"]*"\)\n.*?\n \)(?=\n)//gs'
-
-mode-switch-netlist: $(SWITCH_RTL_LOG) $(SWITCH_NET)/cells.v
-	@test -f $(FINAL_NETLIST) || { echo "mode-switch-netlist: FAIL, $(FINAL_NETLIST) does not exist (the final netlist of the physical design flow)"; exit 1; }
-	@test -f $(FINAL_DB) || { echo "mode-switch-netlist: FAIL, $(FINAL_DB) does not exist (the final database of the physical design flow)"; exit 1; }
-	@test -d $(LIB_COPY) || { echo "mode-switch-netlist: FAIL, $(LIB_COPY) does not exist (make platform)"; exit 1; }
 	@test -s $(SWITCH_BUILD)/rtl/vectors.txt || { echo "mode-switch-netlist: FAIL, the RTL run wrote no vectors"; exit 1; }
-	@{ echo '`timescale 1ps/1fs'; $(NAME_NETLIST) $(FINAL_NETLIST); } > $(SWITCH_NET)/final.v
+	@$(MAKE) --no-print-directory -j 2 $(SWITCH_NET)/SS/run.log $(SWITCH_NET)/FF/run.log
 	@status=0; \
 	for corner in SS FF; do \
-	  case $$corner in SS) delays=max ;; FF) delays=min ;; esac; \
-	  $(SDF_ENV) SDF_CORNER=$$corner SDF_FILE=$(SWITCH_NET)/final_$$corner.raw.sdf \
-	    openroad -no_init -no_splash -exit -threads $(SWITCH_THREADS) scripts/write_sdf.tcl \
-	    > $(SWITCH_NET)/sdf_$$corner.log 2>&1 || { tail -n 20 $(SWITCH_NET)/sdf_$$corner.log; exit 1; }; \
-	  $(NAME_SDF) $(SWITCH_NET)/final_$$corner.raw.sdf | $(CELL_DELAYS_ONLY) > $(SWITCH_NET)/final_$$corner.sdf; \
-	  iverilog -g2012 -gspecify -T$$delays -DNETLIST -s mode_switch_tb \
-	    -o $(SWITCH_NET)/sim_$$corner.vvp tb/mode_switch_tb.sv $(SWITCH_NET)/final.v $(SWITCH_NET)/cells.v \
-	    > $(SWITCH_NET)/compile_$$corner.log 2>&1 || { grep -v 'warning' $(SWITCH_NET)/compile_$$corner.log | head -n 30; exit 1; }; \
-	  echo "mode-switch-netlist: $$corner corner, $$delays delays"; \
-	  $(call switch_run,$(SWITCH_NET)/run_$$corner.log,vvp -n $(SWITCH_NET)/sim_$$corner.vvp +sdf=$(SWITCH_NET)/final_$$corner.sdf +vectors=$(SWITCH_BUILD)/rtl/vectors.txt); \
-	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(SWITCH_NET)/run_$$corner.log || status=1; \
+	  echo "mode-switch-netlist: $$corner corner"; \
+	  grep -E '^(PASS|FAIL|INFO|FIGURE|SHORT|ERROR)|passed, .* failed$$|^run time' $(SWITCH_NET)/$$corner/run.log | head -n 60; \
+	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(SWITCH_NET)/$$corner/run.log || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "mode-switch-netlist: FAIL"; exit 1; fi; \
 	echo "mode-switch-netlist: PASS"
