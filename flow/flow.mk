@@ -138,14 +138,15 @@ route: global_route
 # ECO rounds on the routed database, one session per mode
 # ------------------------------------------------------------------------------
 
-# Each round reads the database and parasitics of the one before, repairs its
-# mode and routes only what changed. The last round's result is the final
-# database.
+# Net names are first set apart from instance names. Each round then reads the
+# database and parasitics of the one before, repairs its mode and routes only
+# what changed. The last round's result is the final database.
 ECO_MODES := scan_shift mode_a mode_b
 ECO_INPUTS = flow/eco.tcl flow/platform.tcl $(SDC_FILES)
 
 eco: route
-	@previous=$(FLOW_BUILD)/filled; \
+	@$(STAGE) names "$(FLOW_BUILD)/filled.odb flow/names.tcl" "" -- $(OPENROAD_ONE) flow/names.tcl
+	@previous=$(FLOW_BUILD)/named; \
 	for mode in $(ECO_MODES); do \
 	  $(STAGE) extract_$$(basename $$previous) "$$previous.odb flow/extract.tcl" "" -- \
 	    env EXTRACT_DB=$$previous.odb SPEF_OUT=$$previous.spef $(OPENROAD) flow/extract.tcl || exit 1; \
