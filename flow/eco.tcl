@@ -78,7 +78,27 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $mode, [llength $changed] new or resized cells"
 
-if {![llength $changed]} {
+# Nets that the router of the round before left with a violation are routed
+# again too.
+set marked [dict create]
+set report [open $::env(ECO_DRC)]
+foreach name [regexp -all -inline {net:(\S+)} [read $report]] {
+  if {[string match net:* $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet ${name}_net]
+  }
+  if {$net eq "NULL"} {
+    error "eco: net $name of $::env(ECO_DRC) not found"
+  }
+  dict set marked $name $net
+}
+close $report
+puts "eco: [dict size $marked] nets with a router violation"
+
+if {![llength $changed] && ![dict size $marked]} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
@@ -88,9 +108,13 @@ if {![llength $changed]} {
   filler_placement $fillers
   global_connect
   write_result $fillers
+  close [open $prefix.drc.rpt w]
   return
 }
 
+# New cells keep a site clear on each side, so that they take no access point
+# from the pins of the cells beside them (DRT-1231 in run 06).
+set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -123,34 +147,44 @@ foreach inst [$block getInsts] {
   }
 }
 
-set reach [ord::microns_to_dbu 0.5]
-set rows [dict create]
-foreach box $moved_boxes {
-  dict lappend rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
-}
-set neighbours [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {![dict exists $rows [$box yMin]]} {
-    continue
-  }
-  set near 0
-  foreach span [dict get $rows [$box yMin]] {
-    if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
-      set near 1
-      break
+# Signal nets of the cells within reach of a new or moved cell, in its own
+# row and, from one row of reach on, in the rows beside it
+proc neighbours_of {boxes reach_um skip} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set row   [ord::microns_to_dbu 0.27]
+  set rows  [dict create]
+  foreach box $boxes {
+    for {set y [expr {[$box yMin] - ($reach >= $row ? $row : 0)}]} {$y <= [$box yMin] + ($reach >= $row ? $row : 0)} {incr y $row} {
+      dict lappend rows $y [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
     }
   }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $touched [$net getName]]} {
-      dict set neighbours [$net getName] $iterm
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    set near 0
+    foreach span [dict get $rows [$box yMin]] {
+      if {[$box xMax] >= [lindex $span 0] && [$box xMin] <= [lindex $span 1]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![dict exists $skip [$net getName]]} {
+        dict set found [$net getName] $iterm
+      }
     }
   }
+  return $found
 }
+set neighbours [neighbours_of $moved_boxes 0.5 $touched]
 
 # A neighbour's net is disconnected and joined again at one pin, so that the
 # incremental global route takes it as changed.
@@ -171,6 +205,11 @@ proc reroute {nets neighbours} {
     $iterm connect $net
   }
 }
+dict for {name net} $marked {
+  if {![dict exists $touched $name] && ![dict exists $neighbours $name]} {
+    dict set neighbours $name [lindex [$net getITerms] 0]
+  }
+}
 reroute [dict values $touched] [dict values $neighbours]
 puts "eco: [dict size $touched] changed nets and [dict size $neighbours] neighbour nets routed again"
 global_route -end_incremental
@@ -179,29 +218,28 @@ global_route -end_incremental
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# A pin left without an access point stops the router. Its net is routed
-# again from the global route, twice at most.
+# A pin left without an access point stops the router, and its message does
+# not reach the script. The nets of a wider ring of cells around the new ones
+# are then routed again from the global route, twice at most.
 set attempt 0
+set done [dict merge $touched $neighbours]
 while {[catch {detailed_route -output_drc $prefix.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   incr attempt
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
   puts "eco: detailed route stopped: $message"
-  if {$attempt > 2 || ![llength $pins]} {
+  if {$attempt > 2} {
     error "eco: detailed route failed in $mode after $attempt attempts"
   }
   global_route -start_incremental
-  set again {}
-  foreach {whole pin} $pins {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-    lappend again $iterm
-  }
-  reroute {} $again
+  set again [neighbours_of $moved_boxes [expr {$attempt * 2.0}] $done]
+  set done [dict merge $done $again]
+  reroute [dict values $touched] [dict values $again]
+  puts "eco: attempt [expr {$attempt + 1}], [dict size $again] more nets routed again"
   global_route -end_incremental
+}
+
+# The router writes no report when it leaves no violation.
+if {![file exists $prefix.drc.rpt]} {
+  close [open $prefix.drc.rpt w]
 }
 
 # ------------------------------------------------------------------------------

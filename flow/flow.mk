@@ -140,19 +140,22 @@ route: global_route
 
 # Net names are first set apart from instance names. Each round then reads the
 # database and parasitics of the one before, repairs its mode and routes only
-# what changed. The last round's result is the final database.
-ECO_MODES := scan_shift mode_a mode_b
+# what changed, and the last round's result is the final database. Only
+# scan_shift runs by default, the one mode that sign-off found short after
+# routing (run 05), because each round's incremental route takes most of an
+# hour.
+ECO_MODES ?= scan_shift
 ECO_INPUTS = flow/eco.tcl flow/platform.tcl $(SDC_FILES)
 
 eco: route
 	@$(STAGE) names "$(FLOW_BUILD)/filled.odb flow/names.tcl" "" -- $(OPENROAD_ONE) flow/names.tcl
-	@previous=$(FLOW_BUILD)/named; \
+	@previous=$(FLOW_BUILD)/named; drc=$(FLOW_BUILD)/reports/route_drc.rpt; \
 	for mode in $(ECO_MODES); do \
 	  $(STAGE) extract_$$(basename $$previous) "$$previous.odb flow/extract.tcl" "" -- \
 	    env EXTRACT_DB=$$previous.odb SPEF_OUT=$$previous.spef $(OPENROAD) flow/extract.tcl || exit 1; \
-	  $(STAGE) eco_$$mode "$$previous.odb $$previous.spef $(ECO_INPUTS)" "$$mode $(REPAIR_SETTINGS) $(SIGNAL_TOP_LAYER)" -- \
-	    env ECO_MODE=$$mode ECO_IN=$$previous ECO_OUT=$(FLOW_BUILD)/eco_$$mode $(OPENROAD) flow/eco.tcl || exit 1; \
-	  previous=$(FLOW_BUILD)/eco_$$mode; \
+	  $(STAGE) eco_$$mode "$$previous.odb $$previous.spef $$drc $(ECO_INPUTS)" "$$mode $(REPAIR_SETTINGS) $(SIGNAL_TOP_LAYER)" -- \
+	    env ECO_MODE=$$mode ECO_IN=$$previous ECO_DRC=$$drc ECO_OUT=$(FLOW_BUILD)/eco_$$mode $(OPENROAD) flow/eco.tcl || exit 1; \
+	  previous=$(FLOW_BUILD)/eco_$$mode; drc=$(FLOW_BUILD)/reports/eco_$$mode.drc.rpt; \
 	done; \
 	for kind in odb def v; do cmp -s $$previous.$$kind $(FLOW_BUILD)/final.$$kind || cp $$previous.$$kind $(FLOW_BUILD)/final.$$kind; done
 

@@ -22,4 +22,10 @@ foreach net [$block getNets] {
 }
 puts "names: $renamed nets renamed"
 
-write_db $build/named.odb
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+write_db      $build/named.odb
+write_def     $build/named.def
+write_verilog -remove_cells $fillers $build/named.v
