@@ -55,6 +55,12 @@ from   = ["u_bridge.bridge_rdata", "u_bridge.bridge_error"]
 reason = "bridge read data and error held by the core side while the acknowledge is up, captured on the synchronized acknowledge"
 
 [[crossing]]
+scheme = "static"
+from   = ["apb_rdata", "u_counters.count", "u_counters.u_gray_sync.q[251]"]
+to     = ["scan_out"]
+reason = "scan_out shows the last flop of each chain, which the layout stitches from any domain; outside scan_shift nothing samples it, and the SDC gives it a false path"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
 reason = "core reset port, asynchronous to every clock, synchronized in core_clk, trace_clk and apb_clk and into the power-on term of each PLL branch"
