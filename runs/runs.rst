@@ -58,3 +58,11 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 23,854
+   * - 06
+     - Routed at commit c92155e, whole sign-off
+     - -23.7
+     - n/a
+     - -4.1 (-13.9 scan_shift)
+     - 0
+     - 1
+     - 11,271 (standard cells only)
