@@ -57,8 +57,12 @@ export GATE_TAP_REACH_UM  := 8
 export CLOCK_RELAY_CELL   := BUFx12f_ASAP7_75t_SL
 export LEAF_REACH_UM      := 25
 
-# Repair after the tree and at global route
-export SETUP_MARGIN_PS   := 10
+# Repair after the tree and at global route. Run 06 read setup 29 ps worse at
+# sign-off than at global route, so the setup margin covers that gap. A hold
+# margin of 20 ps asked for over 12,500 hold buffers after the tree and
+# stopped (RSZ-0060, run 07), so hold stays at 8 ps and the ECO rounds on the
+# extracted database mend what sign-off still finds.
+export SETUP_MARGIN_PS   := 30
 export HOLD_MARGIN_PS    := 8
 
 # Routing

@@ -103,6 +103,21 @@ write_db $build/global.odb
 # Electrical repair
 # ------------------------------------------------------------------------------
 
+# Synthesis leaves one tie cell per constant, which in run 06 drove about 36
+# loads with a 2.69 ns transition (electrical). Each load gets a tie of its
+# own beside it.
+set tie_ports [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(LO|HI)} $master whole kind]} {
+    dict set tie_ports $master/[expr {$kind eq "LO" ? "L" : "H"}] 1
+  }
+}
+foreach port [dict keys $tie_ports] {
+  repair_tie_fanout -separation 1 $port
+}
+puts "place: tie fanout repaired on [dict size $tie_ports] tie cell kinds"
+
 estimate_parasitics -placement
 repair_design
 global_connect
