@@ -118,6 +118,9 @@ proc inside_keepout {box} {
                 && [$box yMax] > [$keepout yMin] && [$box yMin] < [$keepout yMax]}]
 }
 
+set wire_paths [odb::dbWirePathItr]
+set wire_path  [odb::dbWirePath]
+set wire_shape [odb::dbWirePathShape]
 set intruders 0
 foreach inst [$block getInsts] {
   if {[inside_keepout [$inst getBBox]]} {
@@ -138,12 +141,25 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed net's wire is read shape by shape: the wire's own box accessor
+  # gives Tcl no value.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [inside_keepout $box]} {
+    $wire_paths begin $wire
+    set inside 0
+    while {!$inside && [$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $wire_shape]} {
+        if {[inside_keepout [$wire_shape cget -shape]]} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {$inside} {
       incr intruders
-      fail "signal wire of [$net getName] runs in the keep-out"
+      if {$intruders <= 5} {
+        fail "signal wire of [$net getName] runs in the keep-out"
+      }
     }
   }
 }

@@ -7,7 +7,7 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/04_routed.png)
+![Routed layout of run 06: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/06_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the plan review with every later finding is in
@@ -74,10 +74,13 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make bench` | The nine testbench runs on the RTL with Verilator |
 | `make model` | The two Murphi models (outside CI) |
 | `make place` | Synthesis, scan replacement, floorplan, placement |
-| `make final` | Clock tree, repair, routing, fill, final database and GDS |
+| `make final` | Clock tree, repair, routing, fill, net renaming, the ECO rounds, final database, parasitics and GDS |
+| `make final ECO_MODES="scan_shift mode_a"` | The same with an ECO round per listed mode on the routed database (default: scan_shift only; empty: none) |
 | `make views` | Hand-off views under build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
-| `make scan-sim`, `make clock-report`, `make layout-report`, `make mode-switch`, `make four-state` | The project's own checks, each with a `-fault` target that shows it failing on a broken input |
+| `make scan-sim`, `make clock-report`, `make layout-report`, `make mode-switch`, `make four-state`, `make check-bumps` | The project's own checks, each with a `-fault` target that shows it failing on a broken input |
+| `make mode-switch-credit` | The mode-switch bench with 30% credit pressure on RTL |
+| `make mode-switch-netlist` | The mode-switch bench on the final netlist with SS and FF delays (about an hour a corner) |
 
 CI runs `bash .ci/run`, which checks for the tools, links build/ to an empty scratch folder and runs `make ci`.
 
