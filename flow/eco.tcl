@@ -218,28 +218,71 @@ global_route -end_incremental
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# A pin left without an access point stops the router, and its message does
-# not reach the script. The nets of a wider ring of cells around the new ones
-# are then routed again from the global route, twice at most.
+# A pin left without an access point stops the router (DRT-1231), often on a
+# net that the round did not touch. The router's log is captured, and each such
+# pin's cell has the wires of all its signal nets destroyed; the nets of a
+# wider ring of cells around the new ones are routed again too. Twice at most.
+proc pins_without_access {text} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set split [string last / $pin]
+    set name  [string range $pin 0 [expr {$split - 1}]]
+    set inst  [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set pin_name [string range $pin [expr {$split + 1}] end]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getSigType] ne "CLOCK" || [[$iterm getMTerm] getName] eq $pin_name} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
 set attempt 0
 set done [dict merge $touched $neighbours]
-while {[catch {detailed_route -output_drc $prefix.drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $prefix.drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
   incr attempt
-  puts "eco: detailed route stopped: $message"
+  set blocked [pins_without_access $router_log]
+  puts "eco: detailed route stopped: $message, [llength $blocked] pins of cells without access"
   if {$attempt > 2} {
     error "eco: detailed route failed in $mode after $attempt attempts"
   }
   global_route -start_incremental
   set again [neighbours_of $moved_boxes [expr {$attempt * 2.0}] $done]
   set done [dict merge $done $again]
-  reroute [dict values $touched] [dict values $again]
-  puts "eco: attempt [expr {$attempt + 1}], [dict size $again] more nets routed again"
+  reroute [dict values $touched] [concat [dict values $again] $blocked]
+  puts "eco: attempt [expr {$attempt + 1}], [dict size $again] more nets and [llength $blocked] blocked cells' pins routed again"
   global_route -end_incremental
 }
 
-# The router writes no report when it leaves no violation.
+# The router writes no report when it leaves no violation. A round that
+# leaves any violation fails: run 07's round ended with 4,164 after a stop,
+# where the routed database it started from had none.
 if {![file exists $prefix.drc.rpt]} {
   close [open $prefix.drc.rpt w]
+}
+set report [open $prefix.drc.rpt]
+set left [regexp -all {violation type:} [read $report]]
+close $report
+if {$left > 0} {
+  error "eco: $left router violations left in $mode (see $prefix.drc.rpt)"
 }
 
 # ------------------------------------------------------------------------------

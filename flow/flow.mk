@@ -144,11 +144,12 @@ route: global_route
 
 # Net names are first set apart from instance names. Each round then reads the
 # database and parasitics of the one before, repairs its mode and routes only
-# what changed, and the last round's result is the final database. Only
-# scan_shift runs by default, the one mode that sign-off found short after
-# routing (run 05), because each round's incremental route takes most of an
-# hour.
-ECO_MODES ?= scan_shift
+# what changed, and the last round's result is the final database. No round
+# runs by default: run 07's scan_shift round (make final ECO_MODES=scan_shift)
+# stopped on a pin without access (DRT-1231), and after its retry the router
+# left 4,164 violations on a database that had none, so the routed database
+# stands as the final one until a round routes clean.
+ECO_MODES ?=
 ECO_INPUTS = flow/eco.tcl flow/platform.tcl $(SDC_FILES)
 
 eco: route
