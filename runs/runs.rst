@@ -66,3 +66,11 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 1
      - 11,271 (standard cells only)
+   * - 07
+     - Routed clean at commit 02a7da5, whole sign-off
+     - 28.0
+     - 0
+     - -2.2 (-22.2 scan_shift)
+     - 0
+     - 0
+     - 11,277 (standard cells only)
