@@ -304,17 +304,23 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
+  # Read shape by shape, as for the keep-out: the decoder's end code was
+  # taken as 11, which is its rule code, and the loop never ended on a
+  # routed net without a rule.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != 11} {
-      set layer [$decoder getLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-        incr high_wires
-        break
+    $wire_paths begin $wire
+    set high 0
+    while {!$high && [$wire_paths getNextPath $wire_path]} {
+      while {[$wire_paths getNextShape $wire_shape]} {
+        set layer [$wire_shape cget -layer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+          set high 1
+          break
+        }
       }
     }
+    incr high_wires $high
   }
 }
 if {$high_pins || $high_wires} {
