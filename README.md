@@ -7,7 +7,7 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 06: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/06_routed.png)
+![Routed layout of run 07: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/07_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the plan review with every later finding is in
@@ -15,21 +15,21 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on the routed database (run 05, commit a51af4a,
-`signoff run` with `--record`) passed 22 checks, among them bench, coverage, mutants, gatesim on the synthesized and
-the final netlist, equiv, structure, crossings, placement, macros, grid, routing, power, DRC and LVS. It failed rtl,
-ir, slack (scan shift hold only), clocks (clock pin slew at TT), electrical (one unbuffered net) and constrained
-(scan_out outside shift). The SDC has since given scan_out an output delay, and constrained then passed on the same
-database. Each other miss stands in signoff/pending with its figure and cause, and run 05 in runs/ gives the
-diagnosis and the next fix of each. An ECO round in scan_shift repaired the hold and slew misses in the database but
-stopped in its incremental route on two pins without access, so no ECO database exists yet. The core_clk insertion
-delay misses its 350 ps target. `make signoff` has not yet been run end to end from a clean checkout: the database of
-run 04 was built stage by stage from the committed scripts, and the mode-switch testbench has not been run on the
-final netlist with delays.
+The design is **not signed off**. The whole sign-off run on the routed database of run 07 (flow at commit 02a7da5,
+`make final ECO_MODES=` then `signoff run signoff/shispare_la.toml --record`) passed 23 checks: lock, size,
+structure, design, bench, crossings, coverage, placement, equiv, grid, lvs, parasitics, corners, mutants, macros,
+power, rtl, gatesim on the synthesized and the final netlist, drc, exceptions, constrained, sdc and goals. Routing
+is clean and setup is met in every mode and corner. Open, each in signoff/pending with its figure: hold at FF
+(mode_a and mode_b -2.2 ps on 7 endpoints, scan_shift -22.2 ps on 33 and output hold on the trace data ports), static
+IR drop (2.82% VDD, 2.98% VSS, limit 2%), clock pin slew at TT on 5 pins (65.4 ps, limit 60 ps), one clock mux select
+net's slew, the core_clk insertion delay (over 350 ps) and the netlist mode-switch low phase (437.43 ps at SS, limit
+444.4 ps). The ECO round that repairs scan_shift hold on the routed database has not yet routed clean (run 07,
+section 5), so the final database is the routed one. runs/07_third_signoff.rst has the tool's lines and the causes.
 
-The RTL is frozen at commit b9c5c8f. The outline is fixed from that netlist at 54% utilization of the core less the
-keep-out: die 271.30 x 171.18 um (46,441 um2), core 266.98 x 166.86 um, with the keep-out at the north-east corner.
-Figures in the table below come from run 05 unless another run is named.
+The RTL is frozen at commit b9c5c8f, with one later change listed in the specification (17.1.1). The outline is
+fixed from that netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um (46,441 um2),
+core 266.98 x 166.86 um, with the keep-out at the north-east corner. Figures in the table below come from run 07
+unless another run is named.
 
 ## Targets and results
 
@@ -37,26 +37,24 @@ The targets of the specification are listed below against the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 05 |
-| Setup, mode_a at SS with 5% OCV | slack >= 0 at 888.9 ps | +30.0 ps | 05 |
-| Setup, mode_b and scan_shift at SS | slack >= 0 | met | 05 |
-| Hold, mode_a and mode_b at SS and FF | slack >= 0 | met | 05 |
-| Hold, scan_shift | slack >= 0 | -30.8 ps at FF (12 endpoints), trace data output hold -5.5 to -27.8 ps | 05 |
-| Rate mux gating setup and hold, modes A and B, SS and FF | slack >= 0 | met (placement: worst hold +26.6 ps at FF) | 02, 05 |
-| core_clk insertion delay at SS | <= 350 ps | 365 to 422 ps (extracted), 408 to 499 ps (estimated wires) | 04 |
-| core_clk skew at SS | <= 80 ps | 56.7 ps (extracted), 90.7 ps (estimated wires) | 04 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 179 to 202 ps, 23.6 ps | 04 |
-| Clock pin slew at TT | <= 60 ps | 74.9 ps on 39 of 15,746 pins | 05 |
-| SLVT share | <= 28% of cells | 0.2% | 04 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 54.0% (58.4% after routing) | 02, 04 |
-| Static IR drop | <= 2% per rail | VDD 3.98%, VSS 2.71% | 05 |
-| Routing | M1 to M7, no violation | 0 router violations, no overflow | 04, 05 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass | 05 |
-| Cells | about 48,000 placed (ceiling 96,000) | 50,568 at synthesis, 64,961 after routing | 05, 04 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | pass on RTL, shortest phase 444.45 ps; netlist run not done | own |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 05 |
-| Coverage | 90% of lines and branches | 717 of 717 lines, 246 of 246 branches | 05 |
-| Power at the workload | recorded | 102.6 mW (typical, SRAM power from Liberty only) | 05 |
+| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 07 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +28.0 ps (mode_a, SS) | 07 |
+| Hold, mode_a and mode_b at SS and FF | slack >= 0 | -2.2 ps at FF on 7 of 32,546 endpoints | 07 |
+| Hold, scan_shift | slack >= 0 | -22.2 ps at FF (33 endpoints); trace data output hold -20.5 ps on 83 of 172 | 07 |
+| core_clk insertion delay at SS | <= 350 ps | 361.7 to 465.4 ps (estimated wires) | 06 |
+| core_clk skew at SS | <= 80 ps | 103.7 ps (estimated wires) | 06 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 163.8 to 176.6 ps, 12.8 ps | 06 |
+| Clock pin slew at TT | <= 60 ps | 65.4 ps on 5 of 15,741 pins | 07 |
+| SLVT share | <= 28% of cells | 3.0% | 06 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% | 07 |
+| Static IR drop | <= 2% per rail | VDD 2.82%, VSS 2.98% | 07 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 07 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass | 07 |
+| Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis | 07 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 444.45 ps; final netlist: no data error, low phase 437.43 ps at SS and 444.26 ps at FF | 07 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 07 |
+| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 07 |
+| Power at the workload | recorded | 104.07 mW (typical, SRAM power from Liberty and the per-macro figures) | 07 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
