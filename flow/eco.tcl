@@ -251,6 +251,7 @@ proc pins_without_access {text} {
 
 set attempt 0
 set done [dict merge $touched $neighbours]
+set rerouted $neighbours
 while 1 {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $prefix.drc.rpt -droute_end_iter 64 -verbose 1} message]
@@ -267,7 +268,11 @@ while 1 {
   global_route -start_incremental
   set again [neighbours_of $moved_boxes [expr {$attempt * 2.0}] $done]
   set done [dict merge $done $again]
-  reroute [dict values $touched] [concat [dict values $again] $blocked]
+  # Every net of the stopped attempt is routed again from the global route:
+  # run 07's retry kept the first ring's partial wires and ended at 4,164
+  # violations.
+  set rerouted [dict merge $rerouted $again]
+  reroute [dict values $touched] [concat [dict values $rerouted] $blocked]
   puts "eco: attempt [expr {$attempt + 1}], [dict size $again] more nets and [llength $blocked] blocked cells' pins routed again"
   global_route -end_incremental
 }
