@@ -93,3 +93,9 @@ stopped with DRT-1231 on a flop that the round had not touched
 at 4,164 violations (1,763 shorts, 1,387 end-of-line keep-out), on a database that had none. That database was not
 used. The script now fails any round that leaves a violation, captures the router's log and destroys the wires of
 each blocked cell's nets on a retry, and no round runs by default (commit 720b452).
+
+A second round with the violation check (commit 720b452) stopped the same way, with DRT-1231 on the same SE pin,
+and its retry, which destroyed the wires of the four pins' nets and of 2,278 more nets, again ended at 4,164
+violations; the check failed the round, as it must, and the routed database stayed the final one. The retry had kept
+the first ring's partial wires: it now routes every net of the stopped attempt again (commit 1b771d8), which has not
+yet been run to its end.
