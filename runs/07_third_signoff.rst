@@ -78,10 +78,20 @@ with SS and FF delays (`make mode-switch-netlist`, 55 minutes a corner) found no
 failed its phase item: the shortest core_clk low phase was 437.43 ps at SS and 444.26 ps at FF, against 444.4 ps
 (finding 13); the high phases, 451.47 and 444.64 ps, pass. The RTL run passed 12 of 12.
 
-The layout report stopped twice on the routed database: first on a wire's box accessor (fixed in commit 498979a,
+The other own checks on this database, each `make TARGET`: scan-sim (8 of 8 chains flushed on the final netlist),
+scan-sim-fault, four-state, four-state-fault, mode-switch, mode-switch-credit, mode-switch-fault, check-bumps,
+check-bumps-fault, clock-report-fault and layout-report-fault passed. clock-report failed on core_clk: at SS
+361.7 to 465.4 ps (mode_a) and 364.5 to 466.0 ps (mode_b), skew 103.7 and 101.6 ps, against 350 and 80 ps; at TT
+skew 81.8 ps (mode_a); at FF it passes (234.9 to 304.3 ps, skew 69.4 ps); trace_clk passes in every mode and corner
+(163.8 to 176.6 ps at SS, skew 12.8 ps). These use estimated wires on the routed database.
+
+The layout report passed on this database (utilization 53.91% at the floorplan and 58.3% routed, outline, keep-out
+clear, 503 pins on their edges, 12 macros, no signal above M7, 15,707 scan flops and every other flop on a PLL
+clock, SLVT 3.0% of 64,339 cells) after three fixes to the script. It had stopped twice on the routed database: first on a wire's box accessor (fixed in commit 498979a,
 after which it printed utilization 53.9%, the outline, the keep-out, 503 pins on their edges and the 12 macros),
 then in its top-layer test, whose wire decoder loop took the rule code for the end code and never ended; that loop
-now reads the wire shape by shape as well.
+now reads the wire shape by shape as well. Its scan test then failed on the rate mux's flops, because it followed
+the PLL clock nets through one buffer only; it now follows them through buffers and inverters of any depth.
 
 5. ECO round
 ============

@@ -334,17 +334,29 @@ if {$high_pins || $high_wires} {
 # ------------------------------------------------------------------------------
 
 # Every flop is a scan flop with SE on the scan_en tree, except those clocked
-# straight from the PLL ports, which belong to the rate mux.
+# straight from the PLL ports, which belong to the rate mux. After the tree
+# and repair, buffers and inverters of any depth may stand between a port and
+# those flops, so the PLL nets are followed through them.
 set pll_nets {}
+set front {}
 foreach port {clk_a clk_b} {
-  set net [[$block findBTerm $port] getNet]
-  lappend pll_nets $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
-      lappend pll_nets [[$inst findITerm Y] getNet]
+  lappend front [[$block findBTerm $port] getNet]
+}
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    if {$net eq "NULL" || $net in $pll_nets} {
+      continue
+    }
+    lappend pll_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
     }
   }
+  set front $next
 }
 set plain 0
 set scan  0
