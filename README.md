@@ -25,6 +25,9 @@ IR drop (2.82% VDD, 2.98% VSS, limit 2%), clock pin slew at TT on 5 pins (65.4 p
 net's slew, the core_clk insertion delay (over 350 ps) and the netlist mode-switch low phase (437.43 ps at SS, limit
 444.4 ps). The ECO round that repairs scan_shift hold on the routed database has not yet routed clean (run 07,
 section 5), so the final database is the routed one. runs/07_third_signoff.rst has the tool's lines and the causes.
+Of the project's own checks on that database, clock-report (core_clk at SS and TT) and mode-switch-netlist (the low
+phase) fail and the rest pass. `make signoff` has not yet been run as one command: run 07 built every stage with
+`make final` from an empty build folder and ran sign-off and the own checks one by one.
 
 The RTL is frozen at commit b9c5c8f, with one later change listed in the specification (17.1.1). The outline is
 fixed from that netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um (46,441 um2),
