@@ -107,5 +107,7 @@ each blocked cell's nets on a retry, and no round runs by default (commit 720b45
 A second round with the violation check (commit 720b452) stopped the same way, with DRT-1231 on the same SE pin,
 and its retry, which destroyed the wires of the four pins' nets and of 2,278 more nets, again ended at 4,164
 violations; the check failed the round, as it must, and the routed database stayed the final one. The retry had kept
-the first ring's partial wires: it now routes every net of the stopped attempt again (commit 1b771d8), which has not
-yet been run to its end.
+the first ring's partial wires: it now routes every net of the stopped attempt again (commit 1b771d8). A third round with that retry
+(`make final ECO_MODES=scan_shift` at commit 6bbfb35) stopped the same way and again ended at 4,164 violations,
+and the check failed it. Since the count does not move when every net of the attempt is routed again, the cause
+lies in the placement of the new cells rather than in leftover wires; it was not found in this run.
