@@ -440,6 +440,92 @@ foreach item $macro_pins {
   note [format "%s/%s on %s through macro_tap_%s, %.1f um from %s" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$target_net getName] $name $best_distance [$best getName]]
 }
+# ------------------------------------------------------------------------------
+# Test clock mux inputs
+# ------------------------------------------------------------------------------
+
+# The tree builder moves each test clock mux's AO22 to the centre of its
+# tree. Its select inverter and the buffers that placement gave its scan_clk
+# and test_mode pins follow it, so that the nets into the gate, which the
+# resizer may not buffer, stay short (run 07: 622 ps at SS on the APB mux's
+# select net).
+foreach mux {u_trace_clock_mux u_apb_clock_mux} {
+  set select [$block findInst $mux.u_select]
+  lassign [$select getLocation] x y
+  foreach iterm [$select getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set inst [$driver getInst]
+      if {[$driver isOutputSignal] &&
+          ([string match clock_mux_stub_* [$inst getName]] || [$inst getName] eq "$mux.u_mode_invert")} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        note "[$inst getName] moved beside $mux.u_select"
+      }
+    }
+  }
+  set invert [$block findInst $mux.u_mode_invert]
+  set input [[$invert findITerm A] getNet]
+  foreach driver [$input getITerms] {
+    set inst [$driver getInst]
+    if {[$driver isOutputSignal] && [string match clock_mux_stub_* [$inst getName]]} {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      note "[$inst getName] moved beside $mux.u_mode_invert"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Slow clock pins
+# ------------------------------------------------------------------------------
+
+# In run 07 five counter flops on one 30-sink APB leaf net read 65.4 ps of
+# clock pin slew at TT (limit 60 ps), 80.6 ps at SS with estimated wires. Any
+# multi-sink leaf net whose sinks read more than CLOCK_SLEW_RELAY_PS at SS
+# here gets a relay buffer at the centre of its sinks.
+detailed_placement
+estimate_parasitics -placement
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] > $::env(CLOCK_SLEW_RELAY_PS)} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set slow_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+set relayed 0
+foreach name [dict keys $slow_nets] {
+  set net [$block findNet $name]
+  set driver ""
+  set pins {}
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lassign [center_of $inst] x y
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $pins] < 2 ||
+      [llength $pins] != [expr {[llength [$net getITerms]] - 1}]} {
+    note "slow clock net $name left as it is: not a buffered leaf of flops alone"
+    continue
+  }
+  insert_buffer -buffer_cell $::env(CLOCK_RELAY_CELL) -net [get_nets -of_objects [get_pins "[$driver getName]/Y"]] \
+    -load_pins [get_pins $pins] -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
+    -buffer_name slew_relay_$relayed -net_name slew_relay_net_$relayed
+  incr relayed
+}
+note "$relayed leaf nets slower than $::env(CLOCK_SLEW_RELAY_PS) ps at SS got a relay buffer"
 close $report
 
 # ------------------------------------------------------------------------------

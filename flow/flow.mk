@@ -56,6 +56,7 @@ export GATE_TAP_DELAY_PS  := 25
 export GATE_TAP_REACH_UM  := 8
 export CLOCK_RELAY_CELL   := BUFx12f_ASAP7_75t_SL
 export LEAF_REACH_UM      := 25
+export CLOCK_SLEW_RELAY_PS := 70
 
 # Repair after the tree and at global route. Run 06 read setup 29 ps worse at
 # sign-off than at global route, so the setup margin covers that gap. A hold
@@ -65,6 +66,11 @@ export LEAF_REACH_UM      := 25
 export SETUP_MARGIN_PS   := 30
 export HOLD_MARGIN_PS    := 8
 
+# Hold at global route, in every mode. Run 07 read mode_a hold 10 ps worse at
+# sign-off than at global route with an 8 ps margin, and repaired the shift
+# mode on routed estimates not at all (-22 ps at FF at sign-off).
+export ROUTE_HOLD_MARGIN_PS := 15
+
 # Routing
 export GRT_ADJUSTMENT    := 0.25
 
@@ -72,9 +78,9 @@ SYNTH_SETTINGS := $(TOP) $(VT_LIST) $(DONT_USE) $(SYNTH_PERIOD_PS) $(RTL_FILES)
 FLOOR_SETTINGS := $(CORE_SIZE_UM) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(KEEPOUT_WIDTH) $(KEEPOUT_HEIGHT) $(MACRO_HALO_UM) $(WEST_ZONE_UM) $(EAST_READ_SIDE_UM)
 PLACE_SETTINGS := $(FLOW_SDC) $(PLACE_DENSITY) $(SIGNAL_TOP_LAYER)
 CTS_SETTINGS   := $(FLOW_SDC) $(TRUNK_CELL) $(TRUNK_STAGES) $(CTS_OPTIONS) $(CLOCK_TAP_CELL) $(GATE_TAP_DELAY_PS) \
-                  $(GATE_TAP_REACH_UM) $(CLOCK_RELAY_CELL) $(LEAF_REACH_UM) $(DONT_USE)
+                  $(GATE_TAP_REACH_UM) $(CLOCK_RELAY_CELL) $(LEAF_REACH_UM) $(CLOCK_SLEW_RELAY_PS) $(DONT_USE)
 REPAIR_SETTINGS := $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(DONT_USE)
-ROUTE_SETTINGS := $(FLOW_SDC) $(SIGNAL_TOP_LAYER) $(GRT_ADJUSTMENT) $(REPAIR_SETTINGS)
+ROUTE_SETTINGS := $(SIGNAL_TOP_LAYER) $(GRT_ADJUSTMENT) $(REPAIR_SETTINGS) $(ROUTE_HOLD_MARGIN_PS)
 
 SDC_FILES   := $(wildcard constraints/*.sdc)
 SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
@@ -121,6 +127,7 @@ cts: place
 
 # One session per mode, each on the database of the one before.
 REPAIR_INPUTS = flow/post_cts.tcl flow/platform.tcl $(SDC_FILES)
+ROUTE_INPUTS  = flow/global_route.tcl flow/platform.tcl $(SDC_FILES)
 
 post_cts: cts
 	@$(STAGE) post_cts_mode_a "$(FLOW_BUILD)/cts.odb $(REPAIR_INPUTS)" "mode_a $(REPAIR_SETTINGS)" -- \
@@ -131,8 +138,13 @@ post_cts: cts
 	  env MODE=scan_shift REPAIR_IN=$(FLOW_BUILD)/post_cts_mode_b.odb REPAIR_OUT=$(FLOW_BUILD)/post_cts.odb $(OPENROAD) flow/post_cts.tcl
 
 global_route: post_cts
-	@$(STAGE) global_route "$(FLOW_BUILD)/post_cts.odb flow/global_route.tcl flow/platform.tcl $(SDC_FILES)" "$(ROUTE_SETTINGS)" -- \
-	  $(OPENROAD) flow/global_route.tcl
+	@$(STAGE) global_route_mode_a "$(FLOW_BUILD)/post_cts.odb $(ROUTE_INPUTS)" "mode_a $(ROUTE_SETTINGS)" -- \
+	  env MODE=mode_a ROUTE_IN=$(FLOW_BUILD)/post_cts.odb ROUTE_OUT=$(FLOW_BUILD)/global_route_mode_a.odb $(OPENROAD) flow/global_route.tcl
+	@$(STAGE) global_route_mode_b "$(FLOW_BUILD)/global_route_mode_a.odb $(ROUTE_INPUTS)" "mode_b $(ROUTE_SETTINGS)" -- \
+	  env MODE=mode_b ROUTE_IN=$(FLOW_BUILD)/global_route_mode_a.odb ROUTE_OUT=$(FLOW_BUILD)/global_route_mode_b.odb $(OPENROAD) flow/global_route.tcl
+	@$(STAGE) global_route_scan_shift "$(FLOW_BUILD)/global_route_mode_b.odb $(ROUTE_INPUTS)" "scan_shift $(ROUTE_SETTINGS)" -- \
+	  env MODE=scan_shift ROUTE_IN=$(FLOW_BUILD)/global_route_mode_b.odb ROUTE_OUT=$(FLOW_BUILD)/global_route.odb \
+	  GUIDES_OUT=$(FLOW_BUILD)/route.guide $(OPENROAD) flow/global_route.tcl
 
 route: global_route
 	@$(STAGE) route "$(FLOW_BUILD)/global_route.odb $(FLOW_BUILD)/route.guide flow/route.tcl" "$(SIGNAL_TOP_LAYER)" -- \

@@ -1,19 +1,33 @@
 # ==============================================================================
-# global_route.tcl : global routing, congestion and timing judgement
+# global_route.tcl : global routing, congestion, and repair of one mode
 # ==============================================================================
+
+# One session per mode, each on the database of the one before (ROUTE_IN,
+# ROUTE_OUT, MODE). Every session routes globally, so that the repair reads
+# routed wire estimates in its own mode; only the first one, mode_a, repairs
+# setup and the design rules, and every mode repairs hold. The last session
+# writes the guides for detailed routing.
 
 source flow/platform.tcl
 read_platform_liberty {SS FF}
 
 set build $::env(FLOW_BUILD)
-read_db $build/post_cts.odb
+set mode  $::env(MODE)
+read_db $::env(ROUTE_IN)
 set_thread_count 8
 set_platform_rc
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 allow_hold_cells
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-unset_case_analysis [get_ports scan_en]
+read_sdc constraints/$mode.sdc
+
+# As after the tree: scan_en stays free in the functional modes, and the
+# shift mode holds the scan flops in shift instead.
+if {$mode eq "scan_shift"} {
+  hold_shift_on_scan_flops
+} else {
+  unset_case_analysis [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -28,10 +42,10 @@ set_global_routing_layer_adjustment M2-$::env(SIGNAL_TOP_LAYER) $::env(GRT_ADJUS
 # Global route
 # ------------------------------------------------------------------------------
 
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/congestion.rpt -verbose
+set prefix $build/reports/global_route_$mode
+global_route -congestion_iterations 50 -congestion_report_file $prefix.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-set prefix $build/reports/global_route
 report_worst_slack -max -digits 1 >  $prefix.slack.txt
 report_worst_slack -min -digits 1 >> $prefix.slack.txt
 report_tns -digits 1              >> $prefix.slack.txt
@@ -40,16 +54,27 @@ report_tns -digits 1              >> $prefix.slack.txt
 # Repair on routed estimates
 # ------------------------------------------------------------------------------
 
-# Setup first, then hold with the same margins as after the tree. Only the
-# nets that the repair touched are routed again.
+# The hold margin here is wider than after the tree: run 07 read hold 10 ps
+# worse at sign-off than at global route in mode_a, and its shift mode had
+# no hold repair on routed estimates at all. Only the nets that the repair
+# touched are routed again.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+if {$mode eq "mode_a"} {
+  # The test clock mux inputs (scan_clk, test_mode and the select inverter's
+  # output) are constant in the functional modes, and the design rule repair
+  # leaves a constant net alone; their slew is judged all the same.
+  unset_case_analysis [get_ports {test_mode scan_clk}]
+  repair_design
+  set_case_analysis 0 [get_ports {test_mode scan_clk}]
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+}
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt
 global_connect
-write_guides $build/route.guide
+if {[info exists ::env(GUIDES_OUT)]} {
+  write_guides $::env(GUIDES_OUT)
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 >> $prefix.slack.txt
@@ -60,4 +85,4 @@ report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -dig
 report_design_area
 
 check_placement -verbose
-write_db $build/global_route.odb
+write_db $::env(ROUTE_OUT)

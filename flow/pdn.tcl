@@ -43,6 +43,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # SRAM grid
 # ------------------------------------------------------------------------------
 
+# The trace FIFO memories draw the most current a square (run 07: 2.82% VDD
+# and 2.98% VSS drop at them, against 2% for the rail), and the core's M5
+# straps cross their 8.4 um width only once or twice. Their grid adds five
+# M5 pairs over the body of each, clear of the pin edge on the east side
+# (the memories stand mirrored) and of the halo, so that each M4 supply bar
+# meets M5 every 1.08 um.
+define_pdn_grid -name fifo -voltage_domains CORE -macro -cells fakeregfile_128x64 -orient {MY} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 2.5 -number_of_straps 5
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
+
 # The SRAM supply pins run east-west on M4; the core M5 straps cross them.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
 add_pdn_connect -grid sram -layers {M4 M5}
