@@ -8,6 +8,8 @@ BUILD        ?= build
 THREADS      ?= 8
 SIGNOFF      ?= signoff
 CONFIG       := signoff/shispare_la.toml
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci signoff model bench lint
 
@@ -54,7 +56,7 @@ OWN_CHECKS := check-bumps check-bumps-fault four-state four-state-fault mode-swi
 # The own checks run even where sign-off fails, and the target fails if any
 # of them does.
 signoff: final views
-	@failed=0; $(SIGNOFF) run $(CONFIG) || failed=1; \
+	@failed=0; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) $$check > $(BUILD)/own_$$check.log 2>&1; then echo "PASS  $$check"; \
 	  else echo "FAIL  $$check (see $(BUILD)/own_$$check.log)"; failed=1; fi; \

@@ -76,9 +76,9 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make model` | The two Murphi models (outside CI) |
 | `make place` | Synthesis, scan replacement, floorplan, placement |
 | `make final` | Clock tree, repair, routing, fill, net renaming, the ECO rounds, final database, parasitics and GDS |
-| `make final ECO_MODES="scan_shift mode_a"` | The same with an ECO round per listed mode on the routed database (default: scan_shift only; empty: none) |
+| `make final ECO_MODES="scan_shift mode_a"` | The same with an ECO round per listed mode on the routed database (default: none) |
 | `make views` | Hand-off views under build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make scan-sim`, `make clock-report`, `make layout-report`, `make mode-switch`, `make four-state`, `make check-bumps` | The project's own checks, each with a `-fault` target that shows it failing on a broken input |
 | `make mode-switch-credit` | The mode-switch bench with 30% credit pressure on RTL |
 | `make mode-switch-netlist` | The mode-switch bench on the final netlist with SS and FF delays (about an hour a corner) |
