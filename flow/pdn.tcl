@@ -17,8 +17,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 4.65  -pitch 12.5 -offset 2.0
+# M7 and M8 at twice run 07's density: with the trace FIFO grid alone, the
+# south-east corner still read 2.3% (VDD) and 2.8% (VSS) of drop, since its
+# VSS is fed from the bump column 30 um west of it; with these, 1.84% on both
+# rails (sign-off's ir check on run 07's routed database with this grid).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.525 -pitch 6.25 -offset 2.0
 
 # The M9 straps follow the bumps: a VDD strap 6.25 um east of each VDD bump
 # centre and a VSS strap 6.25 um west of each VSS bump centre, both under the
