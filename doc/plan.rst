@@ -1097,8 +1097,11 @@ Pins are placed by script from the groups listed below, with M4 on the west and 
 17.4 Power grid
 ---------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M7 to M9 mesh, with M8 and M9 straps added over the shadow row.
-The macros take their supply from M4 stripes, reached from the M5 straps. The block's supply pins are on M9. Sign-off
+The grid has M1 and M2 rails, M5 and M6 straps (5.4 um pitch for each pair), and an M7 to M9 mesh: M7 at 5.4 um and
+M8 at 6.25 um pitch for each pair, M9 as below. The macros take their supply from M4 stripes, reached from the M5
+straps; over each trace FIFO memory, whose 8.4 um width the core's M5 straps cross only once or twice, five more M5
+pairs at 1.08 um pitch stand over the memory's body, clear of its pin edge. Run 07 read 2.82% (VDD) and 2.98% (VSS)
+of drop at those memories with M7 and M8 at half this density and without the extra M5 pairs. The block's supply pins are on M9. Sign-off
 feeds each rail from bumps at a 50 um pitch with 16 um pads, and each bump is modelled as points along the M9 strap
 under its pad rather than as one point. The bump array is centred on the die, VSS offset from VDD by half a pitch in
 x and y, and bumps over the keep-out serve the PLL, not this grid. The M9 straps (25 um pitch for each net) are
