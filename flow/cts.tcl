@@ -179,8 +179,12 @@ foreach net [$block getNets] {
   if {$far <= $reach || [llength $pins] != [expr {[llength [$net getITerms]] - 1}]} {
     continue
   }
-  insert_buffer -buffer_cell $::env(CLOCK_RELAY_CELL) -net [get_nets -of_objects [get_pins "[$driver getName]/Y"]] \
-    -load_pins [get_pins $pins] -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
+  # Every sink of the net is a load of the relay. The loads are taken from
+  # the net, since a flop name with escaped brackets matches no get_pins
+  # pattern (run 08: RSZ-3015, no relay, on such leaves).
+  set leaf [get_nets -of_objects [get_pins "[$driver getName]/Y"]]
+  insert_buffer -buffer_cell $::env(CLOCK_RELAY_CELL) -net $leaf \
+    -load_pins [get_pins -of_objects $leaf -filter "direction == input"] -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
     -buffer_name clock_relay_$relay -net_name clock_relay_net_$relay
   incr relay
 }
@@ -520,8 +524,12 @@ foreach name [dict keys $slow_nets] {
     note "slow clock net $name left as it is: not a buffered leaf of flops alone"
     continue
   }
-  insert_buffer -buffer_cell $::env(CLOCK_RELAY_CELL) -net [get_nets -of_objects [get_pins "[$driver getName]/Y"]] \
-    -load_pins [get_pins $pins] -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
+  # Every sink of the net is a load of the relay. The loads are taken from
+  # the net, since a flop name with escaped brackets matches no get_pins
+  # pattern (run 08: RSZ-3015, no relay, on such leaves).
+  set leaf [get_nets -of_objects [get_pins "[$driver getName]/Y"]]
+  insert_buffer -buffer_cell $::env(CLOCK_RELAY_CELL) -net $leaf \
+    -load_pins [get_pins -of_objects $leaf -filter "direction == input"] -location [list [expr {$x_sum / [llength $pins]}] [expr {$y_sum / [llength $pins]}]] \
     -buffer_name slew_relay_$relayed -net_name slew_relay_net_$relayed
   incr relayed
 }

@@ -66,6 +66,12 @@ export CLOCK_SLEW_RELAY_PS := 70
 export SETUP_MARGIN_PS   := 30
 export HOLD_MARGIN_PS    := 8
 
+# Shift-mode balance of the trace tree: buffers on the trace mux's scan_clk
+# input until the trace registers' mean arrival at FF is within this of the
+# mean of all registers.
+export SCAN_BALANCE_CELL         := BUFx4f_ASAP7_75t_SL
+export SCAN_BALANCE_TOLERANCE_PS := 5
+
 # Hold at global route, in every mode. Run 07 read mode_a hold 10 ps worse at
 # sign-off than at global route with an 8 ps margin, and repaired the shift
 # mode on routed estimates not at all (-22 ps at FF at sign-off).
@@ -79,7 +85,7 @@ FLOOR_SETTINGS := $(CORE_SIZE_UM) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARG
 PLACE_SETTINGS := $(FLOW_SDC) $(PLACE_DENSITY) $(SIGNAL_TOP_LAYER)
 CTS_SETTINGS   := $(FLOW_SDC) $(TRUNK_CELL) $(TRUNK_STAGES) $(CTS_OPTIONS) $(CLOCK_TAP_CELL) $(GATE_TAP_DELAY_PS) \
                   $(GATE_TAP_REACH_UM) $(CLOCK_RELAY_CELL) $(LEAF_REACH_UM) $(CLOCK_SLEW_RELAY_PS) $(DONT_USE)
-REPAIR_SETTINGS := $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(DONT_USE)
+REPAIR_SETTINGS := $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(DONT_USE) $(SCAN_BALANCE_CELL) $(SCAN_BALANCE_TOLERANCE_PS)
 ROUTE_SETTINGS := $(SIGNAL_TOP_LAYER) $(GRT_ADJUSTMENT) $(REPAIR_SETTINGS) $(ROUTE_HOLD_MARGIN_PS)
 
 SDC_FILES   := $(wildcard constraints/*.sdc)

@@ -69,6 +69,12 @@ if {$mode eq "mode_a"} {
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 }
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
+
+# Hold buffers can leave slow edges behind them: run 08 read 39 pins over the
+# 320 ps slew limit at SS at sign-off, up to 355 ps. The design rules are
+# repaired again with a margin, and hold once more after that.
+repair_design -slew_margin 15 -cap_margin 10
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS)
 detailed_placement
 global_route -end_incremental -congestion_report_file $prefix.congestion_repair.rpt
 global_connect
