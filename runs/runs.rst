@@ -74,3 +74,11 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 11,277 (standard cells only)
+   * - 08
+     - make signoff from a clean checkout at commit ccc0b42, whole sign-off
+     - -111.9 (output setup; +47.8 inside)
+     - -4,697
+     - 4.8
+     - 0
+     - 0
+     - 11,500 (standard cells only)
