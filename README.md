@@ -7,7 +7,7 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 07: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/07_routed.png)
+![Routed layout of run 08: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/08_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the plan review with every later finding is in
@@ -15,23 +15,22 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run on the routed database of run 07 (flow at commit 02a7da5,
-`make final ECO_MODES=` then `signoff run signoff/shispare_la.toml --record`) passed 23 checks: lock, size,
-structure, design, bench, crossings, coverage, placement, equiv, grid, lvs, parasitics, corners, mutants, macros,
-power, rtl, gatesim on the synthesized and the final netlist, drc, exceptions, constrained, sdc and goals. Routing
-is clean and setup is met in every mode and corner. Open, each in signoff/pending with its figure: hold at FF
-(mode_a and mode_b -2.2 ps on 7 endpoints, scan_shift -22.2 ps on 33 and output hold on the trace data ports), static
-IR drop (2.82% VDD, 2.98% VSS, limit 2%), clock pin slew at TT on 5 pins (65.4 ps, limit 60 ps), one clock mux select
-net's slew, the core_clk insertion delay (over 350 ps) and the netlist mode-switch low phase (437.43 ps at SS, limit
-444.4 ps). The ECO round that repairs scan_shift hold on the routed database has not yet routed clean (run 07,
-section 5), so the final database is the routed one. runs/07_third_signoff.rst has the tool's lines and the causes.
-Of the project's own checks on that database, clock-report (core_clk at SS and TT) and mode-switch-netlist (the low
-phase) fail and the rest pass. `make signoff` has not yet been run as one command: run 07 built every stage with
-`make final` from an empty build folder and ran sign-off and the own checks one by one.
+The design is **not signed off**. Run 08 built everything with one command, `make signoff SIGNOFF_FLAGS=--record`,
+in a fresh clone of commit ccc0b42 with an empty build folder: the flow to GDS and views, the whole sign-off run and
+the project's own checks. Sign-off passed 24 checks: lock, size, structure, design, bench, crossings, coverage,
+placement, equiv, grid, lvs, parasitics, corners, mutants, power, gatesim, macros, rtl, drc, exceptions,
+constrained, sdc, routing and goals. The static IR drop is within 2% on both rails, and setup and hold are met
+inside the block in every mode and corner (setup +47.8 ps worst, hold +4.8 ps worst). Open, each in signoff/pending
+with its figure: the trace data ports' output setup at SS in mode_a and mode_b (-111.9 ps on 103 of 164 ports, from
+shift-mode hold delay on those outputs), clock pin slew at TT on 5 pins (67.1 ps, limit 60 ps), 39 pins over the
+320 ps slew limit at SS (up to 354.7 ps), the core_clk insertion delay and skew from the own clock report (358.6
+to 465.4 ps and 104 to 106 ps at SS, limits 350 and 80 ps), and the mode-switch low phase on the final netlist.
+runs/08_fourth_signoff.rst has the tool's lines, the causes and the own checks' results. ECO rounds on the routed
+database are off: none has yet routed clean (run 07, section 5).
 
 The RTL is frozen at commit b9c5c8f, with one later change listed in the specification (17.1.1). The outline is
 fixed from that netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um (46,441 um2),
-core 266.98 x 166.86 um, with the keep-out at the north-east corner. Figures in the table below come from run 07
+core 266.98 x 166.86 um, with the keep-out at the north-east corner. Figures in the table below come from run 08
 unless another run is named.
 
 ## Targets and results
@@ -40,24 +39,24 @@ The targets of the specification are listed below against the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 07 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +28.0 ps (mode_a, SS) | 07 |
-| Hold, mode_a and mode_b at SS and FF | slack >= 0 | -2.2 ps at FF on 7 of 32,546 endpoints | 07 |
-| Hold, scan_shift | slack >= 0 | -22.2 ps at FF (33 endpoints); trace data output hold -20.5 ps on 83 of 172 | 07 |
-| core_clk insertion delay at SS | <= 350 ps | 361.7 to 465.4 ps (estimated wires) | 06 |
-| core_clk skew at SS | <= 80 ps | 103.7 ps (estimated wires) | 06 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 163.8 to 176.6 ps, 12.8 ps | 06 |
-| Clock pin slew at TT | <= 60 ps | 65.4 ps on 5 of 15,741 pins | 07 |
-| SLVT share | <= 28% of cells | 3.0% | 06 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% | 07 |
-| Static IR drop | <= 2% per rail | VDD 2.82%, VSS 2.98% | 07 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 07 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass | 07 |
-| Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis | 07 |
+| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 08 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +47.8 ps inside the block (mode_a, SS); trace data output setup -111.9 ps on 103 of 164 ports | 08 |
+| Hold, mode_a and mode_b at SS and FF | slack >= 0 | met, +4.8 ps worst | 08 |
+| Hold, scan_shift | slack >= 0 | met, output hold too | 08 |
+| core_clk insertion delay at SS | <= 350 ps | 358.6 to 465.4 ps (estimated wires) | 08 |
+| core_clk skew at SS | <= 80 ps | 104.1 to 106.2 ps (estimated wires) | 08 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 161.5 to 174.3 ps, 12.8 ps | 08 |
+| Clock pin slew at TT | <= 60 ps | 67.1 ps on 5 of 15,741 pins | 08 |
+| SLVT share | <= 28% of cells | 3.0% of 66,523 | 08 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% | 08 |
+| Static IR drop | <= 2% per rail | within 2% on both rails (sign-off ir passed) | 08 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 08 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass | 08 |
+| Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis | 08 |
 | Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 444.45 ps; final netlist: no data error, low phase 437.43 ps at SS and 444.26 ps at FF | 07 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 07 |
-| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 07 |
-| Power at the workload | recorded | 104.07 mW (typical, SRAM power from Liberty and the per-macro figures) | 07 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 08 |
+| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 08 |
+| Power at the workload | recorded | 104.16 mW (typical, SRAM power from Liberty and the per-macro figures) | 08 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
