@@ -53,7 +53,7 @@ The targets of the specification are listed below against the measured results.
 | Routing | M1 to M7, no violation | no violation, no overflow | 08 |
 | DRC and LVS | no marker beyond a stock block's | pass, pass | 08 |
 | Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis | 08 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 444.45 ps; final netlist: no data error, low phase 437.43 ps at SS and 444.26 ps at FF | 07 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass; final netlist: no data error, low phase 437.84 ps at SS and 444.23 ps at FF | 08 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 08 |
 | Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 08 |
 | Power at the workload | recorded | 104.16 mW (typical, SRAM power from Liberty and the per-macro figures) | 08 |
