@@ -82,3 +82,11 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 11,500 (standard cells only)
+   * - 09
+     - Routed at commit cf49888 on run 08's placement, whole sign-off
+     - 30.2
+     - 0
+     - 4.5
+     - 0
+     - 0
+     - 11,498 (standard cells only)

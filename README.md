@@ -7,7 +7,7 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 08: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/08_routed.png)
+![Routed layout of run 09: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/09_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the plan review with every later finding is in
@@ -15,22 +15,25 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. Run 08 built everything with one command, `make signoff SIGNOFF_FLAGS=--record`,
-in a fresh clone of commit ccc0b42 with an empty build folder: the flow to GDS and views, the whole sign-off run and
-the project's own checks. Sign-off passed 24 checks: lock, size, structure, design, bench, crossings, coverage,
-placement, equiv, grid, lvs, parasitics, corners, mutants, power, gatesim, macros, rtl, drc, exceptions,
-constrained, sdc, routing and goals. The static IR drop is within 2% on both rails, and setup and hold are met
-inside the block in every mode and corner (setup +47.8 ps worst, hold +4.8 ps worst). Open, each in signoff/pending
-with its figure: the trace data ports' output setup at SS in mode_a and mode_b (-111.9 ps on 103 of 164 ports, from
-shift-mode hold delay on those outputs), clock pin slew at TT on 5 pins (67.1 ps, limit 60 ps), 39 pins over the
-320 ps slew limit at SS (up to 354.7 ps), the core_clk insertion delay and skew from the own clock report (358.6
-to 465.4 ps and 104 to 106 ps at SS, limits 350 and 80 ps), and the mode-switch low phase on the final netlist.
-runs/08_fourth_signoff.rst has the tool's lines, the causes and the own checks' results. ECO rounds on the routed
-database are off: none has yet routed clean (run 07, section 5).
+The design is **not signed off**. The current flow (commit cf49888) gave run 09: sign-off passed 24 checks, among
+them routing, drc, lvs, equiv, rtl, gatesim, power, coverage, mutants, crossings and sdc, and setup, hold and the
+slew limit are met in every mode and corner (setup +30.2 ps worst, mode_a at SS; hold +4.5 ps). Open, each in
+signoff/pending with its figure: static IR drop at the end of the core_clk trunk (2.20% VDD, 2.13% VSS, limit 2%),
+clock pin slew at TT on 6 pins (68.4 ps, limit 60 ps), the core_clk insertion delay and skew from the own clock
+report (358.6 to 471.3 ps and 110 ps at SS, limits 350 and 80 ps), and the core_clk low phase on the final netlist
+of run 08 (437.84 ps at SS, 444.23 ps at FF, limit 444.4 ps). runs/09_fifth_signoff.rst has the tool's lines and
+the causes.
+
+Run 08 built everything with one command, `make signoff SIGNOFF_FLAGS=--record`, in a fresh clone of commit
+ccc0b42 with an empty build folder: the flow to GDS and views, the whole sign-off run and every own check
+(runs/08_fourth_signoff.rst). There the IR drop passed and the trace data ports missed output setup by 111.9 ps,
+which run 09's flow change answers. Run 09 reused run 08's synthesis and placement, whose inputs had not changed,
+and `make signoff` has not yet been run end to end at commit cf49888. ECO rounds on the routed database are off:
+none has yet routed clean (run 07, section 5).
 
 The RTL is frozen at commit b9c5c8f, with one later change listed in the specification (17.1.1). The outline is
 fixed from that netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um (46,441 um2),
-core 266.98 x 166.86 um, with the keep-out at the north-east corner. Figures in the table below come from run 08
+core 266.98 x 166.86 um, with the keep-out at the north-east corner. Figures in the table below come from run 09
 unless another run is named.
 
 ## Targets and results
@@ -40,23 +43,23 @@ The targets of the specification are listed below against the measured results.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 08 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +47.8 ps inside the block (mode_a, SS); trace data output setup -111.9 ps on 103 of 164 ports | 08 |
-| Hold, mode_a and mode_b at SS and FF | slack >= 0 | met, +4.8 ps worst | 08 |
-| Hold, scan_shift | slack >= 0 | met, output hold too | 08 |
-| core_clk insertion delay at SS | <= 350 ps | 358.6 to 465.4 ps (estimated wires) | 08 |
-| core_clk skew at SS | <= 80 ps | 104.1 to 106.2 ps (estimated wires) | 08 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 161.5 to 174.3 ps, 12.8 ps | 08 |
-| Clock pin slew at TT | <= 60 ps | 67.1 ps on 5 of 15,741 pins | 08 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +30.2 ps (mode_a, SS); trace data output setup +259.2 ps | 09 |
+| Hold, mode_a and mode_b at SS and FF | slack >= 0 | met, +4.5 ps worst | 09 |
+| Hold, scan_shift | slack >= 0 | met, output hold too | 09 |
+| core_clk insertion delay at SS | <= 350 ps | 358.6 to 471.3 ps (estimated wires) | 09 |
+| core_clk skew at SS | <= 80 ps | 110.0 ps (estimated wires) | 09 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 161.5 to 174.3 ps, 12.8 ps | 09 |
+| Clock pin slew at TT | <= 60 ps | 68.4 ps on 6 of 15,741 pins | 09 |
 | SLVT share | <= 28% of cells | 3.0% of 66,523 | 08 |
 | Utilization at the floorplan | 54% of the core less the keep-out | 53.9% | 08 |
-| Static IR drop | <= 2% per rail | within 2% on both rails (sign-off ir passed) | 08 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 08 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass | 08 |
+| Static IR drop | <= 2% per rail | VDD 2.20%, VSS 2.13% (run 08: within 2%) | 09 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 09 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass | 09 |
 | Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis | 08 |
 | Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass; final netlist: no data error, low phase 437.84 ps at SS and 444.23 ps at FF | 08 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 08 |
 | Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 08 |
-| Power at the workload | recorded | 104.16 mW (typical, SRAM power from Liberty and the per-macro figures) | 08 |
+| Power at the workload | recorded | 104.37 mW (typical, SRAM power from Liberty and the per-macro figures) | 09 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
