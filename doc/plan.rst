@@ -1163,7 +1163,10 @@ the 350 ps target. The root sits at the centre of the sinks, and the trunk runs 
 buffers are SLVT, for insertion delay. trace_clk
 has the same budget with its test clock mux in place of the rate mux. Skew is held to 80 ps over register clock pins.
 Macro clock pins may be clocked early for hold at their inputs and are left out of the skew figure. A trial clock tree
-on the first placement confirms the budget before routing.
+on the first placement confirms the budget before routing. In scan_shift every tree hangs on scan_clk and the port
+budgets count from the mean register arrival, which the core_clk tree sets; a chain of buffers on the trace test
+clock mux's scan_clk input, which no functional mode uses, brings the trace registers' mean arrival at FF to that
+mean (17 buffers in run 09), so that shift-mode hold repair puts no delay on the trace data outputs.
 
 18.4 Paths
 ----------
