@@ -15,8 +15,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is **not signed off**. The current flow (commit cf49888) gave run 09: sign-off passed 24 checks, among
-them routing, drc, lvs, equiv, rtl, gatesim, power, coverage, mutants, crossings and sdc, and setup, hold and the
+The design is **not signed off**. The current flow (commit cf49888) gave run 09, whose sign-off run ended
+SIGNOFF OPEN: 26 checks passed, among them routing, drc, lvs, equiv, rtl, gatesim, power, coverage, mutants,
+crossings, slack, electrical and sdc, and ir and clocks failed only on items listed as pending. Setup, hold and the
 slew limit are met in every mode and corner (setup +30.2 ps worst, mode_a at SS; hold +4.5 ps). Open, each in
 signoff/pending with its figure: static IR drop at the end of the core_clk trunk (2.20% VDD, 2.13% VSS, limit 2%),
 clock pin slew at TT on 6 pins (68.4 ps, limit 60 ps), the core_clk insertion delay and skew from the own clock
