@@ -88,7 +88,8 @@ Setup is met inside the block in every mode and corner (+47.8 ps worst, mode_a a
 - Electrical: 39 pins at SS up to 354.7 ps, none of them on the clock muxes: the APB mux select net of run 07 is
   gone. They are data nets behind hold buffers placed after the design rule repair at global route.
 
-Commit cf49888 answers all three (run 09).
+Commit cf49888 answers all three; in run 09 the output setup and the slew limit were met, and the clock pins were
+not (its relay stood beside the driver).
 
 4. Own checks
 =============
