@@ -114,3 +114,11 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 11,472 (standard cells only)
+   * - 13
+     - make signoff from a clean checkout at commit 59e924e (flow of c312871), whole sign-off: SIGNOFF PASS
+     - 3.2
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 11,472 (standard cells only)

@@ -7,7 +7,7 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 12: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/12_routed.png)
+![Routed layout of runs 12 and 13: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/12_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the plan review with every later finding is in
@@ -15,28 +15,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The sign-off command passed on the database of the current flow: `signoff run signoff/shispare_la.toml --record` on
-run 12's routed database after the threshold-swap rounds of commit c312871 ended **SIGNOFF PASS** (28 checks passed,
-setup +3.2 ps and hold +4.9 ps worst over all modes and corners). That database was made by `make final views` on a
-copy of run 12's build, not by a clean `make signoff` at c312871, and the own checks below fail on two of the
-specification's targets, so the block is not handed off as closed.
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 59e924e with an empty build folder (run 13) built
+everything to GDS and views, ran the whole sign-off in all three modes and every own check: **SIGNOFF PASS**, 28
+checks passed, setup +3.2 ps and hold +4.9 ps worst over all modes and corners, 104.2 mW at TT. Two targets of the
+specification that the sign-off command does not measure are still missed, so the block is not handed off as
+closed; each stands in signoff/pending with its figure:
 
-`make signoff SIGNOFF_FLAGS=--record` ran end to end in a fresh clone of commit 8e2042e with an empty build folder
-(run 12, 187 minutes): it built everything to GDS and views, ran the whole sign-off in all three modes and every own
-check. Sign-off ended SIGNOFF FAIL with 27 groups passed and one failed: setup -22.6 ps at SS in mode_a and mode_b
-on the trace_down_ready input, where the scan_shift threshold-swap round had turned back a delay cell that the
-mode_a round had swapped for that path. IR drop passes on both rails since the row-end straps of the power grid
-(specification 17.4). Commit c312871 keeps a later round from turning a cell back; it was run on run 12's routed
-database (`make final views` with every earlier stage kept by its content stamp, then the whole sign-off), not in a
-clean `make signoff`. Also open, each in signoff/pending with its figure: the core_clk insertion delay and skew from
-the own clock report (349.0 to 444.8 ps and 95.8 ps at SS, limits 350 and 80 ps), the core_clk high phase on the
-final netlist (443.67 ps at SS and 442.81 ps at FF, limit 444.4 ps), and mutant 110. runs/11_seventh_signoff.rst has
-the tool's lines and the causes.
+- core_clk insertion delay and skew from the own clock report, which reads placement estimates for the wires:
+  349.0 to 444.8 ps and 95.8 ps at SS (limits 350 and 80 ps), 84.8 ps of skew at TT; trace_clk meets both. With
+  the extracted parasitics, read once outside the report, core_clk stands at 364.5 to 447.3 ps (82.8 ps of skew)
+  at SS; that the report does not read the extraction is a known weakness. runs/13_eighth_signoff.rst (section 4) shows where the
+  delay goes and why the tree step needs rebuilding, not retuning.
+- the core_clk high phase at the rate mux output on the final netlist: 443.67 ps at SS and 442.81 ps at FF
+  (limit 444.4 ps), with no data error and the low phase met (finding 13).
+
+Mutant 110 survives the bench (sign-off's mutant group passes with it as a listed survivor); signoff/pending gives
+the reason. The DRC group of the sign-off command runs its deck on a sample of 101 of the die's 504 windows.
 
 The RTL is frozen at commit b9c5c8f, with two later changes listed in the specification (17.1.1): 37382c9 and
 09f48b4 (the rate mux cells). The outline is fixed from the frozen netlist at 54% utilization of the core less the
 keep-out: die 271.30 x 171.18 um (46,441 um2), core 266.98 x 166.86 um, with the keep-out at the north-east corner.
-Figures in the table below come from run 12 unless another run is named.
+Figures in the table below come from run 13 unless another run is named. runs/runs.rst lists every run, and
+runs/13_eighth_signoff.rst has the tool's lines of run 13; run 13's layout is byte for byte that of run 12's picture
+above.
 
 ## Targets and results
 
@@ -45,23 +46,23 @@ The targets of the specification are listed below against the measured results.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 08 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +3.2 ps (ECO step; -22.6 ps in the clean run) | 12 |
-| Hold, mode_a and mode_b at SS and FF | slack >= 0 | met, +4.9 ps worst over all modes | 12 |
-| Hold, scan_shift | slack >= 0 | met, output hold too | 12 |
-| core_clk insertion delay at SS | <= 350 ps | 349.0 to 444.8 ps (estimated wires) | 12 |
-| core_clk skew at SS | <= 80 ps | 95.8 ps (estimated wires) | 12 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 162.0 to 175.9 ps, 13.9 ps | 12 |
-| Clock pin slew at TT | <= 60 ps | met on every clock pin | 12 |
-| SLVT share | <= 28% of cells | 3.0% of 66,082 (before the ECO step) | 12 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% | 12 |
-| Static IR drop | <= 2% per rail | met on both rails (run 11: VSS 1.80%, VDD 1.25%) | 12 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 12 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass | 12 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +3.2 ps | 13 |
+| Hold, mode_a and mode_b at SS and FF | slack >= 0 | met, +4.9 ps worst over all modes | 13 |
+| Hold, scan_shift | slack >= 0 | met, output hold too | 13 |
+| core_clk insertion delay at SS | <= 350 ps | 349.0 to 444.8 ps (mode_a, estimated wires; mode_b 351.1 to 444.4 ps) | 13 |
+| core_clk skew at SS | <= 80 ps | 95.8 ps (mode_a, estimated wires; TT 84.8 ps) | 13 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 162.0 to 175.9 ps, 13.9 ps | 13 |
+| Clock pin slew at TT | <= 60 ps | met on every clock pin | 13 |
+| SLVT share | <= 28% of cells | 3.0% of 66,082 | 13 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% | 13 |
+| Static IR drop | <= 2% per rail | VSS 1.80%, VDD 1.25% | 13 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 13 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 13 |
 | Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis | 08 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass; final netlist (run 12, before the ECO step): no data error, high phase 443.67 ps at SS and 442.81 ps at FF | 12 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 08 |
-| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 08 |
-| Power at the workload | recorded | 104.2 mW (typical, SRAM power from Liberty and the per-macro figures) | 12 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass; final netlist: no data error, high phase 443.67 ps at SS and 442.81 ps at FF (low phase 445.23 and 446.09 ps) | 13 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 13 |
+| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 13 |
+| Power at the workload | recorded | 104.2 mW (typical, SRAM power from Liberty and the per-macro figures) | 13 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
