@@ -120,3 +120,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_flit"
 max    = 8.0
+
+# Outline fixed at RTL freeze: die 271.30 x 171.18 um, 1.6:1, 54% of the core
+# less the keep-out from the frozen netlist after scan replacement
+[[goal]]
+figure = "die_area_um2"
+max    = 46441.0
