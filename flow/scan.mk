@@ -24,7 +24,13 @@ export CLOCK_TARGETS            := core_clk trace_clk
 export SLVT_LIMIT_PCT           := 28
 export UTILIZATION_LIMIT_PCT    := 54
 
+# The clock targets are judged at SS and FF. TT is reported for information.
+export CLOCK_JUDGED_CORNERS     := SS FF
+
+# The final database is read with its own extraction and every earlier one
+# with placement estimates. A final database whose SPEF is missing fails.
 CLOCK_DB   ?= $(firstword $(wildcard $(addprefix $(FLOW_BUILD)/,final.odb global_route.odb post_cts.odb cts.odb cts_trial.odb)))
+CLOCK_SPEF ?= $(patsubst %.odb,%.spef,$(filter %/final.odb,$(CLOCK_DB)))
 LAYOUT_DB  ?= $(firstword $(wildcard $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/placed.odb))
 CLOCK_RUNS := mode_a:SS mode_a:FF mode_a:TT mode_b:SS mode_b:FF mode_b:TT scan_shift:SS scan_shift:FF scan_shift:TT
 
@@ -77,25 +83,57 @@ clock-report:
 	@mkdir -p $(SCAN_BUILD)/clocks
 	@echo "clock-report: $(CLOCK_DB)"
 	@status=0; printf '%s\n' $(CLOCK_RUNS) | tr ':' ' ' | xargs -P 3 -n 2 sh -c \
-	  'env MODE=$$0 CORNER=$$1 CLOCK_DB=$(CLOCK_DB) $(SCAN_OPENROAD_ONE) scripts/report_clocks.tcl \
+	  'env MODE=$$0 CORNER=$$1 CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) $(SCAN_OPENROAD_ONE) scripts/report_clocks.tcl \
 	   > $(SCAN_BUILD)/clocks/$$0_$$1.log 2>&1' || status=1; \
-	printf '%-5s %-10s %-10s %-3s %6s %8s %8s %8s %8s   %s\n' verdict clock mode corner pins min_ps mean_ps max_ps skew_ps macros; \
+	printf '%-5s %-10s %-10s %-3s %-9s %6s %8s %8s %8s %8s   %s\n' verdict clock mode corner source pins min_ps mean_ps max_ps skew_ps macros; \
 	for run in $(CLOCK_RUNS); do \
 	  log=$(SCAN_BUILD)/clocks/$$(echo $$run | tr ':' '_').log; \
 	  grep -E '^(PASS|FAIL|info) ' $$log || true; \
 	  grep -q '^report_clocks:' $$log || { echo "FAIL  $$run did not finish, see $$log"; status=1; }; \
+	done; \
+	for run in $(CLOCK_RUNS); do \
+	  grep -h '^report_clocks:' $(SCAN_BUILD)/clocks/$$(echo $$run | tr ':' '_').log || true; \
 	done; exit $$status
 
-# The trace_clk rows must fail once the skew limit is below their skew.
+# The report must fail on a skew limit below that of trace_clk, and on the
+# final database with its SPEF missing, with none given, and with a copy of
+# the SPEF that lacks the first net named core_clk_trunk_net_*.
+CLOCK_FAULT = $(SCAN_BUILD)/clocks/fault
+
 clock-report-fault:
-	@mkdir -p $(SCAN_BUILD)/clocks
-	@if env MODE=mode_a CORNER=SS CLOCK_DB=$(CLOCK_DB) CLOCK_SKEW_LIMIT_PS=5 $(SCAN_OPENROAD_ONE) scripts/report_clocks.tcl \
-	    > $(SCAN_BUILD)/clocks/fault.log 2>&1; then \
+	@test -n "$(CLOCK_DB)" || { echo "clock-report-fault: no database with a clock tree in $(FLOW_BUILD)"; exit 1; }
+	@mkdir -p $(CLOCK_FAULT)
+	@rm -f $(CLOCK_FAULT)/final.spef
+	@if env MODE=mode_a CORNER=SS CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SKEW_LIMIT_PS=5 \
+	    $(SCAN_OPENROAD_ONE) scripts/report_clocks.tcl > $(CLOCK_FAULT)/skew.log 2>&1; then \
 	  echo "clock-report-fault: the report passed a 5 ps skew limit"; exit 1; \
 	fi
-	@grep -q '^FAIL  trace_clk' $(SCAN_BUILD)/clocks/fault.log || { tail -20 $(SCAN_BUILD)/clocks/fault.log; echo "clock-report-fault: failed for another reason"; exit 1; }
-	@grep '^FAIL' $(SCAN_BUILD)/clocks/fault.log
-	@echo "clock-report-fault: the report failed on the tightened skew limit, as it must"
+	@grep -q '^FAIL  trace_clk' $(CLOCK_FAULT)/skew.log || { tail -20 $(CLOCK_FAULT)/skew.log; echo "clock-report-fault: failed for another reason"; exit 1; }
+	@grep '^FAIL' $(CLOCK_FAULT)/skew.log
+	@if env MODE=mode_a CORNER=SS CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_FAULT)/final.spef \
+	    $(SCAN_OPENROAD_ONE) scripts/report_clocks.tcl > $(CLOCK_FAULT)/missing.log 2>&1; then \
+	  echo "clock-report-fault: the report passed with its SPEF missing"; exit 1; \
+	fi
+	@grep '^FAIL  parasitics' $(CLOCK_FAULT)/missing.log || { tail -20 $(CLOCK_FAULT)/missing.log; echo "clock-report-fault: failed for another reason"; exit 1; }
+	@if [ -z "$(CLOCK_SPEF)" ]; then \
+	  echo "clock-report-fault: $(CLOCK_DB) is not the final database, so the routed cases were not run"; exit 1; \
+	fi
+	@if env MODE=mode_a CORNER=SS CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF= \
+	    $(SCAN_OPENROAD_ONE) scripts/report_clocks.tcl > $(CLOCK_FAULT)/routed.log 2>&1; then \
+	  echo "clock-report-fault: the report read placement estimates on the routed database"; exit 1; \
+	fi
+	@grep '^FAIL  parasitics' $(CLOCK_FAULT)/routed.log || { tail -20 $(CLOCK_FAULT)/routed.log; echo "clock-report-fault: failed for another reason"; exit 1; }
+	@awk '!net && index($$2, "core_clk_trunk_net_") == 1 { net = $$1 } \
+	     $$1 == "*D_NET" && $$2 == net { skip = 1 } \
+	     !skip { print } \
+	     skip && $$1 == "*END" { skip = 0 }' $(CLOCK_SPEF) > $(CLOCK_FAULT)/cut.spef
+	@if env MODE=mode_a CORNER=SS CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_FAULT)/cut.spef \
+	    $(SCAN_OPENROAD_ONE) scripts/report_clocks.tcl > $(CLOCK_FAULT)/cut.log 2>&1; then \
+	  rm -f $(CLOCK_FAULT)/cut.spef; echo "clock-report-fault: the report passed a SPEF without a trunk net"; exit 1; \
+	fi
+	@rm -f $(CLOCK_FAULT)/cut.spef
+	@grep '^FAIL  parasitics.*without parasitics' $(CLOCK_FAULT)/cut.log || { tail -20 $(CLOCK_FAULT)/cut.log; echo "clock-report-fault: failed for another reason"; exit 1; }
+	@echo "clock-report-fault: the report failed on the tightened skew limit and on each bad extraction, as it must"
 
 # ------------------------------------------------------------------------------
 # Layout report
