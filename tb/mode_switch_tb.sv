@@ -22,6 +22,7 @@ module mode_switch_tb;
   localparam real PERIOD_TRACE    = 1.0;
   localparam real PERIOD_APB      = 10.0;
   localparam real SHORTEST_PHASE  = 0.4444;
+  localparam int  WINDOW_MARGIN   = 8;
   localparam int  RESET_OFFSET    = 2000;
   localparam int  RESET_SETTLED   = 2300;
   localparam real RUN_LIMIT_NS    = 250000.0;
@@ -196,9 +197,72 @@ module mode_switch_tb;
   int      unknown_levels   = 0;
   bit      powered          = 0;
 
-  // Longest low phase while the branches change over
-  bit  changing       = 0;
-  real changeover_low = 0.0;
+  // Segments of the run
+  localparam int POWER_ON = 0;
+  localparam int STEADY_A = 1;
+  localparam int SWITCH_1 = 2;
+  localparam int STEADY_B = 3;
+  localparam int SWITCH_2 = 4;
+  localparam int SEGMENTS = 5;
+
+  int      segment_highs[SEGMENTS];
+  int      segment_lows[SEGMENTS];
+  int      segment_shorts[SEGMENTS];
+  real     segment_shortest_high[SEGMENTS];
+  real     segment_shortest_low[SEGMENTS];
+  real     segment_longest_low[SEGMENTS];
+  real     segment_high_sum[SEGMENTS];
+  realtime window_opened[SEGMENTS];
+  realtime window_closed[SEGMENTS];
+
+  // A switch window runs from the RATE write until WINDOW_MARGIN periods of
+  // the new clock after RATE_STATUS shows the new branch alone, and a phase
+  // that overlaps it in any part is counted in it. The power-on window opens
+  // at time 0 and closes the same way after the first RATE_STATUS read.
+  bit window_open     = 1;
+  int window_segment  = POWER_ON;
+  int steady_segment  = STEADY_A;
+  bit phase_in_window = 1;
+
+  function automatic string segment_name(int segment);
+    case (segment)
+      POWER_ON: return "power_on";
+      STEADY_A: return "steady_a";
+      SWITCH_1: return "switch1";
+      STEADY_B: return "steady_b";
+      default:  return "switch2";
+    endcase
+  endfunction
+
+  function automatic void open_window(int segment);
+    window_segment         = segment;
+    window_open            = 1;
+    phase_in_window        = 1;
+    window_opened[segment] = $realtime;
+  endfunction
+
+  function automatic void close_window(int next_steady);
+    window_open                   = 0;
+    steady_segment                = next_steady;
+    window_closed[window_segment] = $realtime;
+  endfunction
+
+  function automatic void record_phase(int segment, bit high, real phase);
+    if (high) begin
+      if (segment_highs[segment] == 0 || phase < segment_shortest_high[segment])
+        segment_shortest_high[segment] = phase;
+      segment_high_sum[segment] += phase;
+      segment_highs[segment]++;
+    end else begin
+      if (segment_lows[segment] == 0 || phase < segment_shortest_low[segment])
+        segment_shortest_low[segment] = phase;
+      if (phase > segment_longest_low[segment])
+        segment_longest_low[segment] = phase;
+      segment_lows[segment]++;
+    end
+    if (phase < SHORTEST_PHASE)
+      segment_shorts[segment]++;
+  endfunction
 
   // Periods seen while the APB reset is watched
   bit  watching       = 0;
@@ -208,6 +272,7 @@ module mode_switch_tb;
 
   always @(mux_output) begin
     real phase;
+    int  segment;
     if (mux_output !== 1'b0 && mux_output !== 1'b1) begin
       if (powered)
         unknown_levels++;
@@ -215,7 +280,9 @@ module mode_switch_tb;
       last_rise = -1.0;
     end else begin
       if (last_edge >= 0.0) begin
-        phase = $realtime - last_edge;
+        phase   = $realtime - last_edge;
+        segment = phase_in_window ? window_segment : steady_segment;
+        record_phase(segment, mux_output == 1'b0, phase);
         if (mux_output == 1'b0 && phase < shortest_high) begin
           shortest_high    = phase;
           shortest_high_at = $realtime;
@@ -224,16 +291,18 @@ module mode_switch_tb;
           shortest_low    = phase;
           shortest_low_at = $realtime;
         end
-        if (mux_output == 1'b1 && changing && phase > changeover_low)
-          changeover_low = phase;
         if (phase < SHORTEST_PHASE) begin
           short_phases++;
-          if (short_phases <= 10)
-            $display("SHORT %0.3f ns: core_clk %s phase of %0.1f ps", $realtime, mux_output ? "low" : "high",
-                     phase * 1000.0);
+          if (short_phases <= 10 && mux_output == 1'b0)
+            $display("SHORT %0.3f ns: core_clk high phase of %0.1f ps in %s", $realtime, phase * 1000.0,
+                     segment_name(segment));
+          else if (short_phases <= 10)
+            $display("SHORT %0.3f ns: core_clk low phase of %0.1f ps in %s", $realtime, phase * 1000.0,
+                     segment_name(segment));
         end
       end
-      last_edge = $realtime;
+      last_edge       = $realtime;
+      phase_in_window = window_open;
       if (mux_output == 1'b1) begin
         if (watching && last_rise >= 0.0) begin
           watched_rises++;
@@ -705,30 +774,32 @@ module mode_switch_tb;
     bit [31:0] value;
     bit [1:0]  wanted;
     int        reads;
+    int        segment;
     realtime   started;
     real       new_period;
     settle();
-    wanted         = to_b ? 2'b10 : 2'b01;
-    new_period     = to_b ? PERIOD_B : PERIOD_A;
-    started        = $realtime;
-    changeover_low = 0.0;
-    changing       = 1;
+    wanted     = to_b ? 2'b10 : 2'b01;
+    new_period = to_b ? PERIOD_B : PERIOD_A;
+    segment    = to_b ? SWITCH_1 : SWITCH_2;
+    started    = $realtime;
+    open_window(segment);
     reg_write(12'h004, {31'd0, to_b});
     reads = 0;
     do begin
       reg_read(12'h008, value);
       reads++;
     end while (value[1:0] != wanted && reads < 40);
-    changing   = 0;
     lanes_on_b = to_b;
     check(value[1:0] == wanted, $sformatf("%s: RATE_STATUS shows the %s branch alone after %0.1f ns", tag,
                                           to_b ? "clk_b" : "clk_a", $realtime - started));
+    #(WINDOW_MARGIN * new_period);
+    close_window(to_b ? STEADY_B : STEADY_A);
 
     // The incoming branch waits for two of its own edges after the outgoing
     // one is off, so core_clk rests low for more than one new period.
-    check(changeover_low > new_period,
+    check(segment_longest_low[segment] > new_period,
           $sformatf("%s: core_clk low for %0.1f ps during the changeover, more than one new period", tag,
-                    changeover_low * 1000.0));
+                    segment_longest_low[segment] * 1000.0));
   endtask
 
   // An APB reset alone in mid-traffic must neither stop nor switch core_clk.
@@ -821,9 +892,79 @@ module mode_switch_tb;
   // Run
   // ===========================================================================
 
+  string corner;
+  real   held_low[2];
+  real   distortion_mean[2];
+  real   distortion_worst[2];
+
+  // Rounded to 1 fs, so that a distortion of zero does not print as -0.000
+  function automatic real picoseconds(real nanoseconds);
+    return $floor(nanoseconds * 1.0e6 + 0.5) / 1000.0;
+  endfunction
+
+  function automatic string phase_text(int count, real phase);
+    if (count == 0)
+      return "none";
+    return $sformatf("%0.2f", phase * 1000.0);
+  endfunction
+
+  function automatic string segment_fields(int segment);
+    return $sformatf(" %s_high_ps %s %s_low_ps %s", segment_name(segment),
+                     phase_text(segment_highs[segment], segment_shortest_high[segment]), segment_name(segment),
+                     phase_text(segment_lows[segment], segment_shortest_low[segment]));
+  endfunction
+
+  function automatic string held_fields(int n);
+    return $sformatf(" switch%0d_held_low_ns %0.3f switch%0d_held_low_clk_a %0.2f switch%0d_held_low_clk_b %0.2f",
+                     n + 1, held_low[n], n + 1, held_low[n] / PERIOD_A, n + 1, held_low[n] / PERIOD_B);
+  endfunction
+
   task automatic finish_run();
+    string summary;
+
     $display("FIGURE shortest_high_phase_ps %0.2f at %0.3f ns", shortest_high * 1000.0, shortest_high_at);
     $display("FIGURE shortest_low_phase_ps %0.2f at %0.3f ns", shortest_low * 1000.0, shortest_low_at);
+    $display("FIGURE data_errors %0d", errors);
+
+    // Phases by segment
+    for (int s = 0; s < SEGMENTS; s++) begin
+      if (s == STEADY_A || s == STEADY_B)
+        $display("INFO  %s: %0d high and %0d low phases, %0d under %0.1f ps", segment_name(s), segment_highs[s],
+                 segment_lows[s], segment_shorts[s], SHORTEST_PHASE * 1000.0);
+      else
+        $display("INFO  %s: %0d high and %0d low phases, %0d under %0.1f ps, window %0.3f to %0.3f ns",
+                 segment_name(s), segment_highs[s], segment_lows[s], segment_shorts[s], SHORTEST_PHASE * 1000.0,
+                 window_opened[s], window_closed[s]);
+      $display("FIGURE %s_shortest_high_ps %s", segment_name(s), phase_text(segment_highs[s],
+                                                                            segment_shortest_high[s]));
+      $display("FIGURE %s_shortest_low_ps %s", segment_name(s), phase_text(segment_lows[s], segment_shortest_low[s]));
+    end
+
+    // Time held low at each switch
+    for (int n = 0; n < 2; n++) begin
+      held_low[n] = segment_longest_low[n == 0 ? SWITCH_1 : SWITCH_2];
+      $display("FIGURE switch%0d_held_low_ns %0.3f", n + 1, held_low[n]);
+      $display("FIGURE switch%0d_held_low_clk_a_cycles %0.2f", n + 1, held_low[n] / PERIOD_A);
+      $display("FIGURE switch%0d_held_low_clk_b_cycles %0.2f", n + 1, held_low[n] / PERIOD_B);
+    end
+
+    // Duty-cycle distortion is taken against half the period driven on the
+    // PLL pin (444.45 ps and 666.65 ps), not against the limit, so that it
+    // shows the port buffer and rate mux alone.
+    for (int m = 0; m < 2; m++) begin
+      int  s;
+      real half;
+      real mean_high;
+      s         = (m == 0) ? STEADY_A : STEADY_B;
+      half      = (m == 0) ? PERIOD_A / 2 : PERIOD_B / 2;
+      mean_high = (segment_highs[s] > 0) ? segment_high_sum[s] / segment_highs[s] : half;
+      distortion_mean[m]  = mean_high - half;
+      distortion_worst[m] = (segment_highs[s] > 0) ? segment_shortest_high[s] - half : 0.0;
+      $display("FIGURE %s_mean_high_ps %0.3f", segment_name(s), picoseconds(mean_high));
+      $display("FIGURE %s_duty_distortion_mean_ps %0.3f", segment_name(s), picoseconds(distortion_mean[m]));
+      $display("FIGURE %s_duty_distortion_worst_ps %0.3f", segment_name(s), picoseconds(distortion_worst[m]));
+    end
+
     check(shortest_high >= SHORTEST_PHASE && unknown_levels == 0,
           $sformatf("shortest core_clk high phase %0.2f ps, at least %0.1f ps", shortest_high * 1000.0,
                     SHORTEST_PHASE * 1000.0));
@@ -832,6 +973,17 @@ module mode_switch_tb;
                     SHORTEST_PHASE * 1000.0));
     if (unknown_levels > 0)
       $display("INFO  core_clk was unknown %0d times after power-on", unknown_levels);
+
+    // Summary line
+    summary = $sformatf("SWITCH %s errors %0d", corner, errors);
+    summary = {summary, segment_fields(STEADY_A), segment_fields(STEADY_B)};
+    summary = {summary, segment_fields(SWITCH_1), held_fields(0)};
+    summary = {summary, segment_fields(SWITCH_2), held_fields(1)};
+    summary = {summary, $sformatf(" duty_a_mean_ps %0.3f duty_a_worst_ps %0.3f", picoseconds(distortion_mean[0]),
+                                  picoseconds(distortion_worst[0]))};
+    summary = {summary, $sformatf(" checks %0d/%0d %s", passed, passed + failed, failed == 0 ? "PASS" : "FAIL")};
+    $display("%s", summary);
+
     $display("%0d passed, %0d failed", passed, failed);
     if (vector_file != 0)
       $fclose(vector_file);
@@ -858,6 +1010,8 @@ module mode_switch_tb;
 
   initial begin
 `ifndef NETLIST
+    if (!$value$plusargs("corner=%s", corner))
+      corner = "RTL";
     model        = new();
     stream[UP]   = new(32'h5157_0001);
     stream[DOWN] = new(32'h5157_0002);
@@ -878,6 +1032,8 @@ module mode_switch_tb;
     if ($value$plusargs("vectors=%s", vector_path))
       vector_file = $fopen(vector_path, "w");
 `else
+    if (!$value$plusargs("corner=%s", corner))
+      corner = "netlist";
     if ($value$plusargs("vectors=%s", vector_path))
       vector_file = $fopen(vector_path, "r");
     if (vector_file == 0) begin
@@ -891,6 +1047,8 @@ module mode_switch_tb;
     expect_read(12'h004, 32'h0, 32'h1, "RATE after power-on");
     expect_read(12'h008, 32'h1, 32'h3, "RATE_STATUS after power-on");
     check(errors == 0, "power-on: RATE 0 and the clk_a branch alone enabled");
+    #(WINDOW_MARGIN * PERIOD_A);
+    close_window(STEADY_A);
     configure();
 
     // Mode A

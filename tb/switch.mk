@@ -30,13 +30,20 @@ define switch_run
 	$(2) > $(1).part 2>&1 && status=0 || status=$$?; \
 	echo "run time $$(( $$(date +%s) - start )) s, exit status $$status" >> $(1).part; \
 	mv $(1).part $(1); \
-	grep -E '^(PASS|FAIL|INFO|FIGURE|SHORT|ERROR)|passed, .* failed$$|^run time' $(1) | head -n 60 || true
+	grep -E '^(PASS|FAIL|INFO|FIGURE|SHORT|ERROR)|passed, .* failed$$|^run time' $(1) | head -n 100 || true; \
+	grep -E '^SWITCH ' $(1) || true
 endef
 
 # A run passes only on its own closing line with no failure.
 define switch_judge
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(1) || { echo "$(2): FAIL, see $(1)"; exit 1; }; \
 	echo "$(2): PASS"
+endef
+
+# A mode-switch log without its summary line fails, because the hand-off
+# record is read from that line.
+define switch_summary
+	grep -Eq '^SWITCH ' $(1) || { echo "$(2): FAIL, no SWITCH summary line in $(1)"; exit 1; }
 endef
 
 # ------------------------------------------------------------------------------
@@ -48,9 +55,10 @@ SWITCH_RTL_LOG := $(SWITCH_BUILD)/rtl/run.log
 $(SWITCH_RTL_LOG): tb/mode_switch_tb.sv tb/shispare_la_model.sv $(SWITCH_RTL) $(SWITCH_MODELS)
 	@mkdir -p $(SWITCH_BUILD)/rtl
 	@$(call switch_verilate,$(SWITCH_BUILD)/rtl,.)
-	@$(call switch_run,$@,$(SWITCH_BUILD)/rtl/obj/mode_switch_tb +vectors=$(SWITCH_BUILD)/rtl/vectors.txt)
+	@$(call switch_run,$@,$(SWITCH_BUILD)/rtl/obj/mode_switch_tb +corner=RTL +vectors=$(SWITCH_BUILD)/rtl/vectors.txt)
 
 mode-switch: $(SWITCH_RTL_LOG)
+	@$(call switch_summary,$<,mode-switch)
 	@$(call switch_judge,$<,mode-switch)
 
 # The same bench with credits returned at 30% of packet starts, so that VCs run
@@ -59,9 +67,10 @@ SWITCH_CREDIT_LOG := $(SWITCH_BUILD)/credit/run.log
 
 $(SWITCH_CREDIT_LOG): $(SWITCH_RTL_LOG)
 	@mkdir -p $(@D)
-	@$(call switch_run,$@,$(SWITCH_BUILD)/rtl/obj/mode_switch_tb +credit_percent=30 +vectors=$(@D)/vectors.txt)
+	@$(call switch_run,$@,$(SWITCH_BUILD)/rtl/obj/mode_switch_tb +corner=RTL +credit_percent=30 +vectors=$(@D)/vectors.txt)
 
 mode-switch-credit: $(SWITCH_CREDIT_LOG)
+	@$(call switch_summary,$<,mode-switch-credit)
 	@$(call switch_judge,$<,mode-switch-credit)
 
 # ------------------------------------------------------------------------------
@@ -102,7 +111,7 @@ $(SWITCH_NET)/%/run.log: $(SWITCH_RTL_LOG) $(SWITCH_DATABASE) tb/mode_switch_tb.
 	iverilog -g2012 -gspecify -DNETLIST -s mode_switch_tb -o $(@D)/sim.vvp tb/mode_switch_tb.sv $(@D)/netlist.v \
 	  $(@D)/cells.v > $(@D)/compile.log 2>&1 || { grep -v warning $(@D)/compile.log | head -n 30; exit 1; }; \
 	echo "INFO  $*: compiled in $$((SECONDS - start)) s" >> $(@D)/steps.log; start=$$SECONDS; \
-	vvp -n $(@D)/sim.vvp +vectors=$(SWITCH_BUILD)/rtl/vectors.txt 2>&1 \
+	vvp -n $(@D)/sim.vvp +corner=$* +vectors=$(SWITCH_BUILD)/rtl/vectors.txt 2>&1 \
 	  | perl -MTime::HiRes=time -ne 'BEGIN { $$| = 1; $$t = time } print STDOUT $$_; printf STDERR "%8.1f %s", time - $$t, $$_' \
 	  > $(@D)/run.log.part 2> $(@D)/timeline.log && status=0 || status=$$?; \
 	cat $(@D)/steps.log $(@D)/run.log.part > $(@D)/run.log.full; \
@@ -118,9 +127,12 @@ mode-switch-netlist: $(SWITCH_RTL_LOG)
 	@status=0; \
 	for corner in SS FF; do \
 	  echo "mode-switch-netlist: $$corner corner"; \
-	  grep -E '^(PASS|FAIL|INFO|FIGURE|SHORT|ERROR)|passed, .* failed$$|^run time' $(SWITCH_NET)/$$corner/run.log | head -n 60; \
+	  grep -E '^(PASS|FAIL|INFO|FIGURE|SHORT|ERROR)|passed, .* failed$$|^run time' $(SWITCH_NET)/$$corner/run.log | head -n 100; \
 	  grep -Eq '^[0-9]+ passed, 0 failed$$' $(SWITCH_NET)/$$corner/run.log || status=1; \
+	  grep -Eq '^SWITCH ' $(SWITCH_NET)/$$corner/run.log \
+	    || { echo "mode-switch-netlist: no SWITCH summary line at $$corner"; status=1; }; \
 	done; \
+	grep -hE '^SWITCH ' $(SWITCH_NET)/SS/run.log $(SWITCH_NET)/FF/run.log || true; \
 	if [ $$status -ne 0 ]; then echo "mode-switch-netlist: FAIL"; exit 1; fi; \
 	echo "mode-switch-netlist: PASS"
 
