@@ -6,14 +6,18 @@
 # Test controls
 # ------------------------------------------------------------------------------
 
-# test_mode low selects the PLL branches of the rate mux and the functional
-# trace and APB clocks.
+# Hold test_mode at 0, which is its only value in this mode. The rate mux then
+# passes the PLL branches and the trace and APB test clock muxes pass their
+# functional clocks.
 set_case_analysis 0 [get_ports test_mode]
 
-# scan_en low keeps every scan flop and clock gate in capture.
+# Hold scan_en at 0. Every scan flop then takes D and every clock gate follows
+# its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
-# The scan clock and scan inputs are idle outside shift.
+# Tie scan_clk and scan_in low because the tester leaves them idle outside
+# shift. This removes the scan branch of the rate mux, the scan inputs of both
+# test clock muxes and the paths from scan_in to the chain heads.
 set_case_analysis 0 [get_ports {scan_clk scan_in[*]}]
 
 # ------------------------------------------------------------------------------
@@ -27,12 +31,14 @@ set rate_mux_output u_rate_mux.u_join/Y
 set branch_gate(clk_a) u_rate_mux.u_gate_a
 set branch_gate(clk_b) u_rate_mux.u_gate_b
 
+# Core clock at the NAND3 join, following the selected PLL clock
 create_generated_clock -name core_clk -combinational \
   -source [get_ports $core_source] -master_clock [get_clocks $core_source] \
   [get_pins $rate_mux_output]
 
-# The unselected PLL clock is stopped at its branch gate, so that its enable
-# is still checked on the gate but the clock never reaches the core.
+# Stop the unselected PLL clock at the output of its NAND2 branch gate. Its
+# enable keeps the gating check on that gate, and the clock never reaches the
+# join or the core_clk tree.
 set_sense -type clock -stop_propagation -clocks [get_clocks $stopped_source] \
   [get_pins $branch_gate($stopped_source)/Y]
 
@@ -67,44 +73,53 @@ source constraints/electrical.sdc
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Trace FIFO write pointer (Gray) and held read data into the read side.
+# Every crossing is bounded to one clk_a period without clock latency, which
+# keeps the bits of a Gray pointer or a held bus within one cycle of the
+# receiving clock. The receiving flops sample at any phase of an unrelated
+# clock, and none of the crossings has a hold check.
+
+# Gray write pointers of both trace FIFOs into their trace_clk synchronizers,
+# and scan chain links into trace_clk flops, which are idle outside shift
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks trace_clk]
-# Trace FIFO write pointer (Gray) and held read data into the read side.
+# No hold check on the write pointers and chain links into trace_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks trace_clk]
 
-# Trace FIFO read pointer (Gray) back to the write side.
+# Gray read pointers of both trace FIFOs back into their core_clk synchronizers
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks trace_clk] -to [get_clocks core_clk]
-# Trace FIFO read pointer (Gray) back to the write side.
+# No hold check on the read pointers into core_clk
 set_false_path -hold -from [get_clocks trace_clk] -to [get_clocks core_clk]
 
-# Bridge request with its qualified address and write data.
+# Bridge request into its synchronizer, and the address, write flag and write
+# data that the request qualifies, which must settle before it is seen
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-# Bridge request with its qualified address and write data.
+# No hold check on the bridge request and operands into core_clk
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
-# Bridge acknowledge with qualified read data, and the event Gray counters.
+# Bridge acknowledge into its synchronizer, the read data and error that it
+# qualifies into apb_rdata and apb_slverr, the event Gray counters into
+# their synchronizers, and scan chain links into apb_clk flops
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-# Bridge acknowledge with qualified read data, and the event Gray counters.
+# No hold check on the acknowledge, read data, Gray counters and chain links
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# Rate select into the synchronizer of each PLL branch.
+# RATE select into the select synchronizer of each PLL branch
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks {clk_a clk_b}]
-# Rate select into the synchronizer of each PLL branch.
+# No hold check on the rate select into either branch
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks {clk_a clk_b}]
 
-# Branch enables into the synchronizer of the other branch.
+# Branch A enable into its synchronizer in branch B
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_a] -to [get_clocks clk_b]
-# Branch enables into the synchronizer of the other branch.
+# No hold check on the branch A enable into branch B
 set_false_path -hold -from [get_clocks clk_a] -to [get_clocks clk_b]
 
-# Branch enables into the synchronizer of the other branch.
+# Branch B enable into its synchronizer in branch A
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_b] -to [get_clocks clk_a]
-# Branch enables into the synchronizer of the other branch.
+# No hold check on the branch B enable into branch A
 set_false_path -hold -from [get_clocks clk_b] -to [get_clocks clk_a]
 
-# Raw branch enables into the RATE_STATUS synchronizer.
+# Both branch enables into the RATE_STATUS synchronizer on apb_clk
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks {clk_a clk_b}] -to [get_clocks apb_clk]
-# Raw branch enables into the RATE_STATUS synchronizer.
+# No hold check on the branch enables into RATE_STATUS
 set_false_path -hold -from [get_clocks {clk_a clk_b}] -to [get_clocks apb_clk]
 
 # ------------------------------------------------------------------------------
@@ -113,16 +128,15 @@ set_false_path -hold -from [get_clocks {clk_a clk_b}] -to [get_clocks apb_clk]
 
 set reset_ports [get_ports {core_rst_n trace_rst_n apb_rst_n}]
 
-# The resets are asynchronous at the pins and reach only reset synchronizers
-# and the power-on term of the rate mux. The zero input delay only gives the
-# timer a start point for the bound below.
+# The reset pins are asynchronous and reach only the first flop of the nine
+# reset synchronizers. A zero input delay on core_clk gives them a start point.
 set_input_delay 0.0 -clock core_clk $reset_ports
 
-# The resets are asynchronous at the pins and reach only reset synchronizers
-# and the power-on term of the rate mux.
+# Reset pins to the synchronizers of every domain, core_clk included, bounded
+# to one clk_a period. A late pin only moves the synchronized reset by a cycle.
 set_max_delay 888.9 -ignore_clock_latency -from $reset_ports
-# The resets are asynchronous at the pins and reach only reset synchronizers
-# and the power-on term of the rate mux.
+
+# No hold check from the reset pins, which each synchronizer samples at any phase
 set_false_path -hold -from $reset_ports
 
 # ------------------------------------------------------------------------------
@@ -154,8 +168,10 @@ set_output_delay {*}$apb_clock -min 0.0    $apb_outputs
 
 set scan_outputs [get_ports {scan_out[*]}]
 
-# Outside shift, scan_out shows the last flop of each chain and nothing
-# samples it. The output delay gives the timer an end point; the false path
-# keeps these ports from being timed against a functional clock.
+# Outside shift, scan_out shows the last flop of each chain. The zero output
+# delay on core_clk only gives the timer an end point.
 set_output_delay 0.0 -clock core_clk $scan_outputs
+
+# Nothing samples scan_out outside shift, so the paths from the chain ends to
+# scan_out are not timed against a functional clock.
 set_false_path -to $scan_outputs

@@ -767,8 +767,11 @@ apb_ready low and is completed once the reset has ended. A core-register access 
 apb_clk cycles after core_rst_n rises may end with PSLVERR, and later ones complete normally. After trace_rst_n rises,
 valid stays low until the FIFO holds a record written after both sides left reset.
 
-14. Crossings
-=============
+14. Crossings and exceptions
+============================
+
+14.1 Crossings
+--------------
 
 Every clock-domain crossing is listed below with its scheme. Each data crossing is bounded by set_max_delay
 -ignore_clock_latency of at most 0.8889 ns, with its hold path declared false, and each constraint carries a written
@@ -832,6 +835,146 @@ reason. test_mode and scan_en are static in every mode.
      - reset_sync (section 13.1)
 
 A reset of either end of a crossing returns both ends to idle.
+
+14.2 Exceptions
+---------------
+
+The SDC holds no clock groups and no multicycle paths. Every crossing bound is one clk_a period (888.9 ps) without
+clock latency, which keeps the bits of a Gray pointer or a held bus within one cycle of the receiving clock. No
+crossing has a hold check, because the receiving flop samples it at any phase. The FIFO read data crosses inside the
+two-clock macro, whose write port is timed on core_clk and read port on trace_clk, so no timed path joins the two
+clocks there.
+
+Scan chains pass from one domain to another through lockup latches, and the chain ends follow the stitching. In mode_a
+and mode_b these links are idle because scan_en is 0. A link is covered by the crossing bound of its clock pair where
+the SDC has one, and a link between two clocks without a bound (trace_clk into apb_clk) is timed as an ordinary path.
+
+Every exception of the three modes is listed below with the paths it covers, its reason, and what justifies it where
+its paths start and end on the same clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 11 25 26 18
+
+   * - Exception
+     - Modes
+     - Paths
+     - Reason
+     - Within one clock
+   * - set_case_analysis 0 on test_mode
+     - mode_a, mode_b
+     - Scan branch of the rate mux and scan_clk inputs of the two test clock muxes
+     - test_mode is static and low in functional operation.
+     - No path
+   * - set_case_analysis 0 on scan_en
+     - mode_a, mode_b
+     - SE pins of every scan flop and clock gate
+     - scan_en is static and low in functional operation.
+     - No path
+   * - set_case_analysis 0 on scan_clk and scan_in
+     - mode_a, mode_b
+     - scan_clk branches of the three clock muxes, scan_in to the chain heads
+     - The tester leaves both idle outside shift.
+     - No path
+   * - set_sense -stop_propagation
+     - mode_a (clk_b), mode_b (clk_a)
+     - The unselected PLL clock beyond its branch gate (u_rate_mux.u_gate_b/Y or u_rate_mux.u_gate_a/Y)
+     - Only the selected branch drives core_clk. The stopped clock still sets the gating check of its own gate.
+     - No path
+   * - set_max_delay 888.9 and set_false_path -hold, core_clk to trace_clk
+     - mode_a, mode_b
+     - Gray write pointers of both FIFOs into their trace_clk synchronizers, scan chain links into trace_clk
+     - Asynchronous clocks. A pointer step lands within one trace_clk cycle.
+     - No
+   * - set_max_delay 888.9 and set_false_path -hold, trace_clk to core_clk
+     - mode_a, mode_b
+     - Gray read pointers of both FIFOs into their core_clk synchronizers
+     - Asynchronous clocks. A pointer step lands within one core_clk cycle.
+     - No
+   * - set_max_delay 888.9 and set_false_path -hold, apb_clk to core_clk
+     - mode_a, mode_b
+     - Bridge request into u_bridge.u_request_sync, and address, write flag and write data into the core side
+     - Asynchronous clocks. The operands settle before the synchronized request is seen.
+     - No
+   * - set_max_delay 888.9 and set_false_path -hold, core_clk to apb_clk
+     - mode_a, mode_b
+     - Bridge acknowledge into u_bridge.u_acknowledge_sync, read data and error into apb_rdata and apb_slverr, event
+       Gray counters into u_counters.u_gray_sync, scan chain links into apb_clk
+     - Asynchronous clocks. The read data settles before the synchronized acknowledge is seen, and a Gray counter
+       step lands within one apb_clk cycle.
+     - No
+   * - set_max_delay 888.9 and set_false_path -hold, apb_clk to clk_a and clk_b
+     - mode_a, mode_b
+     - RATE select into u_rate_mux.u_select_sync_a and u_rate_mux.u_select_sync_b
+     - Asynchronous clocks, one bit into a 2-flop synchronizer.
+     - No
+   * - set_max_delay 888.9 and set_false_path -hold, clk_a to clk_b
+     - mode_a, mode_b
+     - Branch A enable into u_rate_mux.u_enable_a_sync_b
+     - Asynchronous PLL clocks, one bit into a 2-flop synchronizer.
+     - No
+   * - set_max_delay 888.9 and set_false_path -hold, clk_b to clk_a
+     - mode_a, mode_b
+     - Branch B enable into u_rate_mux.u_enable_b_sync_a
+     - Asynchronous PLL clocks, one bit into a 2-flop synchronizer.
+     - No
+   * - set_max_delay 888.9 and set_false_path -hold, clk_a and clk_b to apb_clk
+     - mode_a, mode_b
+     - Both branch enables into u_apb.u_enabled_sync (RATE_STATUS)
+     - Asynchronous clocks, one 2-flop synchronizer per bit.
+     - No
+   * - set_input_delay 0 (core_clk) on the reset pins
+     - mode_a, mode_b
+     - core_rst_n, trace_rst_n and apb_rst_n to the first flop of the nine reset synchronizers
+     - The pins are asynchronous. The zero delay only gives the bound below a start point.
+     - Not a relaxation
+   * - set_max_delay 888.9 -from and set_false_path -hold -from the reset pins
+     - mode_a, mode_b
+     - The same paths, into core_clk, trace_clk, apb_clk, clk_a and clk_b
+     - Asynchronous pins. A late pin only moves the synchronized reset by one cycle of its domain.
+     - Yes, into u_core_reset_core, u_trace_reset_core and u_apb_reset_core. No proof or testbench assertion
+       covers it.
+   * - set_output_delay 0 (core_clk) on scan_out
+     - mode_a, mode_b
+     - Last flop of each chain to scan_out
+     - The zero delay only gives the false path below an end point.
+     - Not a relaxation
+   * - set_false_path -to scan_out
+     - mode_a, mode_b
+     - Last flop of each chain to scan_out
+     - Nothing samples scan_out outside shift (interface specification, section 2).
+     - No while every chain ends on an apb_clk flop, as in the final database of run 13
+   * - set_case_analysis 1 on test_mode
+     - scan_shift
+     - Rate mux and both test clock muxes, which pass scan_clk
+     - test_mode is static and high in shift.
+     - No path
+   * - set_case_analysis 1 on scan_en
+     - scan_shift
+     - SE pins of every scan flop, which takes SI, and of every clock gate, which is open
+     - scan_en is static and high in shift.
+     - No path
+   * - set_case_analysis 0 on clk_a, clk_b, trace_clk and apb_clk
+     - scan_shift
+     - The functional clock pins
+     - The tester stops them low while it shifts.
+     - No path
+   * - set_input_delay -max 2.0 ns and -min 0 (scan_clk) on scan_in and the reset pins
+     - scan_shift
+     - scan_in to the chain heads, reset pins to the D pins of the first reset synchronizer flops
+     - The tester drives every input from scan_clk with 2.0 ns outside the block (section 18.5).
+     - Timed in full on scan_clk
+   * - set_output_delay -max 2.0 ns and -min 0 (scan_clk) on scan_out
+     - scan_shift
+     - Last flop of each chain to scan_out
+     - The tester samples every output 2.0 ns before the next scan_clk edge (section 18.5).
+     - Timed in full on scan_clk
+
+Only the reset bound has paths that start and end on one clock, from the reset pins to the three core_clk
+synchronizers. No formal proof or testbench assertion covers the arrival time of a reset pin. The resets run of the
+testbench releases each reset at one phase in RTL simulation and checks the behaviour that follows, not the timing of
+the pin. The relaxation rests on the structure of section 13.1, in which a reset pin reaches nothing but the first
+flop of a reset synchronizer.
 
 15. Memories
 ============
