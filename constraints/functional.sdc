@@ -31,7 +31,7 @@ set rate_mux_output u_rate_mux.u_join/Y
 set branch_gate(clk_a) u_rate_mux.u_gate_a
 set branch_gate(clk_b) u_rate_mux.u_gate_b
 
-# Core clock at the NAND3 join, following the selected PLL clock
+# Core clock at the NAND2 join, following the selected PLL clock
 create_generated_clock -name core_clk -combinational \
   -source [get_ports $core_source] -master_clock [get_clocks $core_source] \
   [get_pins $rate_mux_output]

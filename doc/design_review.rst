@@ -5,11 +5,17 @@ Shispare-LA design review
 1. Findings
 ===========
 
-The plan was reviewed against the requirements before any design work. Concrete cases were worked through it step
-by step, its budgets were recomputed, and only faults that could be shown with a failing case were reported. Findings 1 to 15 come from that review. Findings 16 to 21 are faults found later in the replay,
-extraction, reset and clocking rules. Findings 22 to 26 are counterexamples from the Murphi models of the replay
-protocol and the extractor pipeline, and each of them is also a testbench case. Every fix is now part of the
-Shispare-LA specification, and the runs named in the last column are those of its section 19.
+The plan was reviewed against the requirements before any design work. Concrete cases were worked through it step by
+step, its budgets were recomputed, and only faults that could be shown with a failing case were reported. Findings 1
+to 15 come from that review. Findings 16 to 21 are faults found later in the replay, extraction, reset and clocking
+rules. Findings 22 to 26 are counterexamples from the Murphi models of the replay protocol and the extractor pipeline,
+and each of them is also a testbench case. Findings 27 to 31 come from a review of the clock structure of sections
+12.3 and 18.3 before its flow change. Findings 27, 28 and 31 were read with OpenSTA at SS in mode_a on placement
+estimates, on a trial tree that the new tree step (top levels by the flow, leaves by the tree builder) built on a
+placed database of commit abb0da8, which still had the NAND2 and NAND3 rate mux. Findings 29 and 30 were computed by
+OpenSTA from the kit Liberty alone, with the new rate mux cells. The fixes of findings 1 to 26 are part of the
+Shispare-LA specification, and the runs named in the last column are those of its section 19. The fixes of findings 27
+to 31 are not yet in the specification.
 
 The findings are listed below.
 
@@ -202,3 +208,60 @@ The findings are listed below.
        sequence number and offset stay those of the header's flit. The checkpoint word no longer holds a pending
        offset or replay flag.
      - Murphi model extractor_pipeline, +test=replay
+   * - 27
+     - The stage budget does not fit the floorplan. On the trial tree the root sits at the centre of the core_clk
+       registers (107.8, 93.7 um) and two of its four top buffers stand 119 um away along the routing, so the stages
+       read 60.8 ps for the trunk (budget 50), 69.1 to 85.9 ps from the root to the top buffers (45) and 49.8 to 73.0
+       ps from the top buffers to the nodes (45). On the path to u_down.u_credit.available[20] these three levels take
+       212.7 ps against 140 ps, and the latest core_clk register reads 416.7 ps. Taking off the 15.5 to 22.3 ps by
+       which run 13's tree-stage figures exceeded its extraction still leaves about 395 ps. The tree below the shared
+       root is about 248 ps, not the 230 ps that the usable period of section 18.2 assumes.
+     - High
+     - Each stage is budgeted from its wire length in the fixed floorplan and from measured stage delays, and the
+       upper levels are cut or shortened until the sum is 350 ps at SS on an extracted database. The 350 ps target
+       stays open until then, and section 18.2 is recomputed with the measured tree depth.
+     - Stage walk on the tree stage's database, make clock-report on the extracted final database in both modes
+   * - 28
+     - Registers do not all see the same number of stages. The read gates of u_up.u_tracker.u_channel are split by
+       halving their registers by count, g_capture[3] into 12 groups and g_capture[2] into 9, each group with its own
+       copy of the gate, and three copies (g_capture[3] copies 7 and 8, g_capture[2] copy 20) drive a single register
+       each. The tree builder skips a net with one sink, so these three registers hang directly on an ICGx5 copy and
+       read 328.6 to 330.1 ps, while every other core_clk register reads 350.5 ps or later. Skew is 88.1 ps with them
+       and about 66 ps without them. Elsewhere about 800 registers get three levels of the tree builder below their
+       leaf driver, against the one or two of the stage table.
+     - High
+     - A group below a minimum size joins the nearest group of the same gate, or its copy drives it through a fixed
+       buffer. The level count below every leaf driver and gate copy is reported after the trees are built and must be
+       equal. One group size is stated, since the flow takes gated groups of at most 128 registers and the
+       specification says 200.
+     - make clock-report (skew at SS and FF), a level count in the tree stage's log
+   * - 29
+     - The rate mux match cannot hold as drawn. u_gate_a drives pin B of u_join (0.50 fF) and u_join drives the first
+       trunk BUFx24 (2.35 fF), so the pin loads alone differ by 1.85 fF against the 0.5 fF rule. The input slews
+       differ too (10.4 and 9.9 ps at u_gate_a/B, 20.1 and 16.9 ps at u_join/B at SS). The rise-fall difference is 2.7
+       ps in the join and 1.3 ps in the gate, so they do not cancel. With a BUFx2 port driver, the LVT BUFx2 port
+       buffer and 0.3 fF of wire on each net, the core_clk low phase is 443.92 ps at SS and the high phase 444.36 ps
+       at FF, both shorter than half a clk_a period.
+     - High
+     - u_join drives a load equal to that of u_gate_a (one NAND2xp5 pin ahead of the trunk buffer), so that both
+       stages see the same load and slew. The loads and slews are checked on the placed netlist, and the phases are
+       accepted only from the netlist bench at SS and FF.
+     - make mode-switch-netlist at SS and FF
+   * - 30
+     - The first stage is budgeted without the test clock mux of branch B. In mode_b core_clk passes the port buffer,
+       the AO22x2 of u_test_clock_b, the NAND2x1 gate and pin A of the NAND2xp5 join. At SS this takes 89.7 ps to the
+       join output against 62.2 ps from clk_a and the 70 ps of the stage table, so every core_clk register reads about
+       27 ps later in mode_b than in mode_a on the same tree, and the 350 ps target applies in both modes.
+     - Medium
+     - The stage table gives the first stage for each mode, and the tree is budgeted from the slower one (mode_b)
+     - make clock-report in mode_b at SS
+   * - 31
+     - The rule for judging the tree stage is undefined. It adds an offset that the clock report gives for the same
+       tree, but the report gives no offset, only arrivals on placement estimates or on a SPEF, and no extraction of a
+       tree exists at the tree stage. Run 13's two readings of one tree differ by 15.5 ps at the earliest register and
+       22.3 ps at the latest. A tree whose latest register reads 370 ps at the tree stage passes with the larger
+       (347.7 ps) and fails with the smaller (354.5 ps).
+     - Medium
+     - The tree stage is judged against a single stated margin below 350 ps, and the target itself is judged only on
+       the extracted final database
+     - make clock-report on the extracted final database

@@ -638,17 +638,23 @@ unselected source is stopped at its branch gate, so the gating checks of both br
 12.3 Rate mux
 -------------
 
-rate_clock_mux is a glitch-free mux of clk_a and clk_b with a third, static branch for scan_clk. Each PLL branch
-synchronizes the rate select and the other branch's enable into its own clock with two rising-edge flops each, and a
-falling-edge flop forms the branch enable from them. The branch gate is a NAND2 of the clock and the enable, and a
-NAND3 joins the three branch gates. Every core_clk edge therefore passes one rising and one falling transition, and
-the cells are sized so that the rise and fall delays match and the duty cycle is kept. A branch enables only after it
-has seen the other branch's enable low through its own synchronizer, so one branch is always off before the other
-turns on.
+rate_clock_mux is a glitch-free mux of clk_a and clk_b, through which scan_clk also passes in test mode. Each PLL
+branch synchronizes the rate select and the other branch's enable into its own clock with two rising-edge flops each,
+and a falling-edge flop forms the branch enable from them. The branch gate is a NAND2 of the clock and the enable, and
+a NAND2 joins the two branch gates. A branch enables only after it has seen the other branch's enable low through its
+own synchronizer, so one branch is always off before the other turns on.
 
-test_mode is static. It holds both PLL branch gates off and turns the scan branch gate on directly, without passing
-the branch synchronizers. The mux cells are instantiated by name and kept from optimization. The flops of the mux
-are clocked by the PLL clocks and are not scanned, and no reset but the power-on term acts on them (section 13).
+Every core_clk edge from clk_a passes one rising and one falling transition, one in the branch gate and one in the
+join. The duty cycle is kept when the two stages have the same rise-fall difference, so the branch gate and the join
+of branch A are the same cell (NAND2xp5 in LVT), with the clock on pin B of each. Their loads differ (the join drives
+the first trunk buffer), so the port buffer ahead of them is chosen for the least remaining difference at SS and FF
+together.
+Branch B needs no such matching, because a mode B phase is about 667 ps.
+
+test_mode is static. It holds the branch A gate off, selects scan_clk in a test clock mux ahead of the branch B gate
+and holds that gate open, without passing the branch synchronizers. The scan path is kept out of the matched pair of
+branch A in this way. The mux cells are instantiated by name and kept from optimization. The flops of the mux are
+clocked by the PLL clocks and are not scanned, and no reset but the power-on term acts on them (section 13).
 
 The enables change only while their clock is low, so the branch NAND2 gates get clock-gating setup and hold checks of
 the AND type, as described in Clock gating check on AND, OR and mux cells (the section on the AND gate). These checks
@@ -1315,22 +1321,61 @@ left for clock-to-output, logic, wire and setup. The same steps give 1,210 ps in
 18.3 Insertion delay
 --------------------
 
-Insertion delay is measured from the clock port to the register clock pins. For core_clk it is budgeted as 120 ps from
-clk_a or clk_b to the tree root (port buffer, NAND2 branch gate and NAND3 join) and at most 230 ps of tree, which is
-the 350 ps target. The root sits at the centre of the sinks, and the trunk runs on M6 and M7. The trunk and tree
-buffers are SLVT, for insertion delay. trace_clk
-has the same budget with its test clock mux in place of the rate mux. Skew is held to 80 ps over register clock pins.
-Macro clock pins may be clocked early for hold at their inputs and are left out of the skew figure. A trial clock tree
-on the first placement confirms the budget before routing. In scan_shift every tree hangs on scan_clk and the port
+Insertion delay is measured from the clock port to the register clock pins, on the final database with its extracted
+parasitics. Skew is held to 80 ps over register clock pins. Macro clock pins may be clocked early for hold at their
+inputs and are left out of the skew figure. trace_clk has the budget of core_clk, with its test clock mux in place of
+the rate mux.
+
+The core_clk tree has a fixed structure, so that every register sees the same number of stages. The trunk runs from
+the rate mux at the west edge to a root buffer at the centre of the core_clk registers. The upper levels are placed
+by the flow at computed points. Each level splits its loads in halves across their longer side, down to groups of a
+set size, and puts one buffer at the centre of each group. Ungated registers are taken in groups of at most 200, and
+the registers of each clock gate in groups of at most 128, each group at most 40 um across. An ungated group gets a
+leaf driver of its own. Each clock gate is copied by location, one copy for each group
+of its registers, with the same enable and SE pins, so that a gated group has the same stages as an ungated one and
+its gate stands where the leaf driver of an ungated group would. The tree builder then builds only the short trees
+below each leaf driver and gate copy. The trunk and the upper nets carry a non-default rule of double width and
+spacing. The trunk and tree buffers are SLVT.
+
+The stage budget at SS in mode_a is listed below. It adds up to 350 ps on the extracted database, and the target is
+judged only there. The tree stage is judged on placement estimates, which on run 13's tree read the latest register
+41.6 ps later and the skew 26.7 ps larger than the extraction of the same tree did. A tree is therefore taken to
+routing only if its estimate is within 350 + 40 ps and 80 + 25 ps. In mode_b the first stage also passes the test
+clock mux of branch B (section 12.3), which adds about 27 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 44 12
+
+   * - Stage
+     - Cells
+     - Budget
+   * - Port to rate mux output
+     - Port buffer, NAND2 branch gate and NAND2 join (section 12.3)
+     - 70 ps
+   * - Trunk, mux output to root input
+     - One BUFx24 beside the join, about 100 um of wire
+     - 50 ps
+   * - Root to top buffers
+     - Root BUFx24 driving four top buffers
+     - 45 ps
+   * - Top buffers to nodes
+     - BUFx24, eight nodes each
+     - 45 ps
+   * - Nodes to leaf drivers and gate copies
+     - BUFx24 driving BUFx12f leaf drivers and ICGx5 gate copies
+     - 40 ps
+   * - Leaf driver or gate copy to register clock pins
+     - The cell itself and the tree builder's one to three levels below it
+     - 100 ps
+   * - Total
+     - 
+     - 350 ps
+
+A trial clock tree on the first placement confirms the budget before routing. In scan_shift every tree hangs on scan_clk and the port
 budgets count from the mean register arrival, which the core_clk tree sets; a chain of buffers on the trace test
 clock mux's scan_clk input, which no functional mode uses, brings the trace registers' mean arrival at FF to that
 mean (17 buffers in run 09), so that shift-mode hold repair puts no delay on the trace data outputs.
-
-Each clock gate adds its own delay and the tree behind it, so the gated registers land late. The flow feeds the gates
-from tap buffers hung high on the core_clk tree; gates that stand together share one tap, placed part of the way from
-its driver to them, so that the tap wires are not all charged from one spot at the tree root, and the 16 row gates of
-each flit hold buffer hang on the trunk's end itself. A leaf buffer whose sinks stand in groups apart is split into one
-leaf a group, with no added stage.
 
 18.4 Paths
 ----------

@@ -137,12 +137,12 @@ note "[llength $macro_pins] macro clock pins taken off"
 
 # The rate mux flops get a buffer of their own, so that each port buffer
 # drives its branch gate alone.
-foreach gate {u_rate_mux.u_gate_a u_rate_mux.u_gate_b} {
-  set net   [get_nets -of_objects [get_pins $gate/B]]
+foreach {input name} {u_rate_mux.u_gate_a/B flop_clock_a u_rate_mux.u_test_clock_b.u_select/A1 flop_clock_b} {
+  set net   [get_nets -of_objects [get_pins $input]]
   set flops [get_pins -of_objects $net -filter "direction == input && is_clock"]
-  lassign [center_of [$block findInst $gate]] x y
+  lassign [center_of [$block findInst [lindex [split $input /] 0]]] x y
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $flops -location [list [expr {$x + 2.0}] $y] \
-    -buffer_name [string map {u_gate_ flop_clock_} $gate]
+    -buffer_name u_rate_mux.$name
 }
 
 # ------------------------------------------------------------------------------
@@ -171,7 +171,7 @@ note [format "%d core_clk registers, centre (%.1f, %.1f) um, rate mux at (%.1f, 
   $sinks $root_x $root_y $mux_x $mux_y]
 
 # Each trunk buffer takes every load of the net before it. The first stands
-# beside the NAND3 join, which cannot drive a long wire.
+# beside the NAND2 join, which cannot drive a long wire.
 set trunk_net [get_nets -of_objects [get_pins u_rate_mux.u_join/Y]]
 set trunk_nets {}
 set stage 0
@@ -217,16 +217,203 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Core clock tree
+# ------------------------------------------------------------------------------
+
+# CORE_TREE selects how the core_clk tree is built: "own" places the upper
+# levels and the leaf drivers by script and copies each clock gate by
+# location, "copies" copies the gates and leaves the rest to the tree builder,
+# and "builder" leaves the whole tree to it, gates behind their own trees.
+# Run 14 records the three on one placement.
+
+# Splits points {item x y} in halves across their longer side until each
+# part holds at most size points and spans at most span um. Returns the parts.
+proc bisect {points size span} {
+  if {![llength $points]} {
+    return {}
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $size && ([llength $points] == 1 || max($width, $height) <= $span)} {
+    return [list $points]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [bisect [lrange $sorted $half end] $size $span]]
+}
+
+proc centroid {points} {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach point $points {
+    set x_sum [expr {$x_sum + [lindex $point 1]}]
+    set y_sum [expr {$y_sum + [lindex $point 2]}]
+  }
+  return [list [expr {$x_sum / [llength $points]}] [expr {$y_sum / [llength $points]}]]
+}
+
+# Puts a new buffer of master at the centroid of the points, which are input
+# pins (dbITerm) moved from their nets to the buffer's output. Returns the
+# buffer's input pin as a new point {iterm x y}.
+set ::tree_buffers 0
+proc drive_group {master prefix points} {
+  set block [ord::get_db_block]
+  lassign [centroid $points] x y
+  set name ${prefix}_$::tree_buffers
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm Y] connect $output
+  foreach point $points {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr ::tree_buffers
+  return [list [$buffer findITerm A] $x $y]
+}
+
+proc pin_point {iterm} {
+  lassign [center_of [$iterm getInst]] x y
+  return [list $iterm $x $y]
+}
+
+if {$::env(CORE_TREE) in {own copies}} {
+  set leaf_master [[ord::get_db] findMaster $::env(TREE_LEAF_CELL)]
+  set top_master  [[ord::get_db] findMaster $::env(TREE_TOP_CELL)]
+  set gate_master [[ord::get_db] findMaster $::env(TREE_GATE_CELL)]
+  set span        $::env(TREE_LEAF_SPAN_UM)
+  set tap [$block findNet $tap_net]
+
+  # Ungated registers in groups, each with a leaf driver at its centre
+  set free_points {}
+  set gate_pins {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gate_pins $iterm
+    } elseif {$::env(CORE_TREE) eq "own"} {
+      lappend free_points [pin_point $iterm]
+    }
+  }
+  set leaf_points {}
+  foreach group [bisect $free_points $::env(TREE_LEAF_SIZE) $span] {
+    lappend leaf_points [drive_group $leaf_master core_clk_leaf $group]
+  }
+  set free_count [llength $leaf_points]
+
+  # Each clock gate is copied by location, one copy for each group of its
+  # registers, standing where a leaf driver would. The copies share the
+  # gate's ENA and SE nets, so the function and the scan path are unchanged,
+  # and gated registers see as many stages as ungated ones.
+  set copy_count 0
+  foreach iterm $gate_pins {
+    set gate  [$iterm getInst]
+    set gated [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal]} {
+        lappend points [pin_point $load]
+      }
+    }
+    $gate swapMaster $gate_master
+    set cell $gate
+    foreach group [bisect $points $::env(TREE_GATE_SIZE) $span] {
+      lassign [centroid $group] x y
+      if {$cell eq ""} {
+        set cell   [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copy_count"]
+        set output [odb::dbNet_create $block "[$gate getName]_copy${copy_count}_net"]
+        $output setSigType CLOCK
+        foreach pin {ENA SE} {
+          [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$cell findITerm GCLK] connect $output
+        foreach point $group {
+          [lindex $point 0] disconnect
+          [lindex $point 0] connect $output
+        }
+        incr copy_count
+      }
+      $cell setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $cell setPlacementStatus PLACED
+      if {[[$cell findITerm CLK] getNet] eq "NULL"} {
+        [$cell findITerm CLK] connect $tap
+      }
+      lappend leaf_points [list [$cell findITerm CLK] $x $y]
+      set cell ""
+    }
+  }
+  note [format "core_clk: %d ungated leaf drivers, %d clock gates with %d copies" $free_count [llength $gate_pins] $copy_count]
+
+  # Upper levels, each given as cell:size from the leaves up, then the top
+  # buffers on the trunk's end. Their nets take the trunk's rule.
+  if {$::env(CORE_TREE) eq "own"} {
+    set points $leaf_points
+    set level 0
+    foreach item $::env(TREE_LEVELS) {
+      lassign [split $item :] cell size
+      set master [[ord::get_db] findMaster $cell]
+      set next {}
+      foreach group [bisect $points $size 1e9] {
+        lappend next [drive_group $master core_clk_level$level $group]
+      }
+      note [format "core_clk level %d: %d %s over %d drivers" $level [llength $next] $cell [llength $points]]
+      set points $next
+      incr level
+    }
+    set top_group [expr {int(ceil([llength $points] / double($::env(TREE_TOP_SIZE))))}]
+    foreach group [bisect $points $top_group 1e9] {
+      set input [lindex [drive_group $top_master core_clk_top $group] 0]
+      $input connect $tap
+      set output [[[$input getInst] findITerm Y] getNet]
+      assign_ndr -ndr clock_trunk -net [$output getName]
+    }
+    assign_ndr -ndr clock_trunk -net $tap_net
+    note "core_clk: $::tree_buffers tree buffers placed"
+  }
+  detailed_placement
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 
-# Trees are built on the trunk tap, on the trace and APB test mux outputs and
-# on every clock gate output. A net that is left out of this list would keep
+# Trees are built on the trace and APB test mux outputs and, by CORE_TREE,
+# below each core_clk leaf driver and gate copy, on the trunk tap, or on the
+# trunk tap and every gate output. A net that is left out of this list keeps
 # no tree, and the trunk would be buffered again.
-set tree_nets [list $tap_net \
+set tree_nets [list \
   [[[[$block findInst u_trace_clock_mux.u_select] findITerm Y] getNet] getName] \
   [[[[$block findInst u_apb_clock_mux.u_select] findITerm Y] getNet] getName]]
 set gates [get_cells -filter "ref_name =~ ICG*"]
+if {$::env(CORE_TREE) eq "own"} {
+  if {$::env(TREE_BUILDER_BELOW)} {
+    foreach inst [$block getInsts] {
+      if {[string match core_clk_leaf_* [$inst getName]]} {
+        lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+      }
+    }
+  }
+  set gates {}
+} elseif {$::env(CORE_TREE) eq "copies"} {
+  lappend tree_nets $tap_net
+  set gates {}
+} else {
+  lappend tree_nets $tap_net
+}
 foreach gate $gates {
   lappend tree_nets [[[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet] getName]
 }

@@ -42,7 +42,7 @@ export EAST_READ_SIDE_UM := 12.0
 
 # Placement
 export FLOW_SDC          := constraints/mode_a.sdc
-export PLL_PORT_BUFFER   := BUFx6f_ASAP7_75t_L
+export PLL_PORT_BUFFER   := BUFx2_ASAP7_75t_L
 export PLACE_DENSITY     := 0.60
 export SIGNAL_TOP_LAYER  := M7
 
@@ -50,7 +50,20 @@ export SIGNAL_TOP_LAYER  := M7
 # tree builder's buffer list, or the builder takes the trunk for a finished
 # tree and skips the tap net.
 export TRUNK_CELL         := BUFx24_ASAP7_75t_SL
-export TRUNK_STAGES       := 0.0 0.5 1.0
+export TRUNK_STAGES       := 0.0 1.0
+
+# core_clk tree: register groups with their leaf drivers and gate copies,
+# then the upper levels from the leaves up, each as cell:size
+export CORE_TREE          := own
+export TREE_BUILDER_BELOW := 1
+export TREE_LEAF_CELL     := BUFx12f_ASAP7_75t_SL
+export TREE_LEAF_SIZE     := 200
+export TREE_GATE_CELL     := ICGx5_ASAP7_75t_SL
+export TREE_GATE_SIZE     := 128
+export TREE_LEAF_SPAN_UM  := 40
+export TREE_LEVELS        := BUFx24_ASAP7_75t_SL:6 BUFx24_ASAP7_75t_SL:4
+export TREE_TOP_CELL      := BUFx24_ASAP7_75t_SL
+export TREE_TOP_SIZE      := 4
 export CTS_OPTIONS        := -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
                              -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable \
                              -sink_clustering_size 30 -sink_clustering_max_diameter 60
@@ -92,7 +105,8 @@ export GRT_ADJUSTMENT    := 0.25
 SYNTH_SETTINGS := $(TOP) $(VT_LIST) $(DONT_USE) $(SYNTH_PERIOD_PS) $(RTL_FILES)
 FLOOR_SETTINGS := $(CORE_SIZE_UM) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(KEEPOUT_WIDTH) $(KEEPOUT_HEIGHT) $(MACRO_HALO_UM) $(ROW_END_STRAP_UM) $(WEST_ZONE_UM) $(EAST_READ_SIDE_UM)
 PLACE_SETTINGS := $(FLOW_SDC) $(PLL_PORT_BUFFER) $(PLACE_DENSITY) $(SIGNAL_TOP_LAYER)
-CTS_SETTINGS   := $(FLOW_SDC) $(TRUNK_CELL) $(TRUNK_STAGES) $(CTS_OPTIONS) $(CLOCK_GATE_CELL) $(CLOCK_TAP_CELL) $(GATE_TAP_DELAY_PS) \
+CTS_SETTINGS   := $(FLOW_SDC) $(TRUNK_CELL) $(TRUNK_STAGES) $(CORE_TREE) $(TREE_BUILDER_BELOW) $(TREE_LEAF_CELL) $(TREE_LEAF_SIZE) \
+                  $(TREE_GATE_CELL) $(TREE_GATE_SIZE) $(TREE_LEAF_SPAN_UM) $(TREE_LEVELS) $(TREE_TOP_CELL) $(TREE_TOP_SIZE) $(CTS_OPTIONS) $(CLOCK_GATE_CELL) $(CLOCK_TAP_CELL) $(GATE_TAP_DELAY_PS) \
                   $(GATE_TAP_REACH_UM) $(GATE_TAP_SHARE_UM) $(GATE_TAP_SHARE) $(GATE_TAP_TRUNK_GROUP) $(GATE_TAP_TRUNK_CELL) $(CLOCK_RELAY_CELL) $(LEAF_REACH_UM) $(LEAF_GROUP_UM) $(CLOCK_SLEW_RELAY_PS) $(DONT_USE)
 REPAIR_SETTINGS := $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(DONT_USE) $(SCAN_BALANCE_CELL) $(SCAN_BALANCE_TOLERANCE_PS)
 ROUTE_SETTINGS := $(SIGNAL_TOP_LAYER) $(GRT_ADJUSTMENT) $(REPAIR_SETTINGS) $(ROUTE_HOLD_MARGIN_PS)

@@ -116,22 +116,28 @@ module rate_clock_mux (
   // Clock gates
   // ---------------------------------------------------------------------------
 
-  // NAND2x1 in SLVT with the clock on pin B into NAND3x1 in RVT keeps the
-  // rise and fall delays from each PLL pin to core_clk, over the pin's buffer
-  // (BUFx6f in LVT), within 0.7 ps of each other at SS and FF, so each
-  // core_clk phase keeps the length of its source phase. The NAND3x2 of the
-  // first netlists, with NAND2x1 in RVT, loaded the NAND2 rise and gave
-  // core_clk a low phase 6.6 ps short at SS.
+  // u_gate_a and u_join are the same NAND2xp5 in LVT with the clock on pin B,
+  // so on every clk_a edge the rise-fall difference of one offsets that of
+  // the other. Resize both or neither, and keep the clock on pin B of each.
   logic gate_enable_a;
   logic gate_enable_b;
+  logic branch_clk_b;
   logic gated_a_n;
   logic gated_b_n;
-  logic gated_scan_n;
 
   assign gate_enable_a = enable_a && !test_mode;
-  assign gate_enable_b = enable_b && !test_mode;
+  assign gate_enable_b = enable_b || test_mode;
 
-  NAND2x1_ASAP7_75t_SL u_gate_a (
+  // scan_clk enters branch B ahead of its gate, which test_mode holds open,
+  // to keep the scan path out of the clk_a pair. Branch A stays shut.
+  test_clock_mux u_test_clock_b (
+    .functional_clk (clk_b),
+    .scan_clk       (scan_clk),
+    .test_mode      (test_mode),
+    .clk            (branch_clk_b)
+  );
+
+  NAND2xp5_ASAP7_75t_L u_gate_a (
     .A (gate_enable_a),
     .B (clk_a),
     .Y (gated_a_n)
@@ -139,20 +145,13 @@ module rate_clock_mux (
 
   NAND2x1_ASAP7_75t_SL u_gate_b (
     .A (gate_enable_b),
-    .B (clk_b),
+    .B (branch_clk_b),
     .Y (gated_b_n)
   );
 
-  NAND2x1_ASAP7_75t_SL u_gate_scan (
-    .A (test_mode),
-    .B (scan_clk),
-    .Y (gated_scan_n)
-  );
-
-  NAND3x1_ASAP7_75t_R u_join (
-    .A (gated_a_n),
-    .B (gated_b_n),
-    .C (gated_scan_n),
+  NAND2xp5_ASAP7_75t_L u_join (
+    .A (gated_b_n),
+    .B (gated_a_n),
     .Y (core_clk)
   );
 

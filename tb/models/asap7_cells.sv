@@ -37,16 +37,15 @@ module NAND2x1_ASAP7_75t_SL (
 endmodule
 
 // -----------------------------------------------------------------------------
-// NAND3x1_ASAP7_75t_R
+// NAND2xp5_ASAP7_75t_L
 // -----------------------------------------------------------------------------
-module NAND3x1_ASAP7_75t_R (
+module NAND2xp5_ASAP7_75t_L (
   output logic Y,
   input  logic A,
-  input  logic B,
-  input  logic C
+  input  logic B
 );
 
-  assign Y = ~(A & B & C);
+  assign Y = ~(A & B);
 
 endmodule
 
