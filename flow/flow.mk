@@ -278,6 +278,13 @@ views: final extract
 	@for corner in SS TT FF; do cp $(FLOW_BUILD)/final.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
 	@ls -l $(VIEWS_DIR)
 
+# Port order along each edge, included by the integration notes.
+.PHONY: pin-order
+PIN_ORDER_RST ?= doc/pin_order.rst
+
+pin-order: eco
+	@env PIN_ORDER_DB=$(FLOW_BUILD)/final.odb PIN_ORDER_RST=$(PIN_ORDER_RST) $(OPENROAD_ONE) scripts/pin_order.tcl
+
 # ------------------------------------------------------------------------------
 # Timing at placement, one session per mode and corner
 # ------------------------------------------------------------------------------

@@ -1,0 +1,729 @@
+=============================
+Shispare-LA integration notes
+=============================
+
+1. Slice
+========
+
+Shispare-LA is one slice of the link protocol analyzer, and the analyzer die places four slices, one on each x4 link.
+A slice takes the lanes of both directions of its link at its west edge, delivers trace records on two valid/ready
+ports at its east edge and is controlled over APB3 at its south edge, where the scan ports also lie. It is one flat
+hard block, shispare_la, on ASAP7, with 12 SRAM macros and its own power grid up to M9. The behaviour at its ports is
+given in Shispare-LA interface, called the interface specification here, and the rules behind it in Shispare-LA
+specification, called the specification.
+
+Limits quoted here are those of the specification. Measured figures come from run 13, a make signoff from a clean
+checkout of commit 59e924e, unless a table names another source. They are kept in tables and will be renewed from the
+release run. Run 13 ended in SIGNOFF PASS, but two targets of the specification that the sign-off command does not
+measure are still missed (section 9), and the slice is not yet handed off as closed.
+
+The outline of the slice is listed below from the final database of run 13, in die coordinates, which are those of the
+LEF view, with the origin at the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 22 28
+
+   * - Item
+     - x (um)
+     - y (um)
+     - Size
+   * - Die
+     - 0 to 271.296
+     - 0 to 171.180
+     - 271.296 x 171.180 um (46,441 um2)
+   * - Core
+     - 2.160 to 269.136
+     - 2.160 to 169.020
+     - 266.976 x 166.860 um
+   * - Trace-clock PLL keep-out
+     - 202.392 to 271.296
+     - 113.535 to 171.180
+     - 68.904 x 57.645 um
+   * - West ports
+     - At the edge
+     - 4.140 to 167.004
+     - 267 ports on M4
+   * - East ports
+     - At the edge
+     - 6.156 to 110.220
+     - 134 ports on M4
+   * - South ports
+     - 6.156 to 82.140
+     - At the edge
+     - 102 ports on M5
+   * - North edge
+     -
+     -
+     - No port
+
+2. Placement
+============
+
+2.1 Edges
+---------
+
+The west edge faces the PHY of the slice's link, the east edge faces the capture fabric and the south edge faces the
+control fabric and the tester. The north edge carries no port and is the only edge that can abut another block. The
+slice routes its signals on M2 to M7 and carries only power on M8 and M9. Its LEF view obstructs only the shapes that
+the slice uses, and a router sees free tracks over it on M5, M7 and M9. The slice was signed off with nothing above
+it, so the chip must route no signal across a slice and reaches each port from outside its edge.
+
+2.2 Trace-clock PLL keep-out
+----------------------------
+
+The north-east corner of the slice is kept free for the trace-clock PLL. The corner is a placement blockage and an
+obstruction on every layer up to M9, and the slice has no cell, power shape or signal wire there. The bumps of its
+array that fall over the corner are left to the PLL. The LEF view is a rectangle that obstructs the keep-out on every
+layer. The PLL therefore overlaps the slice's outline, and the chip floorplan must allow that overlap. The keep-out
+touches the north and east edges of the die, and the PLL is reached from outside the slice. The trace_clk port lies on
+the east edge at y 56.220 um, 57.3 um below the keep-out.
+
+2.3 Supply pins and bumps
+-------------------------
+
+The supply pins of the slice are M9 straps, listed below from the LEF view of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 36 34
+
+   * - Net
+     - Straps
+     - Strap centres, x (um)
+     - Extent, y (um)
+   * - VDD
+     - 11, 1.6 um wide
+     - 16.898 + 25k, k = 0 to 10
+     - 2.151 to 169.029 (8 straps), 2.151 to 112.535 below the keep-out (3 straps)
+   * - VSS
+     - 11, 1.6 um wide
+     - 4.398 + 25k, k = 0 to 10
+     - 2.151 to 169.029 (8 straps), 2.151 to 112.535 below the keep-out (3 straps)
+
+The grid is fed from bumps at a 50 um pitch for each rail with 16 um pads, VSS offset from VDD by half a pitch in x
+and y, and the array centred on the die. Every pad covers an M9 strap of its own net 6.25 um from its centre, east of
+the centre for VDD and west of it for VSS. Sign-off feeds each bump as points 2 um apart along that strap under the
+pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). The bump centres are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 24 14 28
+
+   * - Net
+     - x (um)
+     - y (um)
+     - Bumps
+     - Over the keep-out, left to the PLL
+   * - VDD
+     - 10.648 + 50i, i = 0 to 5
+     - 10.590 + 50j, j = 0 to 3
+     - 22 of 24
+     - (210.648, 160.590), (260.648, 160.590)
+   * - VSS
+     - 35.648 + 50i, i = 0 to 4
+     - 35.590 + 50j, j = 0 to 2
+     - 14 of 15
+     - (235.648, 135.590)
+
+The two VDD bumps at y 110.590 nearest the keep-out reach only the part of their strap below it. The chip's bump map
+must keep these positions relative to the slice (specification, section 17.4), because the grid and its IR drop
+(section 6) were signed off with them.
+
+2.4 Four slices
+---------------
+
+Every slice takes its lanes from the west and sends its records east, and the four slices stand in one column with
+their west edges on one line facing the PHY. The bump pitch of 50 um divides neither the height (171.180 um) nor the
+width (271.296 um) of a slice. Slices that abut put their bump arrays out of step with a uniform chip bump array. The
+two arrangements that the slice allows are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Arrangement
+     - Orientation and pitch
+     - South ports
+     - Bumps and keep-outs
+   * - Column at 200 um
+     - Every slice R0, one slice every 200 um, which leaves 28.820 um between the north edge of one slice and the
+       south edge of the next
+     - Each slice's APB and scan ports face the channel above the slice below it
+     - Every slice sits on one uniform 50 um chip array. Each keep-out stands alone at its slice's north-east
+       corner.
+   * - Mirrored pairs
+     - A slice in R0 with a slice in MX above it, their north edges abutted, and a channel between the two pairs
+     - The south edges of a pair face outwards, and the channel between the pairs serves two slices
+     - The MX slice's array is 21.180 um out of step with that of the R0 slice, and the chip bump map must follow
+       each slice. The two keep-outs of a pair join into one region of 68.904 x 115.290 um at the east edge.
+
+MX keeps the bump pattern of a slice and the x positions of its straps, but it reverses the order of the west and east
+ports. The down lanes of a mirrored slice arrive in its south half. Sign-off covers one slice alone. No arrangement
+has been checked at chip level, neither DRC across a shared edge nor IR drop with a neighbour's load.
+
+3. Clocks
+=========
+
+3.1 Clock ports
+---------------
+
+The clock ports are listed below. The uncertainty is the allowance with which the slice was timed, and the jitter of
+each clock must fit inside it. The capacitance is that of the SS Liberty view of run 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 18 18 20 24
+
+   * - Port
+     - Edge
+     - Source
+     - Frequency
+     - Setup / hold uncertainty
+     - Load
+   * - clk_a
+     - West
+     - PHY PLL A
+     - 1.125 GHz (888.9 ps)
+     - 27 / 8 ps
+     - BUFx6f_ASAP7_75t_L, 1.41 fF
+   * - clk_b
+     - West
+     - PHY PLL B
+     - 750 MHz (1,333.3 ps)
+     - 40 / 8 ps
+     - BUFx6f_ASAP7_75t_L, 1.44 fF
+   * - trace_clk
+     - East
+     - Capture fabric
+     - 1.0 GHz
+     - 30 / 8 ps
+     - 0.86 fF
+   * - apb_clk
+     - South
+     - Control fabric
+     - 100 MHz
+     - 100 / 8 ps
+     - 0.82 fF
+   * - scan_clk
+     - South
+     - Tester
+     - 200 MHz, scan_shift only
+     - 100 / 8 ps
+     - 1.32 fF
+
+clk_a and clk_b are asynchronous to each other, and trace_clk and apb_clk are asynchronous to both and to each other.
+core_clk is formed inside the slice by the rate mux from clk_a in mode A and from clk_b in mode B. Both PLL clocks
+must run during power-on and from a RATE write until RATE_STATUS shows the new branch alone, because each mux branch
+changes its enable only on its own clock.
+
+3.2 Insertion delay
+-------------------
+
+Insertion delay is counted from the clock port to the register clock pins, with nominal cell delays. The figures at SS
+are listed below from make clock-report of run 13 on the final database, with placement estimates for the wires, and
+they will be renewed from the release run. The limits are 350 ps of insertion delay and 80 ps of skew on core_clk in
+both modes and on trace_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 12 12 12 14
+
+   * - Port
+     - Clock
+     - Mode
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - clk_a
+     - core_clk
+     - mode_a
+     - 13,350
+     - 349.0
+     - 382.8
+     - 444.8
+     - 95.8
+   * - clk_b
+     - core_clk
+     - mode_b
+     - 13,350
+     - 351.1
+     - 384.8
+     - 444.4
+     - 93.3
+   * - clk_a
+     - clk_a
+     - mode_a
+     - 13
+     - 66.1
+     - 67.5
+     - 69.6
+     - 3.5
+   * - clk_b
+     - clk_b
+     - mode_a
+     - 13
+     - 64.1
+     - 65.3
+     - 67.5
+     - 3.4
+   * - trace_clk
+     - trace_clk
+     - mode_a
+     - 459
+     - 162.0
+     - 167.0
+     - 175.9
+     - 13.9
+   * - apb_clk
+     - apb_clk
+     - mode_a
+     - 1,907
+     - 319.7
+     - 344.3
+     - 390.1
+     - 70.4
+   * - scan_clk
+     - scan_clk
+     - scan_shift
+     - 15,716
+     - 334.7
+     - 504.9
+     - 591.3
+     - 256.6
+
+The same report at FF is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 12 12 12 12 14
+
+   * - Port
+     - Clock
+     - Mode
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - clk_a
+     - core_clk
+     - mode_a
+     - 13,350
+     - 229.7
+     - 258.0
+     - 308.0
+     - 78.3
+   * - clk_b
+     - core_clk
+     - mode_b
+     - 13,350
+     - 231.0
+     - 259.3
+     - 307.3
+     - 76.4
+   * - trace_clk
+     - trace_clk
+     - mode_a
+     - 459
+     - 94.5
+     - 100.6
+     - 107.7
+     - 13.2
+   * - apb_clk
+     - apb_clk
+     - mode_a
+     - 1,907
+     - 203.5
+     - 225.5
+     - 272.8
+     - 69.3
+   * - scan_clk
+     - scan_clk
+     - scan_shift
+     - 15,716
+     - 209.6
+     - 334.4
+     - 405.8
+     - 196.1
+
+The 13 registers on clk_a and on clk_b are the flops of that branch of the rate mux, with its power-on synchronizer
+and hold counter. At TT, core_clk reads 270.5 to 355.2 ps with 84.8 ps of skew in mode_a. With the extracted
+parasitics of the final database, read once outside the report, core_clk stands at 364.5 to 447.3 ps with 82.8 ps of
+skew at SS (run 13 record, section 4). On run 13's tree-stage database the rate mux output is reached 73.6 ps after
+the clk_a port at SS, through the port buffer, the NAND2 branch gate and the NAND3 join. A chip clock tree must be
+balanced from these figures and not from the Liberty view (section 8).
+
+3.3 Rate mux duty cycle
+-----------------------
+
+Every core_clk edge passes one rising and one falling transition in the rate mux, whose cells are sized for matched
+rise and fall delays. No core_clk high or low phase at the rate mux output may be shorter than half a clk_a period
+(444.4 ps). The shortest phases measured by make mode-switch-netlist of run 13, on the final netlist with delays and
+ideal 50% PLL clocks, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Delays
+     - Shortest high phase (ps)
+     - Shortest low phase (ps)
+     - High phase less half a period (ps)
+   * - None (RTL)
+     - 444.45
+     - 444.45
+     - 0
+   * - SS
+     - 443.67
+     - 445.23
+     - -0.78
+   * - FF
+     - 442.81
+     - 446.09
+     - -1.64
+
+A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
+already missed with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
+pulse width check passed with 370.7 ps of slack in mode_a at SS (run 13).
+
+3.4 Rate change
+---------------
+
+The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS are APB-domain registers at 0x004 and
+0x008 (interface specification, section 6.2).
+
+#. Stop the traffic on both directions of the link, with every lane valid low.
+#. Keep clk_a and clk_b running.
+#. Write RATE with 0 for mode A or 1 for mode B.
+#. Read RATE_STATUS until it shows only the new branch enabled, 0x1 for mode A or 0x2 for mode B.
+#. Start the traffic at the new lane rate.
+
+During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch and
+make mode-switch-netlist of run 13 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Change
+     - RATE write to RATE_STATUS showing the new branch alone
+     - core_clk low, RTL
+     - core_clk low, final netlist at SS and FF
+   * - A to B
+     - 61.0 ns
+     - 3.41 ns
+     - 3.86 ns
+   * - B to A
+     - 61.0 ns
+     - 2.66 ns
+     - 2.66 ns
+
+A RATE write while a change is in progress is followed through the synchronizers without a short phase. Beats that
+arrive during a change are lost or corrupted, and the interface specification (section 7) gives how the pipeline
+reports them and recovers.
+
+4. Resets
+=========
+
+Each domain has an active-low reset pin that is asynchronous at the pin. It is synchronized by two flops in every
+domain that uses it and acts synchronously there, and the clocks of those domains must run while it is held low. A
+reset pin is held low for at least 100 ns, at power-on and at any other time. The pins are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 34 42
+
+   * - Pin
+     - Edge
+     - Synchronized into
+     - Port access at the end of the reset
+   * - core_rst_n
+     - West
+     - core_clk, trace_clk, apb_clk, and the power-on term in clk_a and clk_b
+     - Lane beats are taken again within 4 core_clk cycles. A core-register access whose setup phase falls within
+       3 apb_clk cycles may end with PSLVERR.
+   * - trace_rst_n
+     - East
+     - trace_clk, core_clk
+     - Trace valid stays low until the FIFO holds a record written after both sides left reset
+   * - apb_rst_n
+     - South
+     - apb_clk, core_clk, and the power-on term in clk_a and clk_b
+     - An APB access that begins during the reset waits with apb_ready low and completes once the reset ends
+
+At power-on, core_rst_n and apb_rst_n are held low together for at least 100 ns with clk_a, clk_b and apb_clk running.
+This power-on term resets RATE to mode A and selects clk_a in both branches of the rate mux, and core_clk runs from
+clk_a while the core is reset. After the release each branch keeps the power-on selection for 63 of its own cycles (56
+ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation of run 13 holds all three pins
+low together for 149 ns with every clock running and releases them together, and no control output is unknown after
+that.
+
+A reset of one domain alone never stops or switches core_clk, and the rate survives it. Its effect at every port and
+crossing is given in the specification, section 13.3.
+
+5. Port budgets
+===============
+
+The port budgets as the slice was timed are listed below. Each external delay counts from the clock arrival at a
+reference register, which is the register of the slice nearest the mean clock arrival of all registers on that clock.
+Every minimum delay is 0. Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The time left
+inside the slice is that of the specification, section 18.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 18 24
+
+   * - Ports
+     - Mode
+     - Clock
+     - External delay, max
+     - Left inside the slice
+   * - up_lane_*, down_lane_*, in
+     - mode_a
+     - core_clk
+     - 356.0 ps
+     - 482 ps
+   * - up_lane_*, down_lane_*, in
+     - mode_b
+     - core_clk
+     - 533.3 ps
+     - 724 ps
+   * - trace_up_ready, trace_down_ready, in
+     - mode_a, mode_b
+     - trace_clk
+     - 500.0 ps
+     - 448 ps
+   * - trace_up_*, trace_down_* data and valid, out
+     - mode_a, mode_b
+     - trace_clk
+     - 500.0 ps
+     - 448 ps
+   * - apb_*, in and out
+     - mode_a, mode_b
+     - apb_clk
+     - 4,500 ps
+     - 5,140 ps
+   * - Every input but the clocks, test_mode and scan_en, and every output
+     - scan_shift
+     - scan_clk
+     - 2,000 ps
+     - 2,760 ps
+
+The budgets assume that the chip delivers the clock edge to the register outside at the same time as the slice's
+reference register sees it. The mean register arrivals of run 13, read by sign-off with the extracted parasitics, are
+listed below together with the port register farthest from the mean at SS. They read lower than the means of section
+3.2, which rest on placement estimates for the wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 16 16 16 22
+
+   * - Clock
+     - Mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Farthest port register at SS
+   * - core_clk
+     - mode_a
+     - 359.1
+     - 284.1
+     - 245.4
+     - 15.2 ps from the mean
+   * - core_clk
+     - mode_b
+     - 362.3
+     - 286.6
+     - 247.5
+     - 15.2 ps from the mean
+   * - trace_clk
+     - mode_a, mode_b
+     - 155.1
+     - 116.4
+     - 95.6
+     - 5.7 ps from the mean
+   * - apb_clk
+     - mode_a, mode_b
+     - 336.7
+     - 268.5
+     - 229.1
+     - 46.7 ps from the mean
+   * - scan_clk
+     - scan_shift
+     - 477.5
+     - 373.6
+     - 317.8
+     - 162.7 ps from the mean
+
+The worst setup path of run 13 starts at trace_down_ready, with 3.2 ps of slack at SS in mode_a and mode_b, and the
+trace ready budget of 500 ps has no margin left. The trace data outputs have 238.4 ps of setup slack at SS and 51.3 ps
+of hold slack at FF.
+
+The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
+maximum delay of 888.9 ps to their synchronizers, with no hold check. In mode_a and mode_b the constraints hold
+test_mode, scan_en, scan_clk and scan_in at 0, and the chip must hold them there outside test. scan_out is not timed
+outside scan_shift.
+
+6. Power and IR drop
+====================
+
+The IR drop limit is a static drop of 2% per rail. The slice is one level fed directly from its bumps and takes the
+whole 2%, which at the SS supply of 0.63 V is 12.6 mV per rail (specification, section 17.5). Because the drops of the
+levels add, the drop of the package, the bumps and any chip grid above the bump points is not inside this budget. The
+drop measured by sign-off in run 13 is listed below. It is static, with the TT power of the workload run (104.2 mW) at
+0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 16 16 44
+
+   * - Rail
+     - Drop (mV)
+     - Of 0.7 V
+     - Of 0.63 V
+     - Worst point (um)
+   * - VDD
+     - 8.75
+     - 1.250%
+     - 1.389%
+     - u_up_fifo.u_storage.u_ram, (234.490, 57.984)
+   * - VSS
+     - 12.57
+     - 1.796%
+     - 1.996%
+     - u_down_fifo.u_storage.u_ram, (252.904, 57.600)
+
+On VSS the slice uses 12.57 mV of the 12.6 mV that the specification designs to, which leaves no share of the drop to
+the chip. The power of run 13's workload at TT is 104.2 mW a slice, 81.3 mW of it in the SRAM macros. Both the power
+and the drop are estimates, because the macro power rests on the macros' Liberty views and on the per-macro figures of
+the specification, section 17.5 (4 mW for each fakeram_256x128, 1.5 mW for each 128x64 macro).
+
+7. SRAM models
+==============
+
+The 12 SRAM macros of the slice are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 10 18 28
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+     - Clocks
+   * - fakeram_256x128
+     - Replay shadow
+     - 8
+     - 16.72 x 84.0
+     - core_clk
+   * - fakeram7_128x64
+     - Extraction checkpoints
+     - 2
+     - 16.72 x 21.6
+     - core_clk
+   * - fakeregfile_128x64
+     - Trace FIFOs
+     - 2
+     - 8.36 x 33.6
+     - Write core_clk, read trace_clk
+
+The macros have typical-only timing views. The same view stands in at SS, TT and FF with a 10% derate in place of the
+5% OCV, and every timing figure on a path that touches a macro is an estimate. The GDS holds the macros as empty cells
+and LVS treats them as black boxes. The chip must merge the macro layouts and check them.
+
+8. Views
+========
+
+make views builds the hand-off views into build/views from the final database and its extraction, and make signoff
+builds them as well. The views of run 13 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - View
+     - Files
+     - Contents
+   * - GDS
+     - final.gds
+     - Top cell shispare_la with the kit cell layouts merged. The 12 SRAM cells are empty.
+   * - LEF
+     - shispare_la.lef
+     - Abstract of class BLOCK, 271.296 x 171.180 um. Signal pins on M4 (west and east) and M5 (south), VDD and
+       VSS pins on the M9 straps, obstructions of the slice's own shapes and of the whole keep-out on every layer.
+       It is read with the kit's technology LEF.
+   * - Liberty
+     - shispare_la_SS.lib, shispare_la_TT.lib, shispare_la_FF.lib
+     - Timing model of mode_a at each corner, with the extracted parasitics and ideally driven clock ports
+   * - Netlist
+     - final.v
+     - Flat Verilog of the final database, with the SRAMs as instances and the tap cells
+   * - SPEF
+     - shispare_la_SS.spef, shispare_la_TT.spef, shispare_la_FF.spef
+     - One extraction under three names, because the kit has one set of extraction rules
+   * - SDC
+     - shispare_la_mode_a.sdc, shispare_la_mode_b.sdc, shispare_la_scan_shift.sdc
+     - The slice's constraints of each mode as the timer holds them. The port budgets name reference pins inside
+       the slice, and these files are read with the netlist and the SPEF.
+
+With the kit's cell Liberty and the SRAM Liberty at each corner, the netlist, the SPEF and the SDC of a mode give the
+slice's timing as the flow reads it. The Liberty views of run 13 fall short in two ways. The 264 lane inputs carry no
+timing arc, because the model is built on clk_a and the lanes are timed to core_clk, which is generated inside the
+slice. The clock tree path of clk_a and clk_b (56.3 to 68.2 ps at SS) reaches only the 13 flops of each rate mux
+branch and not the core_clk tree. The scan ports carry no arc, as expected of a model of mode_a. Until the views of
+the release run replace them, the lanes and the core_clk tree are timed from the netlist view, and a chip clock tree
+is balanced from the figures of section 3.2.
+
+9. Open items
+=============
+
+The items still open at run 13 are listed below. The first four stand in signoff/pending with their figures, and the
+README states the DRC sample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Item
+     - Run 13
+     - Target
+   * - core_clk insertion delay at SS
+     - 349.0 to 444.8 ps (mode_a) and 351.1 to 444.4 ps (mode_b) with estimated wires, 364.5 to 447.3 ps with the
+       extraction
+     - 350 ps
+   * - core_clk skew
+     - 95.8 ps at SS and 84.8 ps at TT with estimated wires, 82.8 ps at SS with the extraction
+     - 80 ps
+   * - core_clk high phase at the rate mux output, final netlist
+     - 443.67 ps at SS and 442.81 ps at FF, with no data error
+     - 444.4 ps
+   * - Mutant 110 (reset of the extractor's s3_valid)
+     - Survives the testbench, because its effect is masked unless the synchronized core reset lasts one cycle,
+       which the 100 ns minimum reset rules out
+     - Listed survivor
+   * - DRC
+     - The sign-off deck ran on a sample of 101 of the die's 504 windows
+     - Every window
+   * - Liberty views
+     - No arcs on the lane inputs, clock tree path of the PLL ports short of the core_clk tree (section 8)
+     - Arcs on every timed port
+   * - IR drop share
+     - The slice takes the whole 2% per rail and uses 1.996% of 0.63 V on VSS
+     - The chip's share of the drop above the bumps
+   * - Scan capture
+     - Only scan shift is timed. Capture with test_mode at 1 and scan_en at 0 has no timing mode of its own.
+     - Not a target of the specification
+
+10. Pin order
+=============
+
+The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order) from the
+final database of run 13. The groups and their order are those of the specification, section 17.3, spread over the
+fixed outline. The tables are generated again from the release run and are not edited by hand.
+
+.. include:: pin_order.rst
