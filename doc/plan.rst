@@ -1141,6 +1141,12 @@ RTL changes made after the freeze are listed below with their reasons.
      - The mode-switch bench on run 08's final netlist failed: core_clk's low phase was 437.84 ps at SS, against
        444.4 ps. OpenSTA's delay calculation on run 09's extracted database gave the edge mismatch as 7.0 ps at SS
        and -0.01 ps with the new cells (-0.65 ps at FF)
+   * - e3fe376
+     - Branch A's gate and the join become the same NAND2xp5 in LVT, and the scan clock enters branch B through a
+       test clock mux, whose gate test_mode holds open; the flow gives each PLL port a BUFx2 in LVT
+     - The mode-switch bench on run 13's final netlist failed: core_clk's high phase was 443.67 ps at SS and
+       442.81 ps at FF. OpenSTA on the new netlist's placed tree gave the edge mismatch as -0.05 ps at SS and
+       -0.27 ps at FF (run 14)
 
 17.2 Zones
 ----------
