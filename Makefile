@@ -55,7 +55,7 @@ OWN_CHECKS := check-bumps check-bumps-fault four-state four-state-fault mode-swi
 
 # The own checks run even where sign-off fails, and the target fails if any
 # of them does.
-signoff: final views
+signoff: final views timing-final
 	@failed=0; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || failed=1; \
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) $$check > $(BUILD)/own_$$check.log 2>&1; then echo "PASS  $$check"; \

@@ -14,6 +14,11 @@ set_case_analysis 1 [get_ports test_mode]
 # open through its SE pin.
 set_case_analysis 1 [get_ports scan_en]
 
+# With SE at 1 a scan flop loads SI and never D, as the !SE conditions of the
+# Liberty's own D checks state. Its unconditioned D check is turned off too, so
+# that shift hold repair pads no path that ends only at D pins (trace ready).
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+
 # Tie the functional clocks low because the tester stops them while it shifts.
 # The rate mux flops on clk_a and clk_b hold their state and are in no chain.
 set_case_analysis 0 [get_ports {clk_a clk_b trace_clk apb_clk}]

@@ -960,6 +960,14 @@ its paths start and end on the same clock.
      - SE pins of every scan flop, which takes SI, and of every clock gate, which is open
      - scan_en is static and high in shift.
      - No path
+   * - set_disable_timing from CLK to D on every SDFH scan flop
+     - scan_shift
+     - The unconditioned hold and setup checks of each scan flop's D pin, whose paths start at the functional inputs
+       (trace_up_ready, trace_down_ready) and the functional logic
+     - With SE at 1 a scan flop loads SI, so shift hold repair must not pad paths that end only at D pins. Without it
+       run 13's shift repair put two delay cells on the trace_down_ready path, 133 ps of mode_a setup.
+     - Proof: the flop's next state, (!D & !SE) | (!D & !SI) | (SE & !SI), reduces to !SI with SE at 1, and every SE
+       pin carries the constant 1 of scan_en through buffers only in the shift SDC (15,707 scan flop pins, run 13)
    * - set_case_analysis 0 on clk_a, clk_b, trace_clk and apb_clk
      - scan_shift
      - The functional clock pins
@@ -976,8 +984,8 @@ its paths start and end on the same clock.
      - The tester samples every output 2.0 ns before the next scan_clk edge (section 18.5).
      - Timed in full on scan_clk
 
-Only the reset bound has paths that start and end on one clock, from the reset pins to the three core_clk
-synchronizers. No formal proof or testbench assertion covers the arrival time of a reset pin. The resets run of the
+The disabled D checks of scan_shift lie inside scan_clk and rest on the proof in their row. Apart from them only the
+reset bound has paths that start and end on one clock, from the reset pins to the three core_clk synchronizers. No formal proof or testbench assertion covers the arrival time of a reset pin. The resets run of the
 testbench releases each reset at one phase in RTL simulation and checks the behaviour that follows, not the timing of
 the pin. The relaxation rests on the structure of section 13.1, in which a reset pin reaches nothing but the first
 flop of a reset synchronizer.

@@ -15,19 +15,21 @@ read_platform_liberty $corner
 read_db $design
 set_platform_rc
 
+# Extracted parasitics after routing, estimates before. They are in place
+# before the SDC, which picks its port reference registers from the clock
+# arrival at that moment.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
 # After the tree, the port budgets count from the propagated clock arrival.
 set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc constraints/$mode.sdc
 
 if {$mode eq "scan_shift"} {
   hold_shift_on_scan_flops
-}
-
-# Extracted parasitics after routing, estimates before
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  read_spef $::env(SPEF)
-} else {
-  estimate_parasitics -placement
 }
 
 # ------------------------------------------------------------------------------
@@ -128,4 +130,20 @@ if {$::clock_tree_built} {
 set summary [open $prefix.summary.txt w]
 puts $summary [format "%-11s %-3s setup_wns %9s setup_tns %11s hold_wns %9s hold_tns %11s" \
   $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# Gating slack of each rate mux branch gate. The PLL clocks are stopped in
+# scan_shift, so only the functional modes must have these checks.
+foreach gate {u_rate_mux.u_gate_a u_rate_mux.u_gate_b} {
+  foreach kind {max min} {
+    set path_end [lindex [find_timing_paths -path_delay $kind -to [get_pins $gate/A]] 0]
+    if {$path_end eq ""} {
+      if {$mode ne "scan_shift"} {
+        error "timing: no clock-gating check on $gate/A ($kind) in $mode"
+      }
+      continue
+    }
+    puts $summary [format "%-11s %-3s gating_%s %-20s %9s" $mode $corner \
+      [expr {$kind eq "max" ? "setup" : "hold "}] $gate [format %.1f [get_property $path_end slack]]]
+  }
+}
 close $summary
