@@ -21,6 +21,7 @@ all: ci
 
 include tb/bench.mk
 include tb/switch.mk
+include tb/reset.mk
 include model/model.mk
 include flow/flow.mk
 include flow/scan.mk
@@ -51,7 +52,7 @@ ci:
 # -----------------------------------------------------------------------------
 
 OWN_CHECKS := check-bumps check-bumps-fault four-state four-state-fault mode-switch mode-switch-credit mode-switch-fault scan-sim scan-sim-fault \
-              clock-report clock-report-fault layout-report layout-report-fault mode-switch-netlist
+              clock-report clock-report-fault layout-report layout-report-fault reset-release reset-release-fault mode-switch-netlist
 
 # The own checks run even where sign-off fails, and the target fails if any
 # of them does.

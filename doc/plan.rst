@@ -938,8 +938,8 @@ its paths start and end on the same clock.
      - mode_a, mode_b
      - The same paths, into core_clk, trace_clk, apb_clk, clk_a and clk_b
      - Asynchronous pins. A late pin only moves the synchronized reset by one cycle of its domain.
-     - Yes, into u_core_reset_core, u_trace_reset_core and u_apb_reset_core. No proof or testbench assertion
-       covers it.
+     - Yes, into u_core_reset_core, u_trace_reset_core and u_apb_reset_core. The reset release testbench covers
+       it (make reset-release).
    * - set_output_delay 0 (core_clk) on scan_out
      - mode_a, mode_b
      - Last flop of each chain to scan_out
@@ -985,9 +985,11 @@ its paths start and end on the same clock.
      - Timed in full on scan_clk
 
 The disabled D checks of scan_shift lie inside scan_clk and rest on the proof in their row. Apart from them only the
-reset bound has paths that start and end on one clock, from the reset pins to the three core_clk synchronizers. No formal proof or testbench assertion covers the arrival time of a reset pin. The resets run of the
-testbench releases each reset at one phase in RTL simulation and checks the behaviour that follows, not the timing of
-the pin. The relaxation rests on the structure of section 13.1, in which a reset pin reaches nothing but the first
+reset bound has paths that start and end on one clock, from the reset pins to the three core_clk synchronizers. The reset release testbench (make reset-release) asserts and releases each reset pin in mode A at 32 phases across
+one period of each synchronizer clock and at 16 random offsets. It checks that every one of the nine synchronized
+resets is released after two or three rising edges of its clock, asserted after at most three, and never glitches or
+goes unknown, and that the outputs of section 13.3 behave as stated after each release. The arrival time of a pin
+within the cycle therefore changes only the latency, by at most one cycle. The relaxation rests on the structure of section 13.1, in which a reset pin reaches nothing but the first
 flop of a reset synchronizer.
 
 15. Memories
