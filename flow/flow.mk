@@ -261,22 +261,97 @@ timing-final: extract
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR   := build/views
+VIEWS_DIR   := $(BUILD)/views
+VIEW_RUNS   := mode_a:SS mode_a:TT mode_a:FF mode_b:SS mode_b:TT mode_b:FF scan_shift:SS scan_shift:TT scan_shift:FF
+VIEW_JOBS   ?= 3
 VIEW_INPUTS  = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef flow/views.tcl flow/platform.tcl $(SDC_FILES)
 export VIEWS_DIR
 
-views: final extract
+# The stage stamps hash each input under its path, so a final database
+# copied into another FLOW_BUILD would rebuild the layout. VIEWS_AFTER= writes
+# the views from the final files as they stand.
+VIEWS_AFTER ?= final extract
+
+# One session per mode and corner, each with a single corner loaded: with
+# several corners, the fast model would get the slow clock-to-output. Each
+# SDC session writes the boundary SDC and the constraints of the model
+# session under $(FLOW_BUILD)/views, and those at SS the block SDC.
+views: $(VIEWS_AFTER)
 	@mkdir -p $(VIEWS_DIR)
-	@$(STAGE) view_lef "$(VIEW_INPUTS)" "lef" -- env VIEW=lef $(OPENROAD_ONE) flow/views.tcl
-	@for corner in SS TT FF; do \
-	  $(STAGE) view_liberty_$$corner "$(VIEW_INPUTS)" "liberty $$corner" -- env VIEW=liberty CORNER=$$corner $(OPENROAD_ONE) flow/views.tcl || exit 1; \
+	@test -f $(VIEWS_DIR)/$(TOP).lef || rm -f $(FLOW_BUILD)/stamps/view_lef.sha256
+	@for run in $(VIEW_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+	  test -f $(VIEWS_DIR)/$(TOP)_$${corner}_$$mode.sdc -a -f $(VIEWS_DIR)/$(TOP)_$$mode.sdc \
+	    -a -f $(FLOW_BUILD)/views/$(TOP)_$${corner}_$$mode.sdc || \
+	    rm -f $(FLOW_BUILD)/stamps/view_sdc_$${mode}_$$corner.sha256; \
+	  test -f $(VIEWS_DIR)/$(TOP)_$${corner}_$$mode.lib || rm -f $(FLOW_BUILD)/stamps/view_liberty_$${mode}_$$corner.sha256; \
 	done
-	@for mode in $(CI_MODES); do \
-	  $(STAGE) view_sdc_$$mode "$(VIEW_INPUTS)" "sdc $$mode" -- env VIEW=sdc MODE=$$mode $(OPENROAD_ONE) flow/views.tcl || exit 1; \
-	done
-	@cp $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v $(VIEWS_DIR)/
-	@for corner in SS TT FF; do cp $(FLOW_BUILD)/final.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; done
+	@$(STAGE) view_lef "$(FLOW_BUILD)/final.odb flow/views.tcl" "lef" -- env VIEW=lef $(OPENROAD_ONE) flow/views.tcl
+	@printf '%s\n' $(VIEW_RUNS) | tr ':' ' ' | xargs -P $(VIEW_JOBS) -n 2 sh -c \
+	  '$(STAGE) view_sdc_$$0_$$1 "$(VIEW_INPUTS)" "sdc $$0 $$1" -- \
+	   env VIEW=sdc MODE=$$0 CORNER=$$1 $(OPENROAD_ONE) flow/views.tcl'
+	@printf '%s\n' $(VIEW_RUNS) | tr ':' ' ' | xargs -P $(VIEW_JOBS) -n 2 sh -c \
+	  '$(STAGE) view_liberty_$$0_$$1 "$(VIEW_INPUTS) $(FLOW_BUILD)/views/$(TOP)_$$1_$$0.sdc" "liberty $$0 $$1" -- \
+	   env VIEW=liberty MODE=$$0 CORNER=$$1 $(OPENROAD_ONE) flow/views.tcl'
+	@cmp -s $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds || cp $(FLOW_BUILD)/final.gds $(VIEWS_DIR)/$(TOP).gds
+	@cmp -s $(FLOW_BUILD)/final.v $(VIEWS_DIR)/$(TOP).v || cp $(FLOW_BUILD)/final.v $(VIEWS_DIR)/$(TOP).v
+	@{ echo "// $(TOP).spef : OpenRCX extraction of the final database with the kit's one rule set"; \
+	   echo "// The same parasitics serve the SS, TT and FF corners."; \
+	   cat $(FLOW_BUILD)/final.spef; } > $(VIEWS_DIR)/$(TOP).spef.new
+	@cmp -s $(VIEWS_DIR)/$(TOP).spef.new $(VIEWS_DIR)/$(TOP).spef && rm $(VIEWS_DIR)/$(TOP).spef.new || mv $(VIEWS_DIR)/$(TOP).spef.new $(VIEWS_DIR)/$(TOP).spef
 	@ls -l $(VIEWS_DIR)
+
+# ------------------------------------------------------------------------------
+# Check of the hand-off views
+# ------------------------------------------------------------------------------
+
+CHECK_VIEWS_DIR := $(BUILD)/check_views
+CHECK_VIEW_RUNS := mode_a:SS mode_a:FF mode_b:SS mode_b:FF scan_shift:SS scan_shift:FF
+CHECK_VIEWS      = env CHECK_DIR=$(CHECK_VIEWS_DIR) CHECK_RUNS="$(CHECK_VIEW_RUNS)"
+CHECK_STAGE      = flow/stage.sh $(CHECK_VIEWS_DIR)
+CHECK_INPUTS     = $(FLOW_BUILD)/final.odb $(VIEWS_DIR)/$(TOP).spef scripts/check_views.tcl flow/platform.tcl $(SDC_FILES)
+BLOCK_INPUTS     = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef scripts/check_views.tcl
+
+.PHONY: check-views check-views-fault
+
+# The flat block is timed from the final database with the view's SPEF and
+# the design SDC. The block SDC of each mode is read back at SS on the
+# netlist view, and each boundary SDC with its model, in fresh OpenSTA
+# sessions that hold nothing but the views and kit Liberty. A warning while
+# an SDC is read fails the check, since it means that the SDC names
+# something outside them, and so does any warning in a model session.
+check-views: views
+	@mkdir -p $(CHECK_VIEWS_DIR)
+	@$(CHECK_STAGE) check_views_database "$(FLOW_BUILD)/final.odb scripts/check_views.tcl" "" -- \
+	  $(CHECK_VIEWS) CHECK=database $(OPENROAD_ONE) scripts/check_views.tcl
+	@printf '%s\n' $(CHECK_VIEW_RUNS) | tr ':' ' ' | xargs -P $(VIEW_JOBS) -n 2 sh -c \
+	  '$(CHECK_STAGE) check_views_flat_$$0_$$1 "$(CHECK_INPUTS)" "$$0 $$1" -- \
+	   $(CHECK_VIEWS) CHECK=flat MODE=$$0 CORNER=$$1 $(OPENROAD_ONE) scripts/check_views.tcl'
+	@printf '%s\n' $(CI_MODES) | xargs -P $(VIEW_JOBS) -n 1 sh -c \
+	  '$(CHECK_STAGE) check_views_block_$$0 "$(BLOCK_INPUTS) $(VIEWS_DIR)/$(TOP)_$$0.sdc" "$$0" -- \
+	   $(CHECK_VIEWS) CHECK=block MODE=$$0 sta -no_init -no_splash -exit scripts/check_views.tcl'
+	@for run in $(CHECK_VIEW_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(CHECK_VIEWS_DIR)/model_$${mode}_$$corner.log; \
+	  $(CHECK_VIEWS) CHECK=model MODE=$$mode CORNER=$$corner sta -no_init -no_splash -exit scripts/check_views.tcl > $$log 2>&1 || \
+	    { echo "check-views: model session $$mode $$corner failed"; tail -5 $$log; exit 1; }; \
+	  if grep -E 'Warning|Error' $$log; then echo "check-views: FAIL, model session $$mode $$corner, see $$log"; exit 1; fi; \
+	done
+	@$(CHECK_VIEWS) CHECK=compare tclsh scripts/check_views.tcl
+
+# The check must fail on a copy of the LEF with one pin moved by 1 um.
+check-views-fault: check-views
+	@mkdir -p $(CHECK_VIEWS_DIR)/fault
+	@awk '$$1 == "PIN" && $$2 == "trace_up_valid" { inside = 1 } \
+	      inside && $$1 == "RECT" && !moved { $$3 += 1.0; $$5 += 1.0; moved = 1 } \
+	      $$1 == "END" && $$2 == "trace_up_valid" { inside = 0 } { print }' \
+	  $(VIEWS_DIR)/$(TOP).lef > $(CHECK_VIEWS_DIR)/fault/$(TOP).lef
+	@if $(CHECK_VIEWS) CHECK=compare VIEWS_LEF=$(CHECK_VIEWS_DIR)/fault/$(TOP).lef tclsh scripts/check_views.tcl \
+	    > $(CHECK_VIEWS_DIR)/fault/check.log 2>&1; then \
+	  echo "check_views passed a LEF with trace_up_valid moved"; exit 1; \
+	fi
+	@grep -q 'FAIL  pin trace_up_valid' $(CHECK_VIEWS_DIR)/fault/check.log || \
+	  { echo "check_views failed for another reason"; cat $(CHECK_VIEWS_DIR)/fault/check.log; exit 1; }
+	@grep 'FAIL  pin trace_up_valid' $(CHECK_VIEWS_DIR)/fault/check.log
+	@echo "check_views failed on the LEF with trace_up_valid moved by 1 um, as it must"
 
 # Port order along each edge, included by the integration notes.
 .PHONY: pin-order
