@@ -52,7 +52,7 @@ ci:
 # -----------------------------------------------------------------------------
 
 OWN_CHECKS := check-bumps check-bumps-fault four-state four-state-fault mode-switch mode-switch-credit mode-switch-fault scan-sim scan-sim-fault \
-              clock-report clock-report-fault layout-report layout-report-fault check-views check-views-fault reset-release reset-release-fault mode-switch-netlist
+              clock-report clock-report-fault layout-report layout-report-fault check-views check-views-fault check-cones check-cones-fault reset-release reset-release-fault mode-switch-netlist
 
 # The own checks run even where sign-off fails, and the target fails if any
 # of them does.

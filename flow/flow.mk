@@ -311,7 +311,7 @@ CHECK_STAGE      = flow/stage.sh $(CHECK_VIEWS_DIR)
 CHECK_INPUTS     = $(FLOW_BUILD)/final.odb $(VIEWS_DIR)/$(TOP).spef scripts/check_views.tcl flow/platform.tcl $(SDC_FILES)
 BLOCK_INPUTS     = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef scripts/check_views.tcl
 
-.PHONY: check-views check-views-fault
+.PHONY: check-views check-views-fault check-cones check-cones-fault
 
 # The flat block is timed from the final database with the view's SPEF and
 # the design SDC. The block SDC of each mode is read back at SS on the
@@ -352,6 +352,30 @@ check-views-fault: check-views
 	  { echo "check_views failed for another reason"; cat $(CHECK_VIEWS_DIR)/fault/check.log; exit 1; }
 	@grep 'FAIL  pin trace_up_valid' $(CHECK_VIEWS_DIR)/fault/check.log
 	@echo "check_views failed on the LEF with trace_up_valid moved by 1 um, as it must"
+
+# ------------------------------------------------------------------------------
+# Next-state cones that the sign-off proof leaves undecided
+# ------------------------------------------------------------------------------
+
+# The CRC verdicts are wide XOR trees compared with a constant. The structural
+# comparison stands in where the sign-off equivalence proof runs out of budget.
+CONE_REGISTERS := '\u_down.u_crc.verdict_pass$$_DFF_P_' '\u_up.u_crc.verdict_pass$$_DFF_P_'
+CONE_DIR       := $(BUILD)/check_cones
+
+check-cones: eco
+	@python3 scripts/check_cones.py $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/final.v $(CONE_REGISTERS)
+
+check-cones-fault: eco
+	@mkdir -p $(CONE_DIR)
+	@python3 scripts/break_cones.py $(FLOW_BUILD)/final.v $(CONE_DIR)/final.v $(CONE_REGISTERS)
+	@if python3 scripts/check_cones.py $(FLOW_BUILD)/synth.v $(CONE_DIR)/final.v $(CONE_REGISTERS) \
+	    > $(CONE_DIR)/check.log 2>&1; then \
+	  echo "check_cones passed a netlist with two D inputs swapped"; exit 1; \
+	fi
+	@grep -q 'comes from another source' $(CONE_DIR)/check.log || \
+	  { echo "check_cones failed for another reason"; cat $(CONE_DIR)/check.log; exit 1; }
+	@cat $(CONE_DIR)/check.log
+	@echo "check_cones failed on the netlist with two D inputs swapped, as it must"
 
 # Port order along each edge, included by the integration notes.
 .PHONY: pin-order

@@ -54,12 +54,12 @@ scheme = "qualified"
 from   = ["u_bridge.bridge_rdata", "u_bridge.bridge_error"]
 reason = "bridge read data and error held by the core side while the acknowledge is up, captured on the synchronized acknowledge"
 
-# The chain ends follow the stitching by location; in run 10 every chain ends
-# on an apb_rdata or u_counters.count flop (run 09 ended one on
-# u_counters.u_gray_sync.q[251]).
+# The chain ends follow the stitching by location. Run 10 ended every chain on
+# an apb_rdata or u_counters.count flop; run 15 ends chain 0 on the second
+# stage u_counters.u_gray_sync.q[154] and chain 7 on trace_up_data[17].
 [[crossing]]
 scheme = "static"
-from   = ["apb_rdata", "u_counters.count"]
+from   = ["apb_rdata", "u_counters.count", "u_counters.u_gray_sync.q", "trace_up_data"]
 to     = ["scan_out"]
 reason = "scan_out shows the last flop of each chain, which the layout stitches from any domain; outside scan_shift nothing samples it, and the SDC gives it a false path"
 
