@@ -14,8 +14,9 @@ and each of them is also a testbench case. Findings 27 to 31 come from a review 
 estimates, on a trial tree that the new tree step (top levels by the flow, leaves by the tree builder) built on a
 placed database of commit abb0da8, which still had the NAND2 and NAND3 rate mux. Findings 29 and 30 were computed by
 OpenSTA from the kit Liberty alone, with the new rate mux cells. The fixes of findings 1 to 26 are part of the
-Shispare-LA specification, and the runs named in the last column are those of its section 19. The fixes of findings 27
-to 31 are not yet in the specification.
+Shispare-LA specification, and the runs named in the last column are those of its section 19. Sections 12.3 and 18.3
+of the specification were revised after findings 27 to 31 (commit e3fe376), and the last column gives run 15's
+figures where a finding is still open.
 
 The findings are listed below.
 
@@ -120,7 +121,8 @@ The findings are listed below.
      - NAND-NAND form sized for matched edges, phases measured at the mux output against half a clk_a period
      - make mode-switch: 444.45 ps shortest phase on the RTL. Still open on the final netlist with SS and FF delays:
        low phase 437.84 ps at SS in run 08; after the cells were resized (09f48b4), high phase 442.79 ps at FF and
-       low phase 446.11 ps (run 10)
+       low phase 446.11 ps (run 10); with the NAND2 pair of e3fe376, low phase 443.21 ps at SS and high phase
+       444.17 ps at FF in steady mode A (run 15)
    * - 14
      - After a window overrun a new flit landed on a slot that was still valid, and a late ack for the previous lap
        then cleared the new entry.
@@ -220,7 +222,9 @@ The findings are listed below.
      - Each stage is budgeted from its wire length in the fixed floorplan and from measured stage delays, and the
        upper levels are cut or shortened until the sum is 350 ps at SS on an extracted database. The 350 ps target
        stays open until then, and section 18.2 is recomputed with the measured tree depth.
-     - Stage walk on the tree stage's database, make clock-report on the extracted final database in both modes
+     - Stage walk on the tree stage's database, make clock-report on the extracted final database in both modes.
+       Still open in run 15: trunk 88.4 ps (budget 50), trunk end to the latest register 248.7 ps (230), latest
+       register 403.2 ps at SS in mode_a
    * - 28
      - Registers do not all see the same number of stages. The read gates of u_up.u_tracker.u_channel are split by
        halving their registers by count, g_capture[3] into 12 groups and g_capture[2] into 9, each group with its own
@@ -234,7 +238,8 @@ The findings are listed below.
        buffer. The level count below every leaf driver and gate copy is reported after the trees are built and must be
        equal. One group size is stated, since the flow takes gated groups of at most 128 registers and the
        specification says 200.
-     - make clock-report (skew at SS and FF), a level count in the tree stage's log
+     - make clock-report (skew at SS and FF), a level count in the tree stage's log. Run 15: 84.1 ps at SS and 75.2
+       ps at FF; the level count is not yet in the log
    * - 29
      - The rate mux match cannot hold as drawn. u_gate_a drives pin B of u_join (0.50 fF) and u_join drives the first
        trunk BUFx24 (2.35 fF), so the pin loads alone differ by 1.85 fF against the 0.5 fF rule. The input slews
@@ -246,7 +251,8 @@ The findings are listed below.
      - u_join drives a load equal to that of u_gate_a (one NAND2xp5 pin ahead of the trunk buffer), so that both
        stages see the same load and slew. The loads and slews are checked on the placed netlist, and the phases are
        accepted only from the netlist bench at SS and FF.
-     - make mode-switch-netlist at SS and FF
+     - make mode-switch-netlist at SS and FF. Still open in run 15: the join drives the first trunk BUFx24, and the
+       low phase is 443.21 ps at SS and the high phase 444.17 ps at FF
    * - 30
      - The first stage is budgeted without the test clock mux of branch B. In mode_b core_clk passes the port buffer,
        the AO22x2 of u_test_clock_b, the NAND2x1 gate and pin A of the NAND2xp5 join. At SS this takes 89.7 ps to the
@@ -254,7 +260,8 @@ The findings are listed below.
        27 ps later in mode_b than in mode_a on the same tree, and the 350 ps target applies in both modes.
      - Medium
      - The stage table gives the first stage for each mode, and the tree is budgeted from the slower one (mode_b)
-     - make clock-report in mode_b at SS
+     - make clock-report in mode_b at SS. Run 15: rate mux output 93.1 ps after clk_b and 66.1 ps after clk_a, latest
+       register 430.2 ps in mode_b and 403.2 ps in mode_a
    * - 31
      - The rule for judging the tree stage is undefined. It adds an offset that the clock report gives for the same
        tree, but the report gives no offset, only arrivals on placement estimates or on a SPEF, and no extraction of a

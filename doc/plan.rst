@@ -1089,32 +1089,38 @@ set to 4, the lowest accepted value. With 4 entries synthesis gives 50,497 cells
 (run 02). The planned size is corrected to these figures, and no function is removed.
 
 The corrected size at 4 filter entries is listed below against the first estimate. The final database holds more
-cells than planned because hold repair in three modes took about 0.63 buffers per flop, not 0.28.
+cells than planned because hold repair in three modes took about 0.6 buffers per flop (9,961 in run 13 and 9,104 in
+run 15 for 15,707 flops), not 0.28.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Figure
      - First estimate
      - Corrected plan
      - Run 13, final database
+     - Run 15, final database
    * - Cells at synthesis
      - 48,000
      - 50,000
      - 50,020
+     - 50,023
    * - Standard cells as placed, without fill and taps
      - 54,000
      - 66,000
      - 66,082
+     - 66,244
    * - Standard-cell area
      - 7,300 um2
      - 11,500 um2
      - 11,472 um2
+     - 11,565 um2
    * - Utilization of the core less the keep-out
      - 54% at the floorplan
      - 54% at the floorplan
      - 53.9% at the floorplan, 58.7% final
+     - 53.9% at the floorplan, 59.0% final
 
 17. Floorplan
 =============
