@@ -12,13 +12,15 @@ hard block, shispare_la, on ASAP7, with 12 SRAM macros and its own power grid up
 given in Shispare-LA interface, called the interface specification here, and the rules behind it in Shispare-LA
 specification, called the specification.
 
-Limits quoted here are those of the specification. Measured figures come from run 13, a make signoff from a clean
-checkout of commit 59e924e, unless a table names another source. They are kept in tables and will be renewed from the
-release run. Run 13 ended in SIGNOFF PASS, but two targets of the specification that the sign-off command does not
-measure are still missed (section 9), and the slice is not yet handed off as closed.
+Limits quoted here are those of the specification. Measured figures come from run 15, the run behind release 1.0,
+unless a table or paragraph names another source. Run 15 built the slice with make signoff from a clean checkout of
+commit d6a0814, and the sign-off and own checks were run again at the release commit on that build. The sign-off
+command ended in SIGNOFF OPEN, with its equivalence proof of two CRC verdict registers as the one open item.
+The targets that are still missed are listed in section 9. A figure that run 15 has not given is that of run 13, a
+make signoff from a clean checkout of commit 59e924e, and names run 13 where it stands.
 
-The outline of the slice is listed below from the final database of run 13, in die coordinates, which are those of the
-LEF view, with the origin at the south-west corner.
+The outline of the slice is listed below from the final database of run 15 (build/flow/final.odb) and its LEF view, in
+die coordinates, which are those of the LEF view, with the origin at the south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +33,7 @@ LEF view, with the origin at the south-west corner.
    * - Die
      - 0 to 271.296
      - 0 to 171.180
-     - 271.296 x 171.180 um (46,441 um2)
+     - 271.296 x 171.180 um (46,440 um2)
    * - Core
      - 2.160 to 269.136
      - 2.160 to 169.020
@@ -82,7 +84,7 @@ the east edge at y 56.220 um, 57.3 um below the keep-out.
 2.3 Supply pins and bumps
 -------------------------
 
-The supply pins of the slice are M9 straps, listed below from the LEF view of run 13.
+The supply pins of the slice are M9 straps, listed below from the LEF view of run 15 (build/views/shispare_la.lef).
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +106,9 @@ The supply pins of the slice are M9 straps, listed below from the LEF view of ru
 The grid is fed from bumps at a 50 um pitch for each rail with 16 um pads, VSS offset from VDD by half a pitch in x
 and y, and the array centred on the die. Every pad covers an M9 strap of its own net 6.25 um from its centre, east of
 the centre for VDD and west of it for VSS. Sign-off feeds each bump as points 2 um apart along that strap under the
-pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). The bump centres are listed
-below.
+pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). Commit d6a0814 carries the same
+file as run 13, and its 190 VDD and 126 VSS points all lie on the centre lines of the M9 straps of run 15's LEF view.
+The bump centres are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +173,9 @@ has been checked at chip level, neither DRC across a shared edge nor IR drop wit
 ---------------
 
 The clock ports are listed below. The uncertainty is the allowance with which the slice was timed, and the jitter of
-each clock must fit inside it. The capacitance is that of the SS Liberty view of run 13.
+each clock must fit inside it. The capacitance is that of the SS Liberty views of run 15, which lump the port net and
+the pins on it into one pin capacitance and give the same figure in mode_a, mode_b and scan_shift. The port buffer of
+clk_a and clk_b is read from the final database of run 15.
 
 .. list-table::
    :header-rows: 1
@@ -187,31 +192,31 @@ each clock must fit inside it. The capacitance is that of the SS Liberty view of
      - PHY PLL A
      - 1.125 GHz (888.9 ps)
      - 27 / 8 ps
-     - BUFx6f_ASAP7_75t_L, 1.41 fF
+     - BUFx2_ASAP7_75t_L, 0.77 fF
    * - clk_b
      - West
      - PHY PLL B
      - 750 MHz (1,333.3 ps)
      - 40 / 8 ps
-     - BUFx6f_ASAP7_75t_L, 1.44 fF
+     - BUFx2_ASAP7_75t_L, 0.81 fF
    * - trace_clk
      - East
      - Capture fabric
      - 1.0 GHz
      - 30 / 8 ps
-     - 0.86 fF
+     - 0.83 fF
    * - apb_clk
      - South
      - Control fabric
      - 100 MHz
      - 100 / 8 ps
-     - 0.82 fF
+     - 0.78 fF
    * - scan_clk
      - South
      - Tester
      - 200 MHz, scan_shift only
      - 100 / 8 ps
-     - 1.32 fF
+     - 2.14 fF
 
 clk_a and clk_b are asynchronous to each other, and trace_clk and apb_clk are asynchronous to both and to each other.
 core_clk is formed inside the slice by the rate mux from clk_a in mode A and from clk_b in mode B. Both PLL clocks
@@ -221,10 +226,9 @@ changes its enable only on its own clock.
 3.2 Insertion delay
 -------------------
 
-Insertion delay is counted from the clock port to the register clock pins, with nominal cell delays. The figures at SS
-are listed below from make clock-report of run 13 on the final database, with placement estimates for the wires, and
-they will be renewed from the release run. The limits are 350 ps of insertion delay and 80 ps of skew on core_clk in
-both modes and on trace_clk.
+Insertion delay is counted from the clock port to the register clock pins, with nominal cell delays and the extracted
+parasitics of the final database. The figures at SS are listed below from make clock-report of run 15. The limits are
+350 ps of insertion delay and 80 ps of skew on core_clk in both modes and on trace_clk.
 
 .. list-table::
    :header-rows: 1
@@ -242,58 +246,58 @@ both modes and on trace_clk.
      - core_clk
      - mode_a
      - 13,350
-     - 349.0
-     - 382.8
-     - 444.8
-     - 95.8
+     - 319.1
+     - 353.9
+     - 403.2
+     - 84.1
    * - clk_b
      - core_clk
      - mode_b
      - 13,350
-     - 351.1
-     - 384.8
-     - 444.4
-     - 93.3
+     - 346.1
+     - 381.0
+     - 430.2
+     - 84.1
    * - clk_a
      - clk_a
      - mode_a
      - 13
-     - 66.1
-     - 67.5
-     - 69.6
-     - 3.5
+     - 64.5
+     - 65.8
+     - 68.8
+     - 4.4
    * - clk_b
      - clk_b
      - mode_a
      - 13
-     - 64.1
-     - 65.3
-     - 67.5
-     - 3.4
+     - 64.5
+     - 65.6
+     - 69.5
+     - 5.0
    * - trace_clk
      - trace_clk
      - mode_a
-     - 459
-     - 162.0
-     - 167.0
-     - 175.9
-     - 13.9
+     - 458
+     - 156.1
+     - 160.5
+     - 167.6
+     - 11.5
    * - apb_clk
      - apb_clk
      - mode_a
-     - 1,907
-     - 319.7
-     - 344.3
-     - 390.1
-     - 70.4
+     - 1,908
+     - 281.3
+     - 299.8
+     - 333.8
+     - 52.5
    * - scan_clk
      - scan_clk
      - scan_shift
      - 15,716
-     - 334.7
-     - 504.9
-     - 591.3
-     - 256.6
+     - 308.6
+     - 480.6
+     - 556.2
+     - 247.6
 
 The same report at FF is listed below.
 
@@ -313,82 +317,85 @@ The same report at FF is listed below.
      - core_clk
      - mode_a
      - 13,350
-     - 229.7
-     - 258.0
-     - 308.0
-     - 78.3
+     - 215.0
+     - 244.4
+     - 290.2
+     - 75.2
    * - clk_b
      - core_clk
      - mode_b
      - 13,350
-     - 231.0
-     - 259.3
-     - 307.3
-     - 76.4
+     - 228.8
+     - 258.2
+     - 304.0
+     - 75.2
    * - trace_clk
      - trace_clk
      - mode_a
-     - 459
-     - 94.5
-     - 100.6
-     - 107.7
-     - 13.2
+     - 458
+     - 91.9
+     - 95.8
+     - 102.3
+     - 10.4
    * - apb_clk
      - apb_clk
      - mode_a
-     - 1,907
-     - 203.5
-     - 225.5
-     - 272.8
-     - 69.3
+     - 1,908
+     - 174.8
+     - 193.0
+     - 223.2
+     - 48.4
    * - scan_clk
      - scan_clk
      - scan_shift
      - 15,716
-     - 209.6
-     - 334.4
-     - 405.8
-     - 196.1
+     - 188.9
+     - 317.4
+     - 378.7
+     - 189.8
 
 The 13 registers on clk_a and on clk_b are the flops of that branch of the rate mux, with its power-on synchronizer
-and hold counter. At TT, core_clk reads 270.5 to 355.2 ps with 84.8 ps of skew in mode_a. With the extracted
-parasitics of the final database, read once outside the report, core_clk stands at 364.5 to 447.3 ps with 82.8 ps of
-skew at SS (run 13 record, section 4). On run 13's tree-stage database the rate mux output is reached 73.6 ps after
-the clk_a port at SS, through the port buffer, the NAND2 branch gate and the NAND3 join. A chip clock tree must be
-balanced from these figures and not from the Liberty view (section 8).
+and hold counter. At TT, core_clk reads 251.2 to 328.6 ps with 77.4 ps of skew in mode_a. The rate mux output is
+reached 66.1 ps after the clk_a port at SS (93.1 ps after clk_b in mode_b, through the test clock mux of branch B),
+through the port buffer, the NAND2 branch gate and the NAND2 join, and the end of the core_clk trunk 154.5 ps after
+it. The ten macro clock pins on core_clk are clocked at 343.5 to 404.4 ps at SS and are left out of the skew figure.
+core_clk misses both limits at SS (section 9). A chip clock tree must be balanced from these figures and not from
+the Liberty view (section 8).
 
 3.3 Rate mux duty cycle
 -----------------------
 
 Every core_clk edge passes one rising and one falling transition in the rate mux, whose cells are sized for matched
 rise and fall delays. No core_clk high or low phase at the rate mux output may be shorter than half a clk_a period
-(444.4 ps). The shortest phases measured by make mode-switch-netlist of run 13, on the final netlist with delays and
-ideal 50% PLL clocks, are listed below.
+(444.4 ps). The phases of steady mode A measured by make mode-switch-netlist of run 15, on the final netlist with
+delays and ideal 50% PLL clocks, are listed below. The switches add no shorter phase at either corner.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Delays
-     - Shortest high phase (ps)
-     - Shortest low phase (ps)
+     - High phase (ps)
+     - Low phase (ps)
      - High phase less half a period (ps)
    * - None (RTL)
      - 444.45
      - 444.45
      - 0
    * - SS
-     - 443.67
-     - 445.23
-     - -0.78
+     - 445.69
+     - 443.21
+     - +1.24
    * - FF
-     - 442.81
-     - 446.09
-     - -1.64
+     - 444.17
+     - 444.73
+     - -0.28
+
+In mode B the phases are 676.55 and 656.75 ps at SS and 666.79 and 666.51 ps at FF, far above the limit.
 
 A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
 already missed with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
-pulse width check passed with 370.7 ps of slack in mode_a at SS (run 13).
+pulse width check passed with 370.7 ps of slack in mode_a at SS (runs 13 and 15).
 
 3.4 Rate change
 ---------------
@@ -403,7 +410,7 @@ The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS
 #. Start the traffic at the new lane rate.
 
 During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch and
-make mode-switch-netlist of run 13 are listed below.
+make mode-switch-netlist of run 15 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -416,11 +423,11 @@ make mode-switch-netlist of run 13 are listed below.
    * - A to B
      - 61.0 ns
      - 3.41 ns
-     - 3.86 ns
+     - 3.88 ns and 3.87 ns
    * - B to A
      - 61.0 ns
      - 2.66 ns
-     - 2.66 ns
+     - 2.62 ns and 2.65 ns
 
 A RATE write while a change is in progress is followed through the synchronizers without a short phase. Beats that
 arrive during a change are lost or corrupted, and the interface specification (section 7) gives how the pipeline
@@ -458,7 +465,7 @@ reset pin is held low for at least 100 ns, at power-on and at any other time. Th
 At power-on, core_rst_n and apb_rst_n are held low together for at least 100 ns with clk_a, clk_b and apb_clk running.
 This power-on term resets RATE to mode A and selects clk_a in both branches of the rate mux, and core_clk runs from
 clk_a while the core is reset. After the release each branch keeps the power-on selection for 63 of its own cycles (56
-ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation of run 13 holds all three pins
+ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation of run 15 holds all three pins
 low together for 149 ns with every clock running and releases them together, and no control output is unknown after
 that.
 
@@ -468,7 +475,8 @@ crossing is given in the specification, section 13.3.
 5. Port budgets
 ===============
 
-The port budgets as the slice was timed are listed below. Each external delay counts from the clock arrival at a
+The port budgets as the slice was timed in run 15 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
+functional.sdc and scan_shift.sdc of commit d6a0814. Each external delay counts from the clock arrival at a
 reference register, which is the register of the slice nearest the mean clock arrival of all registers on that clock.
 Every minimum delay is 0. Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The time left
 inside the slice is that of the specification, section 18.5.
@@ -514,9 +522,9 @@ inside the slice is that of the specification, section 18.5.
      - 2,760 ps
 
 The budgets assume that the chip delivers the clock edge to the register outside at the same time as the slice's
-reference register sees it. The mean register arrivals of run 13, read by sign-off with the extracted parasitics, are
-listed below together with the port register farthest from the mean at SS. They read lower than the means of section
-3.2, which rest on placement estimates for the wires.
+reference register sees it. The mean register arrivals of run 15, read by sign-off with the extracted parasitics, are
+listed below together with the port register farthest from the mean at SS. They are means over the port registers
+alone, so they differ from the means over every register in section 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -530,38 +538,123 @@ listed below together with the port register farthest from the mean at SS. They 
      - Farthest port register at SS
    * - core_clk
      - mode_a
-     - 359.1
-     - 284.1
-     - 245.4
-     - 15.2 ps from the mean
+     - 342.6
+     - 274.0
+     - 237.8
+     - 13.5 ps from the mean
    * - core_clk
      - mode_b
-     - 362.3
-     - 286.6
-     - 247.5
-     - 15.2 ps from the mean
+     - 370.3
+     - 293.1
+     - 252.2
+     - 13.5 ps from the mean
    * - trace_clk
      - mode_a, mode_b
-     - 155.1
-     - 116.4
-     - 95.6
-     - 5.7 ps from the mean
+     - 156.1
+     - 115.6
+     - 93.6
+     - 6.7 ps from the mean
    * - apb_clk
      - mode_a, mode_b
-     - 336.7
-     - 268.5
-     - 229.1
-     - 46.7 ps from the mean
+     - 293.5
+     - 226.4
+     - 189.3
+     - 30.4 ps from the mean
    * - scan_clk
      - scan_shift
-     - 477.5
-     - 373.6
-     - 317.8
-     - 162.7 ps from the mean
+     - 469.2
+     - 366.5
+     - 311.0
+     - 154.5 ps from the mean
 
-The worst setup path of run 13 starts at trace_down_ready, with 3.2 ps of slack at SS in mode_a and mode_b, and the
-trace ready budget of 500 ps has no margin left. The trace data outputs have 238.4 ps of setup slack at SS and 51.3 ps
-of hold slack at FF.
+The boundary SDC views of run 15 (section 8) resolve every budget against the clock port. Each adds the clock arrival
+at the reference register to an input delay and takes it from an output delay, the late arrival for a maximum delay
+and the early arrival for a minimum delay, read with the extracted parasitics and the 5% derate. The arrivals so added
+are listed below from those files. They are the arrivals at one register with the derate, not the means above. The
+lane input delay of 356.0 ps in mode_a thus reads 727.9 ps (max) and 313.3 ps (min) against clk_a in
+shispare_la_SS_mode_a.sdc.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 19 19 18
+
+   * - Clock
+     - Mode
+     - Against
+     - SS, late / early (ps)
+     - TT, late / early (ps)
+     - FF, late / early (ps)
+   * - core_clk
+     - mode_a
+     - clk_a
+     - 371.9 / 313.3
+     - 296.9 / 251.2
+     - 256.4 / 219.2
+   * - core_clk
+     - mode_b
+     - clk_b
+     - 400.3 / 340.3
+     - 316.1 / 270.0
+     - 270.9 / 233.6
+   * - trace_clk
+     - mode_a, mode_b
+     - trace_clk
+     - 168.6 / 143.5
+     - 124.5 / 106.7
+     - 100.6 / 86.6
+   * - apb_clk
+     - mode_a, mode_b
+     - apb_clk
+     - 314.8 / 272.3
+     - 242.5 / 210.2
+     - 202.9 / 175.8
+   * - scan_clk
+     - scan_shift
+     - scan_clk
+     - 489.4 / 422.6
+     - 380.6 / 330.1
+     - 322.0 / 280.4
+
+The port slack of run 15 is listed below. The sign-off figures are those of the sign-off report. The flat figures
+are those of the flow's final timing, which times the final database with its extracted parasitics (flow/timing.tcl,
+reports in build/flow/final_timing/reports) and lists the five worst paths of each clock group. The model figure comes
+from an OpenSTA session that reads the SS Liberty view of the mode, its boundary SDC and the kit's INVBUF library, and
+nothing else. The worst setup path of the slice at SS in mode_a lies inside it (26.1 ps, in sign-off and in the flat
+timing), and the worst port path starts at trace_up_ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 18 14 32
+
+   * - Ports
+     - Check
+     - Modes and corner
+     - Slack (ps)
+     - Source
+   * - trace_up_ready, trace_down_ready, in
+     - Setup
+     - mode_a, mode_b, SS
+     - 76.9
+     - Sign-off in mode_b and flat timing in both modes, trace_up_ready to the trace_up_data[23] output register
+   * - trace_up_ready, trace_down_ready, in
+     - Setup
+     - mode_a, mode_b, SS
+     - 101.2
+     - SS model
+   * - trace_up_*, trace_down_* data and valid, out
+     - Setup
+     - mode_a, mode_b, SS
+     - 243.8
+     - Sign-off, at trace_down_data[57]
+   * - trace_up_*, trace_down_* data and valid, out
+     - Hold
+     - mode_a, mode_b, FF
+     - 53.3
+     - Sign-off, at trace_up_data[22]
+
+The trace ready budget of 500 ps leaves 76.9 ps in run 15, where run 13's sign-off read 3.2 ps. The model reads
+24.3 ps more on the same ports, because its check arcs take no derate (section 8), so the flat and sign-off figures are
+the ones to budget with.
 
 The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
 maximum delay of 888.9 ps to their synchronizers, with no hold check. In mode_a and mode_b the constraints hold
@@ -574,8 +667,8 @@ outside scan_shift.
 The IR drop limit is a static drop of 2% per rail. The slice is one level fed directly from its bumps and takes the
 whole 2%, which at the SS supply of 0.63 V is 12.6 mV per rail (specification, section 17.5). Because the drops of the
 levels add, the drop of the package, the bumps and any chip grid above the bump points is not inside this budget. The
-drop measured by sign-off in run 13 is listed below. It is static, with the TT power of the workload run (104.2 mW) at
-0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
+drop measured by sign-off in run 15 is listed below. It is static, with the TT power of the workload run in mode_a
+(111.0 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
 
 .. list-table::
    :header-rows: 1
@@ -587,20 +680,23 @@ drop measured by sign-off in run 13 is listed below. It is static, with the TT p
      - Of 0.63 V
      - Worst point (um)
    * - VDD
-     - 8.75
-     - 1.250%
-     - 1.389%
-     - u_up_fifo.u_storage.u_ram, (234.490, 57.984)
+     - 10.1
+     - 1.44%
+     - 1.60%
+     - _47578_ (INVx1_ASAP7_75t_L) at the west edge of the keep-out, (202.095, 127.710)
    * - VSS
-     - 12.57
-     - 1.796%
-     - 1.996%
+     - 12.91
+     - 1.845%
+     - 2.050%
      - u_down_fifo.u_storage.u_ram, (252.904, 57.600)
 
-On VSS the slice uses 12.57 mV of the 12.6 mV that the specification designs to, which leaves no share of the drop to
-the chip. The power of run 13's workload at TT is 104.2 mW a slice, 81.3 mW of it in the SRAM macros. Both the power
-and the drop are estimates, because the macro power rests on the macros' Liberty views and on the per-macro figures of
-the specification, section 17.5 (4 mW for each fakeram_256x128, 1.5 mW for each 128x64 macro).
+Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.91 mV,
+which is more than the 12.6 mV that the specification designs to at the SS supply (2.050% of 0.63 V) and leaves no
+share of the drop to the chip. In run 13 the same rail read 12.57 mV. The power of run 15's workload at TT is
+111.0 mW a slice, 81.3 mW of it in the SRAM macros. Both the power and the drop are estimates, because the macro power
+rests on the macros' Liberty views and on the per-macro figures of the specification, section 17.5 (4 mW for each
+fakeram_256x128, 1.5 mW for each 128x64 macro), and because the activity comes from a simulation without cell delays,
+which leaves out glitch power.
 
 7. SRAM models
 ==============
@@ -640,7 +736,8 @@ and LVS treats them as black boxes. The chip must merge the macro layouts and ch
 ========
 
 make views builds the hand-off views into build/views from the final database and its extraction, and make signoff
-builds them as well. The views of run 13 are listed below.
+builds them as well. The views of run 15 are listed below, with CORNER one of SS, TT and FF and MODE one of mode_a,
+mode_b and scan_shift. README.txt in the same folder states how each view was written.
 
 .. list-table::
    :header-rows: 1
@@ -650,71 +747,95 @@ builds them as well. The views of run 13 are listed below.
      - Files
      - Contents
    * - GDS
-     - final.gds
-     - Top cell shispare_la with the kit cell layouts merged. The 12 SRAM cells are empty.
+     - shispare_la.gds
+     - Top cell shispare_la with the kit cell layouts merged. The three SRAM cells, placed 12 times, are empty.
    * - LEF
      - shispare_la.lef
      - Abstract of class BLOCK, 271.296 x 171.180 um. Signal pins on M4 (west and east) and M5 (south), VDD and
-       VSS pins on the M9 straps, obstructions of the slice's own shapes and of the whole keep-out on every layer.
-       It is read with the kit's technology LEF.
+       VSS pins on the M9 straps, obstructions of the slice's own shapes and of the whole keep-out on M1 to M9 and
+       Pad. It is read with the kit's technology LEF.
    * - Liberty
-     - shispare_la_SS.lib, shispare_la_TT.lib, shispare_la_FF.lib
-     - Timing model of mode_a at each corner, with the extracted parasitics and ideally driven clock ports
+     - shispare_la_CORNER_MODE.lib, 9 files
+     - Timing model of one mode at one corner, with the extracted parasitics and nominal delays. Every input is
+       driven ideally with the transition that its port driver gives. The core registers are modelled against the
+       PLL clock port of the mode (clk_a in mode_a, clk_b in mode_b).
    * - Netlist
-     - final.v
-     - Flat Verilog of the final database, with the SRAMs as instances and the tap cells
+     - shispare_la.v
+     - Flat Verilog of the final database after the last ECO round, with the SRAMs as instances and the tap cells
    * - SPEF
-     - shispare_la_SS.spef, shispare_la_TT.spef, shispare_la_FF.spef
-     - One extraction under three names, because the kit has one set of extraction rules
-   * - SDC
+     - shispare_la.spef
+     - One extraction for SS, TT and FF, because the kit has one set of extraction rules
+   * - Boundary SDC
+     - shispare_la_CORNER_MODE.sdc, 9 files
+     - Constraints of the Liberty view of the same name, with every budget resolved against the clock ports at that
+       corner (section 5). They name only ports and clocks on ports.
+   * - Block SDC
      - shispare_la_mode_a.sdc, shispare_la_mode_b.sdc, shispare_la_scan_shift.sdc
-     - The slice's constraints of each mode as the timer holds them. The port budgets name reference pins inside
-       the slice, and these files are read with the netlist and the SPEF.
+     - The slice's constraints of each mode as the timer holds them at SS. The port budgets name reference pins
+       inside the slice, and these files are read with the netlist and the SPEF.
 
-With the kit's cell Liberty and the SRAM Liberty at each corner, the netlist, the SPEF and the SDC of a mode give the
-slice's timing as the flow reads it. The Liberty views of run 13 fall short in two ways. The 264 lane inputs carry no
-timing arc, because the model is built on clk_a and the lanes are timed to core_clk, which is generated inside the
-slice. The clock tree path of clk_a and clk_b (56.3 to 68.2 ps at SS) reaches only the 13 flops of each rate mux
-branch and not the core_clk tree. The scan ports carry no arc, as expected of a model of mode_a. Until the views of
-the release run replace them, the lanes and the core_clk tree are timed from the netlist view, and a chip clock tree
-is balanced from the figures of section 3.2.
+With the kit's cell Liberty and the SRAM Liberty at each corner, the netlist, the SPEF and the block SDC of a mode give
+the slice's timing as the flow reads it. A Liberty view is read with its boundary SDC and the kit's INVBUF library of
+the same corner, which holds the BUFx2_ASAP7_75t_R port driver.
+
+In the Liberty views of run 15 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
+against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, up to 398.1 ps for a
+rising edge at SS, where the views of run 13 reached only the 13 flops of each rate mux branch (56.3 to 68.2 ps at
+SS). scan_in and scan_en carry arcs only in the scan_shift views, and there the functional inputs carry none, because
+every scan flop loads SI during a shift. scan_out carries clock-to-output arcs in the mode_a and mode_b views as well,
+from the trace_clk and apb_clk flops at the chain ends, and the boundary SDC of those modes keeps it untimed with a
+false path. apb_addr[1:0] carry no arc in any view, because no cell of the slice reads them.
+
+The models carry nominal delays, and the boundary SDC applies the 5% derate again, which covers the clock-to-output
+arcs. The setup and hold arcs take no derate, so they leave out 5% of the slice's own data delay and capture clock
+insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 24.3 ps more setup
+slack than the flat timing (section 5). A clock-to-output arc holds the latest arrival only, so output hold read from
+a model is optimistic by the early-late spread of the path. The reset ports keep a maximum delay that ignores clock
+latency, so their slack read from a model is optimistic by the capture clock insertion delay. The models also list VDD
+and VSS as plain input pins. Figures read from a model are therefore estimates. The chip's sign-off times the slice
+from the netlist view, its SPEF and the block SDC, and a chip clock tree is balanced from the figures of section 3.2.
 
 9. Open items
 =============
 
-The items still open at run 13 are listed below. The first four stand in signoff/pending with their figures, and the
-README states the DRC sample.
+The items still open at release 1.0 (run 15) are listed below. The targets among them stand in signoff/pending with
+their figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 44 30
 
    * - Item
-     - Run 13
+     - Run 15
      - Target
    * - core_clk insertion delay at SS
-     - 349.0 to 444.8 ps (mode_a) and 351.1 to 444.4 ps (mode_b) with estimated wires, 364.5 to 447.3 ps with the
-       extraction
+     - 319.1 to 403.2 ps (mode_a) and 346.1 to 430.2 ps (mode_b), extracted
      - 350 ps
-   * - core_clk skew
-     - 95.8 ps at SS and 84.8 ps at TT with estimated wires, 82.8 ps at SS with the extraction
+   * - core_clk skew at SS
+     - 84.1 ps in both modes, extracted (75.2 ps at FF, 77.4 ps at TT)
      - 80 ps
-   * - core_clk high phase at the rate mux output, final netlist
-     - 443.67 ps at SS and 442.81 ps at FF, with no data error
+   * - core_clk phases at the rate mux output, final netlist
+     - Low phase 443.21 ps at SS and high phase 444.17 ps at FF in steady mode A, with no data error; the
+       switches add no shorter phase
      - 444.4 ps
+   * - Equivalence proof of the CRC verdict registers
+     - Undecided by the sign-off command; make check-cones finds both next-state cones equal to those after
+       synthesis apart from buffers and drive strengths
+     - Proved
+   * - View check
+     - The scan_shift model reads every scan_out max slack 8.5 to 9.0 ps above the flat block at SS, 9.03 ps at
+       scan_out[7]
+     - Within 8 ps
+   * - IR drop share
+     - 12.9 mV on VSS, 1.84% of 0.7 V and 2.05% of 0.63 V; the grid is designed to 12.6 mV
+     - The chip's share of the drop above the bumps
    * - Mutant 110 (reset of the extractor's s3_valid)
      - Survives the testbench, because its effect is masked unless the synchronized core reset lasts one cycle,
        which the 100 ns minimum reset rules out
      - Listed survivor
    * - DRC
-     - The sign-off deck ran on a sample of 101 of the die's 504 windows
+     - The sign-off deck ran on 259 of the die's 504 windows over six seeds
      - Every window
-   * - Liberty views
-     - No arcs on the lane inputs, clock tree path of the PLL ports short of the core_clk tree (section 8)
-     - Arcs on every timed port
-   * - IR drop share
-     - The slice takes the whole 2% per rail and uses 1.996% of 0.63 V on VSS
-     - The chip's share of the drop above the bumps
    * - Scan capture
      - Only scan shift is timed. Capture with test_mode at 1 and scan_en at 0 has no timing mode of its own.
      - Not a target of the specification
@@ -722,8 +843,9 @@ README states the DRC sample.
 10. Pin order
 =============
 
-The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order) from the
-final database of run 13. The groups and their order are those of the specification, section 17.3, spread over the
-fixed outline. The tables are generated again from the release run and are not edited by hand.
+The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order). The
+tables were read from the final database of run 15 and came out identical to those generated from run 13, and every
+pin centre in them equals that of the LEF view of run 15. The groups and their order are those of the specification,
+section 17.3, spread over the fixed outline. The tables are not edited by hand.
 
 .. include:: pin_order.rst

@@ -122,3 +122,21 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 11,472 (standard cells only)
+   * - 14
+     - Tree-stage probes on run 13's placement and on the placement of e3fe376: three core_clk tree structures and
+       the rate mux cells (runs/14_clock_structure.rst)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - not routed
+     - n/a
+   * - 15
+     - make signoff from a clean checkout at commit d6a0814, then again at the release commit on the same build:
+       release 1.0 (runs/15_release.rst)
+     - 26.1
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 11,565 (standard cells only)

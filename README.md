@@ -7,62 +7,87 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of runs 12 and 13: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/12_routed.png)
+![Routed layout of run 15, release 1.0: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/15_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the plan review with every later finding is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the plan review with every later finding is in
+[doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the pin orders, are in
+[doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit 59e924e with an empty build folder (run 13) built
-everything to GDS and views, ran the whole sign-off in all three modes and every own check: **SIGNOFF PASS**, 28
-checks passed, setup +3.2 ps and hold +4.9 ps worst over all modes and corners, 104.2 mW at TT. Two targets of the
-specification that the sign-off command does not measure are still missed, so the block is not handed off as
-closed; each stands in signoff/pending with its figure:
+Release 1.0 is commit a3eda07. Its figures come from run 15 ([runs/15_release.rst](runs/15_release.rst)):
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit d6a0814 with an empty build folder built
+everything to GDS and hand-off views, and a second `make signoff SIGNOFF_FLAGS=--record` at a3eda07, whose changes
+since d6a0814 touch only the sign-off configuration, the pending list, the own checks and documents, reran the
+sign-off and the own checks on that same build. The commits after a3eda07 change documents and records only.
 
-- core_clk insertion delay and skew from the own clock report, which reads placement estimates for the wires:
-  349.0 to 444.8 ps and 95.8 ps at SS (limits 350 and 80 ps), 84.8 ps of skew at TT; trace_clk meets both. With
-  the extracted parasitics, read once outside the report, core_clk stands at 364.5 to 447.3 ps (82.8 ps of skew)
-  at SS; that the report does not read the extraction is a known weakness. runs/13_eighth_signoff.rst (section 4) shows where the
-  delay goes and why the tree step needs rebuilding, not retuning.
-- the core_clk high phase at the rate mux output on the final netlist: 443.67 ps at SS and 442.81 ps at FF
-  (limit 444.4 ps), with no data error and the low phase met (finding 13).
+The sign-off command ends in **SIGNOFF OPEN**: 27 groups passed and the only open item is its equivalence proof,
+which leaves two CRC verdict registers undecided and stands as a tool row (below). Run 13 had ended in SIGNOFF PASS
+on the earlier tree and rate mux. Worst setup is +26.1 ps and worst hold +8.2 ps over all modes and corners, and
+power is 111.0 mW at TT. Targets of the specification that the command does not measure, or measures on another
+basis, are still missed (core_clk insertion delay and skew, the rate mux phases, the drop against the grid figure),
+and the view check fails. The block is handed off with these open items, listed below and in signoff/pending.
 
-Mutant 110 survives the bench (sign-off's mutant group passes with it as a listed survivor); signoff/pending gives
-the reason. The DRC group of the sign-off command runs its deck on a sample of 101 of the die's 504 windows.
+What is closed:
 
-The RTL is frozen at commit b9c5c8f, with two later changes listed in the specification (17.1.1): 37382c9 and
-09f48b4 (the rate mux cells). The outline is fixed from the frozen netlist at 54% utilization of the core less the
-keep-out: die 271.30 x 171.18 um (46,441 um2), core 266.98 x 166.86 um, with the keep-out at the north-east corner.
-Figures in the table below come from run 13 unless another run is named. runs/runs.rst lists every run, and
-runs/13_eighth_signoff.rst has the tool's lines of run 13; run 13's layout is byte for byte that of run 12's picture
-above.
+- Setup and hold in mode_a, mode_b and scan_shift at SS and FF on one routed database, with 5% OCV: worst setup
+  +26.1 ps (mode_a, SS), worst hold +8.2 ps (FF), as listed in the table below.
+- Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew, SLVT share, crossings, the benches,
+  coverage and mutants, as the sign-off command judges them.
+- trace_clk insertion delay and skew, and core_clk at FF.
+- make views builds every hand-off view under build/views (their check is open, below), and the pin orders are read
+  from the final database.
+
+What is open, each with its figure and cause in signoff/pending:
+
+- core_clk insertion delay and skew at SS on the extraction: 319.1 to 403.2 ps with 84.1 ps of skew in mode_a, and
+  up to 430.2 ps in mode_b (limits 350 and 80 ps). Most of the excess is in the trunk from the rate mux at the west
+  edge to the root (88.4 ps against a budget of 50 ps). Three tree structures were tried (runs/14_clock_structure.rst).
+- The core_clk phase at the rate mux output on the final netlist, with no data error: in steady mode A the low
+  phase is 443.21 ps at SS (distortion +1.24 ps) and the high phase 444.17 ps at FF (-0.28 ps), against 444.4 ps.
+  The switches add no shorter phase. The two NAND2 stages of the mux still see different loads.
+- The equivalence proof of the sign-off command leaves two CRC verdict registers undecided. make check-cones finds
+  their next-state cones in the final netlist equal to those after synthesis, cell for cell, apart from buffers and
+  drive strengths. It stands as a tool row.
+- make check-views fails by 1.0 ps: the scan_shift model's slack at scan_out[7] at SS is 9.03 ps above the flat
+  block's, against a tolerance of 8 ps. Every scan_out max slack of that model reads 8.5 to 9.0 ps high, and the
+  cause has not been found. Its fault target fails with it, since it runs after the check.
+- Static IR drop on VSS is 12.9 mV, 1.84% of 0.7 V, which the sign-off command passes, but 0.3 mV over the 12.6 mV
+  (2% of the SS supply of 0.63 V) that the specification designs the grid to.
+- Mutant 110 survives the bench, as before; signoff/pending gives the reason.
+- The DRC deck of the sign-off command ran on 259 of the die's 504 windows over six seeds, and 203 windows with
+  layout were never drawn (runs/15_drc_windows.txt).
+
+The RTL is frozen at commit b9c5c8f, with the later changes listed in the specification (17.1.1). The outline is
+fixed from the frozen netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um
+(46,440 um2), core 266.98 x 166.86 um, with the keep-out at the north-east corner. runs/runs.rst lists every run.
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured results.
+The targets of the specification are listed below against the measured results of run 15 unless another run is
+named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 08 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +3.2 ps | 13 |
-| Hold, mode_a and mode_b at SS and FF | slack >= 0 | met, +4.9 ps worst over all modes | 13 |
-| Hold, scan_shift | slack >= 0 | met, output hold too | 13 |
-| core_clk insertion delay at SS | <= 350 ps | 349.0 to 444.8 ps (mode_a, estimated wires; mode_b 351.1 to 444.4 ps) | 13 |
-| core_clk skew at SS | <= 80 ps | 95.8 ps (mode_a, estimated wires; TT 84.8 ps) | 13 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 162.0 to 175.9 ps, 13.9 ps | 13 |
-| Clock pin slew at TT | <= 60 ps | met on every clock pin | 13 |
-| SLVT share | <= 28% of cells | 3.0% of 66,082 | 13 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% | 13 |
-| Static IR drop | <= 2% per rail | VSS 1.80%, VDD 1.25% | 13 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 13 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 13 |
-| Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis | 08 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass; final netlist: no data error, high phase 443.67 ps at SS and 442.81 ps at FF (low phase 445.23 and 446.09 ps) | 13 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 13 |
-| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 13 |
-| Power at the workload | recorded | 104.2 mW (typical, SRAM power from Liberty and the per-macro figures) | 13 |
+| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 15 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +26.1 ps mode_a, +76.9 ps mode_b, +1,923.2 ps scan_shift | 15 |
+| Hold, every mode at SS and FF | slack >= 0 | +8.2 ps at FF and +31.3 ps at SS in every mode | 15 |
+| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +269.2 / hold +110.6 ps at SS, +341.0 / +55.1 ps at FF; gate B +432.3 / +127.3 ps at SS, +531.3 / +66.5 ps at FF; equal in mode_a and mode_b | 15 |
+| core_clk insertion delay at SS, extracted | <= 350 ps | 319.1 to 403.2 ps (mode_a), 346.1 to 430.2 ps (mode_b); FF 290.2 and 304.0 ps | 15 |
+| core_clk skew at SS, extracted | <= 80 ps | 84.1 ps (both modes); FF 75.2 ps, TT 77.4 ps | 15 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 156.1 to 167.6 ps, 11.5 ps | 15 |
+| Clock pin slew at TT | <= 60 ps | 45.7 ps worst of 15,742 clock pins | 15 |
+| SLVT share | <= 28% of cells | 4.3% of 66,244 | 15 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% (59.0% at the final database) | 15 |
+| Static IR drop | <= 2% per rail | VSS 1.84%, VDD 1.44% of 0.7 V (VSS 12.9 mV, specification's grid figure 12.6 mV) | 15 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 15 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 259 of 504 windows over seeds 0 to 5) | 15 |
+| Cells | about 48,000 placed (ceiling 96,000) | 50,023 at synthesis; 66,244 standard cells as placed without fill and taps (11,565 um2), 559,917 instances with 6,856 taps, 486,805 fill cells and 12 macros | 15 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 445.69/443.21 ps at SS and 444.17/444.73 ps at FF; the switches add no shorter phase; core_clk held low 3.88 and 2.62 ns at the two switches (SS) | 15 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 15 |
+| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 15 |
+| Power at the workload | recorded | 111.0 mW at TT (macros 81.3 mW from Liberty and the per-macro figures) | 15 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
@@ -82,7 +107,12 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make place` | Synthesis, scan replacement, floorplan, placement |
 | `make final` | Clock tree, repair, routing, fill, net renaming, the threshold-swap ECO rounds (VT_ECO_MODES, default mode_a then scan_shift), final database, parasitics and GDS |
 | `make final ECO_MODES="mode_a"` | The same with a routing ECO round per listed mode before the threshold rounds (default: none) |
-| `make views` | Hand-off views under build/views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | Hand-off views under build/views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, standalone SDC |
+| `make check-views`, `make check-views-fault` | The check that the views agree with each other and with the final database |
+| `make check-cones`, `make check-cones-fault` | The next-state cones of the CRC verdict registers, final netlist against synthesis |
+| `make reset-release`, `make reset-release-fault` | The reset release testbench behind the reset-pin exception |
+| `make pin-order` | Writes doc/pin_order.rst from the final database |
+| `make timing-final` | Worst slack of every mode and corner on the final database, with the rate mux gating checks |
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make scan-sim`, `make clock-report`, `make layout-report`, `make mode-switch`, `make four-state`, `make check-bumps` | The project's own checks, each with a `-fault` target that shows it failing on a broken input |
 | `make mode-switch-credit` | The mode-switch bench with 30% credit pressure on RTL |
@@ -99,7 +129,7 @@ CI runs `bash .ci/run`, which checks for the tools, links build/ to an empty scr
 | model/ | Murphi models of the replay protocol and the extractor pipeline |
 | constraints/ | SDC for mode_a, mode_b and scan_shift |
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by make |
-| scripts/ | The project's own checks (floorplan, clocks, layout, scan shift, SDF) |
+| scripts/ | The project's own checks (floorplan, clocks, layout, scan shift, views, cones, SDF) and the pin order |
 | signoff/ | Sign-off configuration; the limits file is the specification's and is kept unchanged |
 | runs/ | Run table and records |
-| doc/ | Specification, interface and design review |
+| doc/ | Specification, interface, design review, integration notes and pin orders |
