@@ -21,6 +21,9 @@ only the sign-off configuration, the pending list, the own checks and documents,
 every flow stage up to date (the stages are keyed on the content of their inputs) and reran the sign-off and the own
 checks on the same database. Release 1.0 is commit a3eda07. The commits after it change documents and records only.
 
+CI (bash .ci/run in a fresh clone, with an empty HOME) passed at 402da9f in 1,023 s and at the release commit
+a3eda07 in 985 s.
+
 The stage times of the first make signoff are listed below.
 
 .. list-table::
