@@ -337,7 +337,9 @@ check-views: views
 	done
 	@$(CHECK_VIEWS) CHECK=compare tclsh scripts/check_views.tcl
 
-# The check must fail on a copy of the LEF with one pin moved by 1 um.
+# The check must fail on a copy of the LEF with one pin moved by 1 um, and on
+# a copy of the SS scan_shift model whose scan_out[7] clock-to-output arcs are
+# 10 ps early, read back in a model session of its own.
 check-views-fault: check-views
 	@mkdir -p $(CHECK_VIEWS_DIR)/fault
 	@awk '$$1 == "PIN" && $$2 == "trace_up_valid" { inside = 1 } \
@@ -352,6 +354,30 @@ check-views-fault: check-views
 	  { echo "check_views failed for another reason"; cat $(CHECK_VIEWS_DIR)/fault/check.log; exit 1; }
 	@grep 'FAIL  pin trace_up_valid' $(CHECK_VIEWS_DIR)/fault/check.log
 	@echo "check_views failed on the LEF with trace_up_valid moved by 1 um, as it must"
+	@rm -rf $(CHECK_VIEWS_DIR)/fault/views $(CHECK_VIEWS_DIR)/fault/work
+	@mkdir -p $(CHECK_VIEWS_DIR)/fault/views $(CHECK_VIEWS_DIR)/fault/work
+	@for file in $(VIEWS_DIR)/*; do ln -s $$(readlink -f $$file) $(CHECK_VIEWS_DIR)/fault/views/; done
+	@cp $(CHECK_VIEWS_DIR)/*.txt $(CHECK_VIEWS_DIR)/fault/work/
+	@rm $(CHECK_VIEWS_DIR)/fault/views/$(TOP)_SS_scan_shift.lib
+	@awk '/pin\("scan_out\[7\]"\)/ { inside = 1 } inside && /^ *pin\("scan_out\[6\]"\)/ { inside = 0 } \
+	      inside && /^ *cell_(rise|fall)/ { table = 1 } \
+	      table && /^ *values\(/ { match($$0, /"[^"]*"/); n = split(substr($$0, RSTART + 1, RLENGTH - 2), v, ","); \
+	        line = ""; for (i = 1; i <= n; i++) line = line (i > 1 ? "," : "") sprintf("%.5f", v[i] - 10.0); \
+	        sub(/"[^"]*"/, "\"" line "\""); table = 0 } { print }' \
+	  $(VIEWS_DIR)/$(TOP)_SS_scan_shift.lib > $(CHECK_VIEWS_DIR)/fault/views/$(TOP)_SS_scan_shift.lib
+	@cmp -s $(VIEWS_DIR)/$(TOP)_SS_scan_shift.lib $(CHECK_VIEWS_DIR)/fault/views/$(TOP)_SS_scan_shift.lib && \
+	  { echo "check-views-fault: the scan_out[7] arcs were not changed"; exit 1; } || true
+	@env VIEWS_DIR=$(CHECK_VIEWS_DIR)/fault/views CHECK_DIR=$(CHECK_VIEWS_DIR)/fault/work CHECK=model MODE=scan_shift CORNER=SS \
+	  sta -no_init -no_splash -exit scripts/check_views.tcl > $(CHECK_VIEWS_DIR)/fault/model.log 2>&1 || \
+	  { echo "check-views-fault: model session failed"; tail -5 $(CHECK_VIEWS_DIR)/fault/model.log; exit 1; }
+	@if env VIEWS_DIR=$(CHECK_VIEWS_DIR)/fault/views $(CHECK_VIEWS) CHECK_DIR=$(CHECK_VIEWS_DIR)/fault/work CHECK=compare \
+	    tclsh scripts/check_views.tcl > $(CHECK_VIEWS_DIR)/fault/slack.log 2>&1; then \
+	  echo "check_views passed a model with the scan_out[7] arcs 10 ps early"; exit 1; \
+	fi
+	@grep -q 'FAIL  scan_shift SS: scan_out\[7\] max' $(CHECK_VIEWS_DIR)/fault/slack.log || \
+	  { echo "check_views failed for another reason"; cat $(CHECK_VIEWS_DIR)/fault/slack.log; exit 1; }
+	@grep 'FAIL  scan_shift SS: scan_out\[7\] max' $(CHECK_VIEWS_DIR)/fault/slack.log
+	@echo "check_views failed on the SS scan_shift model with the scan_out[7] arcs 10 ps early, as it must"
 
 # ------------------------------------------------------------------------------
 # Next-state cones that the sign-off proof leaves undecided

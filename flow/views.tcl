@@ -267,6 +267,9 @@ if {$view eq "sdc"} {
   # on which OpenSTA crashes. Each port driver is replaced by the transition
   # it gives at the port, because write_timing_model counts a driving cell
   # into every arc from its input, and set_drive 0 does not remove one.
+  # set_drive is not used either: it replaces each input transition with an
+  # ideal edge, and a clock port with an ideal edge makes every clock-to-output
+  # arc about 6 ps short at SS.
   set masters [generated_clocks $text]
   set model {}
   foreach line [split $text \n] {
@@ -301,8 +304,10 @@ if {$view eq "liberty"} {
   read_db $build/final.odb
   read_sdc $build/views/$name.sdc
   read_spef $build/final.spef
-  set_drive 0 [all_inputs]
 
+  # Nothing is timed before write_timing_model: it sets the port loads aside
+  # and recomputes, and delays already computed with the loads would count
+  # them twice into each clock-to-output table.
   write_timing_model -library_name $name -cell_name $top $views/$name.lib
   exit
 }

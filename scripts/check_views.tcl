@@ -340,10 +340,10 @@ set pin_tolerance_um 0.0005
 
 # The model's slack must lie within this of its expected range, in ps. A
 # Liberty model turns every port net into a lumped pin capacitance, so the
-# wire delay between port and cell and the shielding of the driver by the
-# wire resistance are lost. On run 13's database that leaves up to 6.9 ps,
-# on the east trace outputs at SS.
-set slack_tolerance_ps 8.0
+# shielding of the driver by the wire resistance is lost. On run 15's
+# database, with models written from the port transitions, that leaves up to
+# 2.6 ps (scan_out[7] at SS in scan_shift); the tolerance is about twice that.
+set slack_tolerance_ps 5.0
 
 # ------------------------------------------------------------------------------
 # Ports of netlist, Liberty and LEF
