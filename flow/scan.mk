@@ -43,7 +43,14 @@ CLOCK_RUNS := mode_a:SS mode_a:FF mode_a:TT mode_b:SS mode_b:FF mode_b:TT scan_s
 # Until the flow writes a final netlist, the chains are stitched here on a
 # copy of the placed database and written out for the simulation. A placed
 # database that the flow has stitched already is written out as it is.
-$(SCAN_TEST_DB): $(PLACED_ODB) flow/scan_stitch.tcl scripts/scan_shift_sim.tcl
+# It is redone when the content of an input changes, never for a date alone.
+.PHONY: FORCE
+FORCE:
+
+$(SCAN_BUILD)/stamps/stitched.sha256: FORCE
+	@flow/stamp.sh $@ "" $(PLACED_ODB) flow/scan_stitch.tcl scripts/scan_shift_sim.tcl
+
+$(SCAN_TEST_DB): $(SCAN_BUILD)/stamps/stitched.sha256
 	@mkdir -p $(SCAN_BUILD)/reports
 	env FLOW_BUILD=$(SCAN_BUILD) SCAN_SOURCE_DB=$(PLACED_ODB) SCAN_TEST_DB=$(SCAN_TEST_DB) \
 	  $(SCAN_OPENROAD) scripts/scan_shift_sim.tcl > $(SCAN_BUILD)/stitch.log 2>&1 || { tail -20 $(SCAN_BUILD)/stitch.log; exit 1; }

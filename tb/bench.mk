@@ -12,13 +12,19 @@ BENCH_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open
 BENCH_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))" 2>/dev/null || echo tb/shispare_la_model.sv tb/shispare_la_tb.sv)
 BENCH_MODELS   := $(wildcard tb/models/*.sv)
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build FORCE
+FORCE:
 
 # -----------------------------------------------------------------------------
 # Build
 # -----------------------------------------------------------------------------
 
-$(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS)
+# The build is redone when the content of a source changes, never for a date
+# alone: it depends on a stamp that flow/stamp.sh rewrites only then.
+$(BENCH_BUILD)/inputs.sha256: FORCE
+	@flow/stamp.sh $@ "$(BENCH_THREADS)" $(BENCH_RTL) $(BENCH_FILES) $(BENCH_MODELS) tb/bench.mk
+
+$(BENCH_BUILD)/obj/bench: $(BENCH_BUILD)/inputs.sha256
 	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -j $(BENCH_THREADS) --output-split-cfuncs 1000 --output-groups $(BENCH_THREADS) \

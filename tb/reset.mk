@@ -12,7 +12,8 @@ RESET_SWEEP      := +seed=1 +steps=32 +random=16
 RESET_FOUR_STATE := +seed=1 +steps=8 +random=0
 RESET_UNKNOWN    := +seed=1 +steps=1 +random=0
 
-.PHONY: reset-release reset-release-fault
+.PHONY: reset-release reset-release-fault FORCE
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Shared steps
@@ -61,12 +62,18 @@ endef
 RESET_LOG            := $(RESET_BUILD)/rtl/run.log
 RESET_FOUR_STATE_LOG := $(RESET_BUILD)/four_state/run.log
 
-$(RESET_LOG): tb/reset_release_tb.sv $(RESET_RTL) $(RESET_MODELS)
+# Each run is redone when the content of a source changes, never for a date
+# alone: it depends on a stamp that flow/stamp.sh rewrites only then. The
+# stamps stand outside the run folders, which the builds recreate.
+$(RESET_BUILD)/stamps/%.sha256: FORCE
+	@flow/stamp.sh $@ "$(RESET_SWEEP) $(RESET_FOUR_STATE)" tb/reset_release_tb.sv $(RESET_RTL) $(RESET_MODELS) tb/reset.mk
+
+$(RESET_LOG): $(RESET_BUILD)/stamps/rtl.sha256
 	@$(call reset_verilate,$(@D),.)
 	@echo "reset-release: Verilator, $(RESET_SWEEP)"
 	@$(call reset_run,$(@D),$(@D)/obj/reset_release_tb $(RESET_SWEEP))
 
-$(RESET_FOUR_STATE_LOG): tb/reset_release_tb.sv $(RESET_RTL) $(RESET_MODELS)
+$(RESET_FOUR_STATE_LOG): $(RESET_BUILD)/stamps/four_state.sha256
 	@$(call reset_icarus,$(@D),.)
 	@echo "reset-release: Icarus, $(RESET_FOUR_STATE)"
 	@$(call reset_run,$(@D),vvp -n $(@D)/sim.vvp $(RESET_FOUR_STATE))

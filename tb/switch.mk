@@ -8,7 +8,13 @@ SWITCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open
 SWITCH_MODELS  := tb/models/asap7_cells.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
                   tb/models/fakeregfile_128x64.sv
 
-.PHONY: mode-switch mode-switch-credit mode-switch-netlist mode-switch-fault four-state four-state-fault
+.PHONY: mode-switch mode-switch-credit mode-switch-netlist mode-switch-fault four-state four-state-fault FORCE
+FORCE:
+
+# Each run is redone when the content of an input changes, never for a date
+# alone: it depends on a stamp that flow/stamp.sh rewrites only then. The
+# stamps stand outside the run folders, which the runs recreate.
+SWITCH_STAMPS := $(SWITCH_BUILD)/stamps
 
 # ------------------------------------------------------------------------------
 # Shared steps
@@ -52,7 +58,10 @@ endef
 
 SWITCH_RTL_LOG := $(SWITCH_BUILD)/rtl/run.log
 
-$(SWITCH_RTL_LOG): tb/mode_switch_tb.sv tb/shispare_la_model.sv $(SWITCH_RTL) $(SWITCH_MODELS)
+$(SWITCH_STAMPS)/rtl.sha256: FORCE
+	@flow/stamp.sh $@ "" tb/mode_switch_tb.sv tb/shispare_la_model.sv $(SWITCH_RTL) $(SWITCH_MODELS) tb/switch.mk
+
+$(SWITCH_RTL_LOG): $(SWITCH_STAMPS)/rtl.sha256
 	@mkdir -p $(SWITCH_BUILD)/rtl
 	@$(call switch_verilate,$(SWITCH_BUILD)/rtl,.)
 	@$(call switch_run,$@,$(SWITCH_BUILD)/rtl/obj/mode_switch_tb +corner=RTL +vectors=$(SWITCH_BUILD)/rtl/vectors.txt)
@@ -92,8 +101,11 @@ SWITCH_DATABASE    := $(addprefix $(SWITCH_NETLIST_DIR)/,final.v final.odb final
 # annotate its INTERCONNECT entries in useful time, so the delays are written
 # into the netlist as instance parameters and compiled in. Every corner runs
 # on one thread, SDF included.
-$(SWITCH_NET)/%/run.log: $(SWITCH_RTL_LOG) $(SWITCH_DATABASE) tb/mode_switch_tb.sv scripts/write_sdf.tcl \
-                         scripts/timed_netlist.py
+$(SWITCH_STAMPS)/netlist_%.sha256: FORCE
+	@flow/stamp.sh $@ "$* $(SWITCH_SELECT_$*)" $(SWITCH_DATABASE) tb/mode_switch_tb.sv scripts/write_sdf.tcl \
+	  scripts/timed_netlist.py tb/switch.mk
+
+$(SWITCH_NET)/%/run.log: $(SWITCH_RTL_LOG) $(SWITCH_STAMPS)/netlist_%.sha256
 	@rm -rf $(@D); mkdir -p $(@D)
 	@start=$$SECONDS; \
 	env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIB_COPY=$(SWITCH_NETLIST_DIR)/platform/lib VT_LIST="LVT RVT SLVT" \
