@@ -403,6 +403,33 @@ check-cones-fault: eco
 	@cat $(CONE_DIR)/check.log
 	@echo "check_cones failed on the netlist with two D inputs swapped, as it must"
 
+# ------------------------------------------------------------------------------
+# Rate mux cell sweep
+# ------------------------------------------------------------------------------
+
+# The core_clk distortion at the rate mux output for other cells at the clk_a
+# port buffer, u_gate_a and u_join, read on the final database with its
+# extraction at SS and FF, in sessions of one thread, one port buffer size
+# each. The summary lists the best choices and counts those within the 0.04 ps
+# that the mode-switch limit of 444.4 ps leaves of half a clk_a period. It is
+# a probe for the record, not a check, and changes nothing in the database.
+RATE_MUX_DIR        := $(BUILD)/rate_mux
+RATE_MUX_PORT_SIZES := BUFx2 BUFx3 BUFx4 BUFx4f
+RATE_MUX_NAND_CELLS := $(foreach size,xp5 xp67 x1 x1p5 x2,$(foreach vt,L R SL,NAND2$(size)_ASAP7_75t_$(vt)))
+RATE_MUX_TRUNK      := BUFx24_ASAP7_75t_SL
+RATE_MUX_JOBS       ?= 8
+
+.PHONY: rate-mux-sweep
+rate-mux-sweep: eco extract
+	@mkdir -p $(RATE_MUX_DIR)
+	@for corner in SS FF; do for size in $(RATE_MUX_PORT_SIZES); do echo $$corner $$size; done; done | \
+	  xargs -P $(RATE_MUX_JOBS) -n 2 sh -c 'env CORNER=$$0 SWEEP_DB=$(FLOW_BUILD)/final.odb SWEEP_SPEF=$(FLOW_BUILD)/final.spef \
+	    PORT_CELLS="$$1_ASAP7_75t_L $$1_ASAP7_75t_R $$1_ASAP7_75t_SL" NAND_CELLS="$(RATE_MUX_NAND_CELLS)" \
+	    TRUNK_CELLS="$(RATE_MUX_TRUNK)" $(OPENROAD_ONE) scripts/rate_mux_sweep.tcl > $(RATE_MUX_DIR)/$$0_$$1.log 2>&1 \
+	    || { echo "rate-mux-sweep: $$0 $$1 failed"; tail -5 $(RATE_MUX_DIR)/$$0_$$1.log; exit 255; }'
+	@python3 scripts/rate_mux_sweep.py 0.04 $(foreach size,$(RATE_MUX_PORT_SIZES),$(RATE_MUX_DIR)/SS_$(size).log) \
+	  -- $(foreach size,$(RATE_MUX_PORT_SIZES),$(RATE_MUX_DIR)/FF_$(size).log) | tee $(RATE_MUX_DIR)/summary.txt
+
 # Port order along each edge, included by the integration notes.
 .PHONY: pin-order
 PIN_ORDER_RST ?= doc/pin_order.rst
