@@ -252,7 +252,11 @@ The findings are listed below.
        stages see the same load and slew. The loads and slews are checked on the placed netlist, and the phases are
        accepted only from the netlist bench at SS and FF.
      - make mode-switch-netlist at SS and FF. Still open in run 15: the join drives the first trunk BUFx24, and the
-       low phase is 443.21 ps at SS and the high phase 444.17 ps at FF
+       low phase is 443.21 ps at SS and the high phase 444.17 ps at FF. make rate-mux-sweep on run 15's final
+       database, which gives the bench's -1.241 and +0.280 ps as built, tried 2,700 choices of port buffer (BUFx2,
+       BUFx3, BUFx4, BUFx4f) and of the two NAND2 stages (xp5 to x2), each in LVT, RVT and SLVT: none lies within
+       the 0.04 ps that 444.4 ps leaves at both corners. The best, a BUFx2 SLVT port buffer with both stages NAND2x2
+       SLVT, reads +0.056 ps at SS and +0.108 ps at FF; threshold swaps alone at the drawn sizes reach 0.453 ps
    * - 30
      - The first stage is budgeted without the test clock mux of branch B. In mode_b core_clk passes the port buffer,
        the AO22x2 of u_test_clock_b, the NAND2x1 gate and pin A of the NAND2xp5 join. At SS this takes 89.7 ps to the
