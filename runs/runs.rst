@@ -140,3 +140,12 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 11,565 (standard cells only)
+   * - 16
+     - make signoff at 410375c on a copy of run 15's build (flow stages kept), views written from the port
+       transitions; make rate-mux-sweep on run 15's database (runs/16_view_models.rst)
+     - 26.1
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 11,565 (standard cells only)
