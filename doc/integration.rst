@@ -15,7 +15,10 @@ specification, called the specification.
 Limits quoted here are those of the specification. Measured figures come from run 15, the run behind release 1.0,
 unless a table or paragraph names another source. Run 15 built the slice with make signoff from a clean checkout of
 commit d6a0814, and the sign-off and own checks were run again at the release commit on that build. The sign-off
-command ended in SIGNOFF OPEN, with its equivalence proof of two CRC verdict registers as the one open item.
+command ended in SIGNOFF OPEN, with its equivalence proof of two CRC verdict registers as the one open item. Run 17,
+the run behind release 1.1, built the slice with make signoff from a clean checkout of commit 0ae77dd; its routed
+database, final netlist and DEF are identical to run 15's, so run 15's figures of the final database are its figures
+too. Release 1.1 changes the Liberty views (section 8), and their figures here are run 17's.
 The targets that are still missed are listed in section 9. A figure that run 15 has not given is that of run 13, a
 make signoff from a clean checkout of commit 59e924e, and names run 13 where it stands.
 
@@ -639,8 +642,8 @@ timing), and the worst port path starts at trace_up_ready.
    * - trace_up_ready, trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 101.2
-     - SS model
+     - 100.7
+     - SS model of release 1.1
    * - trace_up_*, trace_down_* data and valid, out
      - Setup
      - mode_a, mode_b, SS
@@ -653,7 +656,7 @@ timing), and the worst port path starts at trace_up_ready.
      - Sign-off, at trace_up_data[22]
 
 The trace ready budget of 500 ps leaves 76.9 ps in run 15, where run 13's sign-off read 3.2 ps. The model reads
-24.3 ps more on the same ports, because its check arcs take no derate (section 8), so the flat and sign-off figures are
+23.9 ps more on the same ports, because its check arcs take no derate (section 8), so the flat and sign-off figures are
 the ones to budget with.
 
 The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
@@ -736,7 +739,7 @@ and LVS treats them as black boxes. The chip must merge the macro layouts and ch
 ========
 
 make views builds the hand-off views into build/views from the final database and its extraction, and make signoff
-builds them as well. The views of run 15 are listed below, with CORNER one of SS, TT and FF and MODE one of mode_a,
+builds them as well. The views of run 17 (release 1.1) are listed below, with CORNER one of SS, TT and FF and MODE one of mode_a,
 mode_b and scan_shift. README.txt in the same folder states how each view was written.
 
 .. list-table::
@@ -756,8 +759,8 @@ mode_b and scan_shift. README.txt in the same folder states how each view was wr
        Pad. It is read with the kit's technology LEF.
    * - Liberty
      - shispare_la_CORNER_MODE.lib, 9 files
-     - Timing model of one mode at one corner, with the extracted parasitics and nominal delays. Every input is
-       driven ideally with the transition that its port driver gives. The core registers are modelled against the
+     - Timing model of one mode at one corner, with the extracted parasitics and nominal delays. Every input, each
+       clock port included, is driven ideally with the transition that its port driver gives. The core registers are modelled against the
        PLL clock port of the mode (clk_a in mode_a, clk_b in mode_b).
    * - Netlist
      - shispare_la.v
@@ -777,6 +780,15 @@ mode_b and scan_shift. README.txt in the same folder states how each view was wr
 With the kit's cell Liberty and the SRAM Liberty at each corner, the netlist, the SPEF and the block SDC of a mode give
 the slice's timing as the flow reads it. A Liberty view is read with its boundary SDC and the kit's INVBUF library of
 the same corner, which holds the BUFx2_ASAP7_75t_R port driver.
+
+The Liberty views of release 1.0 (run 15) were written after set_drive 0 on every input, which gave each port an
+ideal edge in place of its driver's transition. Behind the clock ports that made every clock-to-output arc about 6 ps
+short at SS, and the scan_shift model read scan_out[7] 9.03 ps above the flat slice. The views of release 1.1 are
+written from the port transitions (runs/16_view_models.rst) and replace those of release 1.0; the other views are
+the same. make check-views compares every port's slack from each Liberty view with its boundary SDC, in an OpenSTA
+session that reads nothing else, against the flat slice with the design SDC and the same parasitics, and allows 5 ps
+beyond the difference that the way the model is built explains. In run 17 the largest excess is 2.55 ps (scan_out[7],
+SS, scan_shift) and 1.61 ps in mode_a and mode_b.
 
 In the Liberty views of run 15 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
 against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, up to 398.1 ps for a
@@ -798,8 +810,8 @@ from the netlist view, its SPEF and the block SDC, and a chip clock tree is bala
 9. Open items
 =============
 
-The items still open at release 1.0 (run 15) are listed below. The targets among them stand in signoff/pending with
-their figures.
+The items still open at release 1.1 (run 17, on the database of run 15) are listed below. The targets among them
+stand in signoff/pending with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -816,16 +828,14 @@ their figures.
      - 80 ps
    * - core_clk phases at the rate mux output, final netlist
      - Low phase 443.21 ps at SS and high phase 444.17 ps at FF in steady mode A, with no data error; the
-       switches add no shorter phase
+       switches add no shorter phase. Of 2,700 port buffer and NAND2 cell choices read on the final database
+       (make rate-mux-sweep), none keeps both phases within 0.04 ps of half a period at SS and FF; the best
+       reads 0.108 ps
      - 444.4 ps
    * - Equivalence proof of the CRC verdict registers
      - Undecided by the sign-off command; make check-cones finds both next-state cones equal to those after
        synthesis apart from buffers and drive strengths
      - Proved
-   * - View check
-     - The scan_shift model reads every scan_out max slack 8.5 to 9.0 ps above the flat block at SS, 9.03 ps at
-       scan_out[7]
-     - Within 8 ps
    * - IR drop share
      - 12.9 mV on VSS, 1.84% of 0.7 V and 2.05% of 0.63 V; the grid is designed to 12.6 mV
      - The chip's share of the drop above the bumps

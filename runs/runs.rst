@@ -149,3 +149,12 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 11,565 (standard cells only)
+   * - 17
+     - make signoff from a clean checkout at commit 0ae77dd: release 1.1, the same routed database as run 15
+       (runs/17_release.rst)
+     - 26.1
+     - 0
+     - 8.2
+     - 0
+     - 0
+     - 11,565 (standard cells only)

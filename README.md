@@ -7,27 +7,32 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 15, release 1.0: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/15_routed.png)
+![Routed layout of runs 15 and 17 (one database), releases 1.0 and 1.1: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/15_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the plan review with every later finding is in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the pin orders, are in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit a3eda07. Its figures come from run 15 ([runs/15_release.rst](runs/15_release.rst)):
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of commit d6a0814 with an empty build folder built
-everything to GDS and hand-off views, and a second `make signoff SIGNOFF_FLAGS=--record` at a3eda07, whose changes
-since d6a0814 touch only the sign-off configuration, the pending list, the own checks and documents, reran the
-sign-off and the own checks on that same build. The commits after a3eda07 change documents and records only.
+Release 1.1 is commit 0ae77dd (tag v1.1). Its figures come from run 17 ([runs/17_release.rst](runs/17_release.rst)):
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 0ae77dd with an empty build folder built everything to
+GDS and the hand-off views, ran the sign-off command and every own check. Its routed database, final netlist and DEF
+are identical, byte for byte, to those of run 15 (release 1.0, commit a3eda07), so every figure of the final
+database is run 15's. The commits after 0ae77dd change documents, records and the wording of signoff/pending only.
+
+Release 1.1 differs from 1.0 in the hand-off views and the checks around them. The Liberty views of release 1.0 were
+written with an ideal edge on every input, clock ports included, so their clock-to-output arcs were about 6 ps short
+at SS and the view check failed; release 1.1 writes them from the port transitions, and the view check passes
+(runs/16_view_models.rst). The simulation rules now redo on a change of content, not of date.
 
 The sign-off command ends in **SIGNOFF OPEN**: 27 groups passed and the only open item is its equivalence proof,
-which leaves two CRC verdict registers undecided and stands as a tool row (below). Run 13 had ended in SIGNOFF PASS
-on the earlier tree and rate mux. Worst setup is +26.1 ps and worst hold +8.2 ps over all modes and corners, and
-power is 111.0 mW at TT. Targets of the specification that the command does not measure, or measures on another
-basis, are still missed (core_clk insertion delay and skew, the rate mux phases, the drop against the grid figure),
-and the view check fails. The block is handed off with these open items, listed below and in signoff/pending.
+which leaves two CRC verdict registers undecided and stands as a tool row (below). Worst setup is +26.1 ps and worst
+hold +8.2 ps over all modes and corners, and power is 111.0 mW at TT. Targets of the specification that the command
+does not measure, or measures on another basis, are still missed: core_clk insertion delay and skew, the rate mux
+phases, and the drop against the grid figure. The block is handed off with these open items, listed below and in
+signoff/pending.
 
 What is closed:
 
@@ -36,8 +41,10 @@ What is closed:
 - Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew, SLVT share, crossings, the benches,
   coverage and mutants, as the sign-off command judges them.
 - trace_clk insertion delay and skew, and core_clk at FF.
-- make views builds every hand-off view under build/views (their check is open, below), and the pin orders are read
-  from the final database.
+- make views builds every hand-off view under build/views, and make check-views passes: the same ports in LEF,
+  Liberty and netlist, LEF pins equal to the final database, and port slack from each Liberty view with its boundary
+  SDC within 5 ps of the expected difference to the flat block (2.55 ps at worst). The pin orders are read from the
+  final database.
 
 What is open, each with its figure and cause in signoff/pending:
 
@@ -46,18 +53,17 @@ What is open, each with its figure and cause in signoff/pending:
   edge to the root (88.4 ps against a budget of 50 ps). Three tree structures were tried (runs/14_clock_structure.rst).
 - The core_clk phase at the rate mux output on the final netlist, with no data error: in steady mode A the low
   phase is 443.21 ps at SS (distortion +1.24 ps) and the high phase 444.17 ps at FF (-0.28 ps), against 444.4 ps.
-  The switches add no shorter phase. The two NAND2 stages of the mux still see different loads.
-- The equivalence proof of the sign-off command leaves two CRC verdict registers undecided. make check-cones finds
-  their next-state cones in the final netlist equal to those after synthesis, cell for cell, apart from buffers and
-  drive strengths. It stands as a tool row.
-- make check-views fails by 1.0 ps: the scan_shift model's slack at scan_out[7] at SS is 9.03 ps above the flat
-  block's, against a tolerance of 8 ps. Every scan_out max slack of that model reads 8.5 to 9.0 ps high, and the
-  cause has not been found. Its fault target fails with it, since it runs after the check.
+  The switches add no shorter phase. The two NAND2 stages of the mux still see different loads. A sweep of 2,700
+  port buffer and NAND2 cell choices on the final database found none within the 0.04 ps that the limit leaves at
+  both corners; the best reads 0.108 ps (runs/16_rate_mux_sweep.txt).
+- The equivalence proof of the sign-off command leaves two CRC verdict registers undecided, with sign-off 1.6d as
+  before. make check-cones finds their next-state cones in the final netlist equal to those after synthesis, cell
+  for cell, apart from buffers and drive strengths. It stands as a tool row.
 - Static IR drop on VSS is 12.9 mV, 1.84% of 0.7 V, which the sign-off command passes, but 0.3 mV over the 12.6 mV
   (2% of the SS supply of 0.63 V) that the specification designs the grid to.
 - Mutant 110 survives the bench, as before; signoff/pending gives the reason.
-- The DRC deck of the sign-off command ran on 259 of the die's 504 windows over six seeds, and 203 windows with
-  layout were never drawn (runs/15_drc_windows.txt).
+- The DRC deck of the sign-off command ran on 259 of the die's 504 windows over six seeds on run 15's database, the
+  same layout, and 203 windows with layout were never drawn (runs/15_drc_windows.txt).
 
 The RTL is frozen at commit b9c5c8f, with the later changes listed in the specification (17.1.1). The outline is
 fixed from the frozen netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um
@@ -65,8 +71,8 @@ fixed from the frozen netlist at 54% utilization of the core less the keep-out: 
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured results of run 15 unless another run is
-named.
+The targets of the specification are listed below against the measured results of run 15, which run 17 reproduced
+on the identical database, unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -116,6 +122,7 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make scan-sim`, `make clock-report`, `make layout-report`, `make mode-switch`, `make four-state`, `make check-bumps` | The project's own checks, each with a `-fault` target that shows it failing on a broken input |
 | `make mode-switch-credit` | The mode-switch bench with 30% credit pressure on RTL |
+| `make rate-mux-sweep` | The core_clk distortion at the rate mux for other cells at its port buffer and NAND2 stages, on the final database (a probe for the record) |
 | `make mode-switch-netlist` | The mode-switch bench on the final netlist with SS and FF delays (about an hour a corner) |
 
 CI runs `bash .ci/run`, which checks for the tools, links build/ to an empty scratch folder and runs `make ci`.
