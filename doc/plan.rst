@@ -1197,7 +1197,7 @@ RTL changes made after the freeze are listed below with their reasons.
      - The mode-switch bench on run 13's final netlist failed: core_clk's high phase was 443.67 ps at SS and
        442.81 ps at FF. OpenSTA on the new netlist's placed tree gave the edge mismatch as -0.05 ps at SS and
        -0.27 ps at FF (run 14)
-   * - (this change)
+   * - 635aeea
      - Every branch gate and the join become NAND3x2 in SLVT, with the clock on pin C, and scan_clk gets a gate of
        its own in place of the test clock mux ahead of branch B; the flow gives each PLL port a BUFx2 in SLVT
      - core_clk missed its insertion delay target at SS in run 15 (403.2 ps in mode_a, 430.2 ps in mode_b). The test

@@ -110,6 +110,42 @@ proc split_leaf {driver sinks} {
   return [expr {[llength $groups] - 1}]
 }
 
+# The driver, clock pin sinks and dummy loads of a leaf net, or an empty list
+# where the net has any other load. The tree builder hangs dummy loads
+# (clkload*, an input pin alone) on some leaves to balance them; in run 19 two
+# slow APB leaves were left as they were for one such load, and two counter
+# flops 76 um from their leaf buffer read 68.989 ps of clock pin slew at TT
+# (limit 60 ps). A dummy load stays on the leaf buffer's net and moves with it.
+proc leaf_loads {net} {
+  set driver ""
+  set sinks {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      return {}
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    return {}
+  }
+  return [list $driver $sinks $dummies]
+}
+
+# The dummy loads of a leaf go beside its buffer once that has moved.
+proc move_dummies {driver dummies} {
+  foreach dummy $dummies {
+    $dummy setLocation {*}[$driver getLocation]
+    $dummy setPlacementStatus PLACED
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Macro clock pins off the trees
 # ------------------------------------------------------------------------------
@@ -543,17 +579,12 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
     continue
   }
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
-      lappend sinks $iterm
-    }
+  set loads [leaf_loads $net]
+  if {![llength $loads]} {
+    continue
   }
-  if {$driver eq "" || ![string match clkbuf* [$driver getName]] || [llength $sinks] < 2} {
+  lassign $loads driver sinks dummies
+  if {![string match clkbuf* [$driver getName]] || [llength $sinks] < 2} {
     continue
   }
   lassign [center_of $driver] driver_x driver_y
@@ -562,10 +593,11 @@ foreach net [$block getNets] {
     lassign [center_of [$iterm getInst]] x y
     set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
   }
-  if {$far <= $reach || [llength $sinks] != [expr {[llength [$net getITerms]] - 1}]} {
+  if {$far <= $reach} {
     continue
   }
   incr copies [split_leaf $driver $sinks]
+  move_dummies $driver $dummies
   incr split
 }
 note "$split leaf nets with sinks over $reach um from their buffer split, $copies leaf buffer copies"
@@ -959,21 +991,12 @@ foreach pin [get_pins -hierarchical */CLK] {
 set relayed 0
 foreach name [dict keys $slow_nets] {
   set net [$block findNet $name]
-  set driver ""
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
-      lappend sinks $iterm
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
-      [llength $sinks] != [expr {[llength [$net getITerms]] - 1}]} {
-    note "slow clock net $name left as it is: not a buffered leaf of clock pins alone"
+  set loads [leaf_loads $net]
+  if {![llength $loads] || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    note "slow clock net $name left as it is: not a buffered leaf of clock pins and dummy loads alone"
     continue
   }
+  lassign $loads driver sinks dummies
   # A shared gate tap keeps its place half way to its gates, and a single
   # sink has no groups: both get the stronger cell. Any other leaf is split
   # by its groups of sinks; one whose sinks stand together gets the stronger
@@ -981,6 +1004,7 @@ foreach name [dict keys $slow_nets] {
   set made 0
   if {![string match gate_tap_* [$driver getName]] && [llength $sinks] > 1} {
     set made [split_leaf $driver $sinks]
+    move_dummies $driver $dummies
   }
   # The stronger cell only ever replaces a weaker one: run 10's pass took
   # the two trunk-end taps from BUFx24 down to BUFx12f.

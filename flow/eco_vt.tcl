@@ -202,6 +202,110 @@ foreach kind $checks {
   }
 }
 say "$mode: $swaps threshold swaps"
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# After the timing rounds, a pin whose slew reads over VT_ECO_SLEW_PS at
+# either corner has the driver of its net swapped to the next faster
+# threshold, pass after pass, until no pin is over or no driver has a faster
+# threshold left. The target stands
+# below the libraries' 320 ps so that sign-off, which reads the same
+# parasitics, finds none over. In run 19 four pins read 322.6 to 329.4 ps at
+# SS, on two nets of 66.6 and 83.3 um that an SDFHx1 LVT capture flop drives;
+# the SLVT flop reads 286.0 and 281.6 ps there. The scan flops that the
+# platform bars from repair (SDF*) keep their family and change threshold
+# only. A swap that takes the cell's hold slack under the hold margin is
+# kept and said, since a slew over the limit fails sign-off too. The
+# target is set for this session alone: the database keeps no SDC.
+proc slew_violators {target} {
+  set_max_transition $target [current_design]
+  set file [file join $::build reports eco_vt_slew.rpt]
+  report_check_types -max_slew -violators -digits 1 > $file
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+      lappend pins [list $pin $slew]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco_vt: slew line not read: $line"
+    }
+  }
+  return $pins
+}
+
+proc faster_any {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem vt]} {
+    return ""
+  }
+  set index [expr {[lsearch {R L SL} $vt] + 1}]
+  if {$index > 2} {
+    return ""
+  }
+  set next $stem[lindex {R L SL} $index]
+  if {([barred $next] && ![barred $name]) || [$::db findMaster $next] eq "NULL"} {
+    return ""
+  }
+  return $next
+}
+
+set slew_target $::env(VT_ECO_SLEW_PS)
+set slew_swaps 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set over [slew_violators $slew_target]
+  say [format "slew pass %d: %d pins over %.1f ps" $pass [llength $over] $slew_target]
+  if {![llength $over]} {
+    break
+  }
+  set drivers [dict create]
+  foreach item $over {
+    lassign $item pin_name slew
+    if {[string first / $pin_name] < 0} {
+      say "slew $pin_name ($slew ps): a port, left to the integration's load"
+      continue
+    }
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    if {[get_property $pin direction] eq "output"} {
+      set driver_pin $pin
+    } else {
+      set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver_pin] != 1} {
+      say "slew $pin_name ($slew ps): no single driving cell pin"
+      continue
+    }
+    set cell [get_cells -of_objects $driver_pin]
+    dict set drivers [get_full_name $cell] [list $cell "$pin_name $slew"]
+  }
+  set made 0
+  dict for {name entry} $drivers {
+    lassign $entry inst what
+    set old [get_property $inst ref_name]
+    set new [faster_any $old]
+    if {$new eq "" || [[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      say "slew $name ($what): no faster threshold for $old"
+      continue
+    }
+    swap_to $inst $new
+    mark_step $inst 1
+    incr made
+    incr slew_swaps
+    set hold [cell_slack $inst min]
+    say [format "slew %s: %s to %s for %s ps, hold slack %.1f ps" $name $old $new $what $hold]
+    if {$hold < $hold_margin} {
+      say [format "slew %s: hold slack %.1f ps is under the %.1f ps margin" $name $hold $hold_margin]
+    }
+  }
+  if {!$made} {
+    break
+  }
+}
+set left [llength [slew_violators $slew_target]]
+say "$mode: $slew_swaps slew swaps, $left pins still over $slew_target ps"
+
 close $log
 
 write_db      $::env(ECO_OUT).odb

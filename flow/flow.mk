@@ -219,8 +219,11 @@ VT_ECO_MODES ?= mode_a scan_shift
 export VT_ECO_SETUP_MARGIN_PS := 10
 export VT_ECO_HOLD_MARGIN_PS  := 12
 export VT_ECO_MAX_SWAPS       := 200
+# Slew target of the threshold rounds at either corner, 10 ps under the
+# libraries' 320 ps (run 19 failed sign-off at SS with four pins up to 329.4 ps).
+export VT_ECO_SLEW_PS         := 310
 VT_ECO_INPUTS = flow/eco_vt.tcl flow/platform.tcl $(SDC_FILES)
-VT_ECO_SETTINGS = $(VT_ECO_SETUP_MARGIN_PS) $(VT_ECO_HOLD_MARGIN_PS) $(VT_ECO_MAX_SWAPS) $(DONT_USE)
+VT_ECO_SETTINGS = $(VT_ECO_SETUP_MARGIN_PS) $(VT_ECO_HOLD_MARGIN_PS) $(VT_ECO_MAX_SWAPS) $(VT_ECO_SLEW_PS) $(DONT_USE)
 
 eco: route
 	@$(STAGE) names "$(FLOW_BUILD)/filled.odb flow/names.tcl" "" -- $(OPENROAD_ONE) flow/names.tcl
