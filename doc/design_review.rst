@@ -315,7 +315,9 @@ The findings are listed below.
        FF high phase is 444.33 ps.
      - High
      - Open, as finding 29: the phases are judged only by the netlist bench at SS and FF
-     - make mode-switch-netlist on run 19: not yet run at this commit
+     - The mode-switch netlist simulations on run 19's final netlist: steady mode A high phase 437.27 ps at SS and
+       443.87 ps at FF (distortion -7.18 and -0.58 ps), no shorter phase at the switches, no data error
+       (runs/19_release.rst, section 5); the finding stands and is worse than estimated
    * - 37
      - In scan_shift the trace registers' mean arrival at FF is 222.5 ps against 321.2 ps for all registers on the
        tree-stage database, so the 17-buffer chain of run 09 no longer fits, and trace_up_data[19] misses shift
@@ -329,4 +331,5 @@ The findings are listed below.
        slews at 553 ps at SS against 320 ps, about 40 ENA pins are over, and SE reaches 369 ps.
      - Low
      - repair_design after the tree buffers these nets
-     - Sign-off slew check in run 19: not yet run at this commit
+     - Sign-off slew check of run 19 at SS: no ENA or SE pin over 320 ps; the four pins over it (up to 329.4 ps) lie
+       on two nets driven by capture flops, which the threshold rounds now repair (e240002)

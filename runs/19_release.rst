@@ -220,14 +220,91 @@ FAIL, not OPEN. Everything else passed: lvs, drc (101 of 504 windows drawn), rou
 (111.8 mW at TT, of which the clock network takes 16.5 mW; run 15: 111.0 and 15.7 mW), slack (66 of 66), equiv,
 crossings and the rest.
 
-5. Status
+5. Rate mux phases on the netlist
+=================================
+
+make mode-switch-netlist's simulations were run again to the end on the same copy of run 19's final netlist, from
+the compiled benches of the copy's own output folder (vvp of each corner's sim.vvp with the RTL run's vectors), after
+the session that started them had stopped. Every data check passed at both corners, and the phase check failed at
+both. The figures below are the bench's FIGURE and SWITCH lines, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Phase
+     - SS
+     - FF
+     - Run 15, SS
+     - Run 15, FF
+   * - Steady mode A, high
+     - 437.27
+     - 443.87
+     - 445.69
+     - 444.17
+   * - Steady mode A, low
+     - 451.63
+     - 445.03
+     - 443.21
+     - 444.73
+   * - Steady mode B, high
+     - 663.39
+     - 667.98
+     -
+     -
+   * - Steady mode B, low
+     - 669.91
+     - 665.32
+     -
+     -
+   * - Shortest phase at either switch
+     - 437.27
+     - 443.87
+     - 443.21
+     - 444.17
+   * - core_clk held low at the switches (ns)
+     - 3.859, 2.665
+     - 3.853, 2.660
+     - 3.88, 2.62
+     -
+
+The switches add no phase shorter than steady state, so the whole miss is the steady distortion of the NAND3x2 pair:
+-7.18 ps at SS and -0.58 ps at FF in mode A, -3.26 and +1.33 ps in mode B, against the 0.04 ps that the limit of
+444.4 ps leaves. Run 15's NAND2xp5 pair read +1.24 and -0.28 ps. OpenSTA gives the same figure on the extraction
+(scripts/rate_mux_sweep.tcl, as built: +7.243 ps at SS, +0.096 ps at FF). The clk_a edge reaches u_gate_a/C with
+22.7 ps (rising) and 18.8 ps (falling) of slew from the BUFx2 port buffer, while u_join/C sees 40.6 and 51.4 ps from
+u_gate_a. At SS the NAND3x2 rise delay grows steeply with input slew (21.0 ps in u_gate_a, 26.9 ps in u_join), and
+the fall delays do not (10.1 and 8.7 ps), so the rising edge of core_clk leaves the mux 7.2 ps later than the falling
+edge. The tree-stage estimate of review finding 36 gave -0.65 ps, because the clk_a port buffer there drove
+u_gate_a alone; on the final database it also drives the rate mux's own flop clock buffer (BUFx4).
+
+The cell sweep of make rate-mux-sweep on this database (runs/19_rate_mux_sweep.txt, 972 choices of port buffer,
+gate and join cell) finds one choice within 0.04 ps at both corners: the BUFx2 SLVT port buffer as built, a NAND3x1
+LVT gate and a NAND3x2 RVT join (+0.014 ps at SS, -0.023 ps at FF). The next best reads 0.080 ps. Only the port
+buffer is a flow choice, and its best alone (BUFx4 RVT) leaves +0.87 and -0.70 ps. Changing the gates and join is
+an RTL change in the rate mux, which needs a new release run. The choice rests on one extraction, and its margin is
+smaller than the change that rerouting the mux nets could make, so it has to be judged again on the next routed
+database.
+
+6. Hand-off views
+=================
+
+The sessions of make check-views (scripts/check_views.tcl on each mode and corner) were run on run 19's views from a
+scratch folder, after this run's own checks had stopped. They fail in mode_a and mode_b at SS on apb_write: the
+block's hold slack is 52.56 ps and the model's 84.07 ps, 7.82 ps more than the derates explain (tolerance 5 ps). The
+port net of apb_write runs about 108 um from its pin at the south edge to its buffer beside the APB logic (2.3 kohm,
+13.9 fF), because global placement pulls every port buffer but those of clk_a and clk_b towards its loads. The Liberty
+model lumps that wire into the pin capacitance and keeps its delay and slew from an ideal ramp, so its hold slack on
+such a port reads high. With every input sampled (the check samples the five worst slacks of each kind), apb_sel is
+16.29 ps outside and several apb_addr bits 8 to 15 ps. The fix is in placement (every port buffer beside its pin), so
+it needs a new run. It is listed in signoff/pending.
+
+7. Status
 =========
 
 Of the own checks, make signoff of run 19 had passed check-bumps, four-state, mode-switch (RTL), mode-switch-credit,
-scan-sim (8 chains), clock-report and layout-report, each with its fault target, when this record was last written;
-check-views, check-cones, reset-release and mode-switch-netlist had not yet run. A separate make mode-switch-netlist
-on a copy of the final netlist (own output folder) had passed power-on, mode A with 1,000 flits each way, the switch
-A to B (core_clk low 3.86 ns at SS and 3.85 ns at FF) and the APB reset in mode B at both corners, and was still in
-mode B; so the steady phases of the NAND3 pair on the netlist (review finding 36) are not measured. This record was
-written while make signoff ran its own checks. Release 1.2 is not recorded: the sign-off verdict is
-FAIL on the two slew items above, which need an ECO round on the routed database and a new release run.
+scan-sim (8 chains), clock-report and layout-report, each with its fault target, before the session stopped;
+check-views, check-cones, reset-release and mode-switch-netlist of make signoff did not run. The separate runs of the
+mode-switch netlist simulations (section 5) and the view check sessions (section 6) on copies of its files both fail.
+Release 1.2 is not recorded on run 19: its sign-off verdict is FAIL on the two slew items of section 4, which the flow
+of commit e240002 repairs, and run 20 is the next release run.
