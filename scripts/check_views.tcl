@@ -121,6 +121,10 @@ if {$check eq "database"} {
 # they miss the 5% derate on the block's own data delay and capture clock
 # insertion. It has no clock reconvergence credit. A clock-to-output arc
 # holds the nominal latest arrival, which the boundary derate makes early.
+#
+# The inputs with the longest port nets are sampled as well, whatever their
+# slack. The model holds such a net as one lumped pin capacitance, so its
+# slack is least accurate there.
 set ocv_derate 0.05
 set sample_size 5
 
@@ -170,6 +174,13 @@ proc known_difference {port side direction} {
   return [list [expr {$share - abs($crpr)}] $data $clock $crpr $port_arrival]
 }
 
+# Port to first load, port driver included
+proc port_net_delay {port side} {
+  set path_end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
+  set points [get_property $path_end points]
+  return [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
+}
+
 proc slack_text {port side} {
   set slack [get_property $port slack_$side]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -214,6 +225,15 @@ if {$check eq "flat"} {
     }
   }
 
+  # Port net delay of each timed input
+  set net_delays {}
+  foreach entry $timed {
+    lassign $entry name direction side
+    if {$direction eq "input" && ![dict exists $net_delays $name]} {
+      dict set net_delays $name [port_net_delay $name $side]
+    }
+  }
+
   foreach direction {input output} {
     foreach side {max min} {
       set group {}
@@ -222,7 +242,16 @@ if {$check eq "flat"} {
           lappend group $entry
         }
       }
-      foreach entry [lrange [lsort -real -index 3 $group] 0 [expr {$sample_size - 1}]] {
+      set sample [lrange [lsort -real -index 3 $group] 0 [expr {$sample_size - 1}]]
+      if {$direction eq "input"} {
+        set nets [lmap entry $group {list $entry [dict get $net_delays [lindex $entry 0]]}]
+        foreach net [lrange [lsort -real -decreasing -index 1 $nets] 0 [expr {$sample_size - 1}]] {
+          if {[lindex $net 0] ni $sample} {
+            lappend sample [lindex $net 0]
+          }
+        }
+      }
+      foreach entry $sample {
         lassign $entry name direction side slack
         lassign [known_difference $name $side $direction] difference data clock crpr arrival
         lappend lines [format "sample %s %s %s %.3f %.3f %.1f %.1f %.2f %.2f" \
@@ -264,8 +293,8 @@ if {$check eq "model"} {
 
   read_view_sdc $views/$name.sdc
 
-  # The arrival at each timed input includes the port driver, which drives
-  # the model's pin capacitance as one lumped load.
+  # The arrival at each timed input is read at the port, before the port
+  # driver, so it is the budget as the boundary SDC resolved it.
   set lines {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
@@ -343,6 +372,10 @@ set pin_tolerance_um 0.0005
 # shielding of the driver by the wire resistance is lost. On run 15's
 # database, with models written from the port transitions, that leaves up to
 # 2.6 ps (scan_out[7] at SS in scan_shift); the tolerance is about twice that.
+# A long, resistive port net is outside this tolerance. The top level charges
+# the whole net through the port driver while the model still holds the net's
+# own delay and transition, so the model's hold slack there is several ps
+# high. Such a port fails the check until its buffer stands beside the pin.
 set slack_tolerance_ps 5.0
 
 # ------------------------------------------------------------------------------
