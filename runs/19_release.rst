@@ -271,20 +271,21 @@ both. The figures below are the bench's FIGURE and SWITCH lines, in ps.
 The switches add no phase shorter than steady state, so the whole miss is the steady distortion of the NAND3x2 pair:
 -7.18 ps at SS and -0.58 ps at FF in mode A, -3.26 and +1.33 ps in mode B, against the 0.04 ps that the limit of
 444.4 ps leaves. Run 15's NAND2xp5 pair read +1.24 and -0.28 ps. OpenSTA gives the same figure on the extraction
-(scripts/rate_mux_sweep.tcl, as built: +7.243 ps at SS, +0.096 ps at FF). The clk_a edge reaches u_gate_a/C with
-22.7 ps (rising) and 18.8 ps (falling) of slew from the BUFx2 port buffer, while u_join/C sees 40.6 and 51.4 ps from
-u_gate_a. At SS the NAND3x2 rise delay grows steeply with input slew (21.0 ps in u_gate_a, 26.9 ps in u_join), and
-the fall delays do not (10.1 and 8.7 ps), so the rising edge of core_clk leaves the mux 7.2 ps later than the falling
-edge. The tree-stage estimate of review finding 36 gave -0.65 ps, because the clk_a port buffer there drove
-u_gate_a alone; on the final database it also drives the rate mux's own flop clock buffer (BUFx4).
+(scripts/rate_mux_sweep.tcl, as built: +7.243 ps at SS, +0.096 ps at FF), and the bench's delays come from OpenSTA's
+SDF. The cause is the slow enable edges of run 19 (103 to 125 ps from NOR2x1 LVT drivers on pins A and B of u_gate_a).
+OpenSTA gives a gate's output the worst slew over all its input arcs, so u_gate_a/Y carries 40.6 ps (falling) and
+51.4 ps (rising) into u_join/C; on run 20, with sharp enable edges, the same pin reads 18.4 and 32.2 ps. Read with
+the enable arcs disabled (make clock-stages CLOCK_STAGES_ARCS=clock), run 19's tree was 9.0 ps earlier at every
+register, for the same reason. Holding the enables by case analysis in the sweep session left the figure unchanged.
+At SS the NAND3x2 rise delay grows
+steeply with input slew, and the rising edge of core_clk left the join 7.2 ps late. On run 20's extraction, where a
+BUFx4f SLVT drives each enable (commit ba2fc19), the same pair reads -0.232 ps at SS (runs/20_release.rst). The
+tree-stage estimate of review finding 36 (-0.65 ps) also came from a database without those slow edges.
 
 The cell sweep of make rate-mux-sweep on this database (runs/19_rate_mux_sweep.txt, 972 choices of port buffer,
-gate and join cell) finds one choice within 0.04 ps at both corners: the BUFx2 SLVT port buffer as built, a NAND3x1
-LVT gate and a NAND3x2 RVT join (+0.014 ps at SS, -0.023 ps at FF). The next best reads 0.080 ps. Only the port
-buffer is a flow choice, and its best alone (BUFx4 RVT) leaves +0.87 and -0.70 ps. Changing the gates and join is
-an RTL change in the rate mux, which needs a new release run. The choice rests on one extraction, and its margin is
-smaller than the change that rerouting the mux nets could make, so it has to be judged again on the next routed
-database.
+gate and join cell) found one choice within 0.04 ps at both corners (NAND3x1 LVT gate, NAND3x2 RVT join, +0.014 ps at
+SS and -0.023 ps at FF). Every choice in it carries the enable slew above, so it is not a basis for a cell change: on
+run 20's extraction the same choice reads -4.897 ps at SS.
 
 6. Hand-off views
 =================
