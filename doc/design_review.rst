@@ -301,7 +301,9 @@ The findings are listed below.
      - Medium
      - Not fixed in this structure: every gate copy would need at least one cluster buffer (finding 28 is the same
        fault for gate groups split by count)
-     - make clock-report on run 19: skew 80.4 ps at the tree stage, 76.1 ps at global route and 71.5 ps (mode_a) and 75.3 ps (mode_b) on the extraction, so the early group no longer breaks the limit, but it is still early
+     - make clock-report on run 19: skew 80.4 ps at the tree stage, 76.1 ps at global route and 71.5 ps (mode_a) and 75.3 ps (mode_b) on the extraction, so the early group no longer breaks the limit, but it is still early.
+       make clock-report on run 20: the same register is the earliest (258.9 ps at SS), and with a lockup latch on its
+       falling edge as the latest pin the skew is 84.5 ps (mode_a) and 87.3 ps (mode_b), over the limit
    * - 35
      - The SRAM clock pins hang on a tap below a leaf, so they come late rather than early. At FF before hold repair
        access_data[25] into u_checkpoint.u_ram/wd_in[25] misses its 50 ps hold by 37.5 ps and the FIFO raddr_in
@@ -317,7 +319,9 @@ The findings are listed below.
      - Open, as finding 29: the phases are judged only by the netlist bench at SS and FF
      - The mode-switch netlist simulations on run 19's final netlist: steady mode A high phase 437.27 ps at SS and
        443.87 ps at FF (distortion -7.18 and -0.58 ps), no shorter phase at the switches, no data error
-       (runs/19_release.rst, section 5); the finding stands and is worse than estimated
+       (runs/19_release.rst, section 5). That figure came from the slow enable edges, which the timer carried
+       through u_gate_a. On run 20, with each enable buffered, OpenSTA on the extraction reads -0.232 ps at SS and
+       -0.117 ps at FF, so the finding stands at about 0.2 ps
    * - 37
      - In scan_shift the trace registers' mean arrival at FF is 222.5 ps against 321.2 ps for all registers on the
        tree-stage database, so the 17-buffer chain of run 09 no longer fits, and trace_up_data[19] misses shift

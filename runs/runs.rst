@@ -176,3 +176,12 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 65,928 standard cells
+   * - 20
+     - make signoff from a fresh clone of e240002 (slew repairs), then the sign-off command at a5c4bca on the same
+       build: release 1.2 (runs/20_release.rst)
+     - 48.8
+     - 0
+     - 3.9
+     - 0
+     - 0
+     - 65,965 standard cells

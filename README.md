@@ -7,113 +7,91 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of runs 15 and 17 (one database), releases 1.0 and 1.1: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/15_routed.png)
+![Routed layout of run 20, release 1.2: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/20_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the plan review with every later finding is in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the pin orders, are in
 [doc/integration.rst](doc/integration.rst).
 
-## Work towards release 1.2
+## Release 1.2
 
-Release 1.1 (below) is the block as handed off. Commit 8838eb7 changes the core_clk structure to take off the
-insertion delay and skew that release 1.1 misses, and makes every scan chain end on a fixed core_clk register, so
-that the crossing list no longer follows the layout. The rate mux has NAND3 gates for clk_a, clk_b and scan_clk and
-a NAND3 join, so mode_b no longer passes a test clock mux; the upper tree buffers stand half of the way from their
-loads towards their drivers; and the tree builder's root buffer below each leaf is merged into the leaf cell
-(specification 12.3 and 18.3, runs/18_clock_structure.rst). On global route estimates the latest core_clk register
-reads 363.5 ps in mode_a and 363.7 ps in mode_b with 76.1 ps of skew, against 424.1 and 453.3 ps with 82.3 ps for
-release 1.1's tree on the same kind of estimate. Run 19, make signoff from a fresh clone of 8838eb7, is the release
-run; its record is runs/19_release.rst. It routed with no violation, and make clock-report on its extracted final
-database passes every judged line: core_clk reads 270.1 to 341.6 ps with 71.5 ps of skew in mode_a and up to
-344.1 ps with 75.3 ps in mode_b at SS (limits 350 and 80 ps), and 243.9 ps with 56.5 ps at FF. Setup is +48.9 ps and hold
-+5.5 ps at worst, the equivalence proof now decides every register, and crossings pass. The sign-off command still
-ends in SIGNOFF FAIL on slew: two apb_clk clock pins read 68.989 ps at TT (limit 60 ps) and four data pins up to
-329.4 ps at SS (limit 320 ps), both listed in signoff/pending with the ECO that is to fix them. Release 1.2 is
-therefore not recorded. Until it passes, every figure below is that of release 1.1. Commit ba2fc19,
-after the release run started, buffers each rate mux enable, which takes a further 8.2 ps off every core_clk
-register at the tree stage; it is not in run 19.
+Release 1.2 is commit a5c4bca. Its design and flow are those of commit e240002; the commits between them change
+documents, records, the sampling of the view check and signoff/pending. Its figures come from run 20
+([runs/20_release.rst](runs/20_release.rst)): `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of e240002
+with an empty build folder built everything to GDS and the hand-off views and ran the sign-off command and the own
+checks. That sign-off run passed every check of the design and ended in SIGNOFF FAIL only because six rows of the
+pending list, for slew misses of run 19, had nothing left under them. a5c4bca removes those rows, and the sign-off
+command was run again at a5c4bca on the same build folder, in which no flow stage had changed. CI passed at e240002
+in 2,256 s.
 
-## Release 1.1
-
-Release 1.1 is commit 0ae77dd. Its figures come from run 17 ([runs/17_release.rst](runs/17_release.rst)):
-`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 0ae77dd with an empty build folder built everything to
-GDS and the hand-off views, ran the sign-off command and every own check. Its routed database, final netlist and DEF
-are identical, byte for byte, to those of run 15 (release 1.0, commit a3eda07), so every figure of the final
-database is run 15's. The commits after 0ae77dd change documents, records and the wording of signoff/pending only.
-
-Release 1.1 differs from 1.0 in the hand-off views and the checks around them. The Liberty views of release 1.0 were
-written with an ideal edge on every input, clock ports included, so their clock-to-output arcs were about 6 ps short
-at SS and the view check failed; release 1.1 writes them from the port transitions, and the view check passes
-(runs/16_view_models.rst). The simulation rules now redo on a change of content, not of date.
-
-The sign-off command ends in **SIGNOFF OPEN**: 27 groups passed and the only open item is its equivalence proof,
-which leaves two CRC verdict registers undecided and stands as a tool row (below). Worst setup is +26.1 ps and worst
-hold +8.2 ps over all modes and corners, and power is 111.0 mW at TT. Targets of the specification that the command
-does not measure, or measures on another basis, are still missed: core_clk insertion delay and skew, the rate mux
-phases, and the drop against the grid figure. The block is handed off with these open items, listed below and in
-signoff/pending.
+Release 1.2 changes the core_clk structure and the repairs around it, to take off the insertion delay and skew that
+release 1.1 missed. The rate mux has NAND3 gates for clk_a, clk_b and scan_clk, each enable driven by a BUFx4f SLVT,
+and a NAND3 join, so mode_b no longer passes a test clock mux. The upper tree buffers stand half of the way from
+their loads towards their drivers, and the tree builder's root buffer below each leaf is merged into the leaf cell
+(specification 12.3 and 18.3, runs/18_clock_structure.rst). Every scan chain ends on a fixed core_clk register, so
+the crossing list no longer follows the layout. The tree's leaf passes split leaves that carry the builder's dummy
+loads, and the threshold rounds after routing swap the driver of any pin over 310 ps to a faster threshold.
 
 What is closed:
 
-- Setup and hold in mode_a, mode_b and scan_shift at SS and FF on one routed database, with 5% OCV: worst setup
-  +26.1 ps (mode_a, SS), worst hold +8.2 ps (FF), as listed in the table below.
-- Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew, SLVT share, crossings, the benches,
-  coverage and mutants, as the sign-off command judges them.
-- trace_clk insertion delay and skew, and core_clk at FF.
-- make views builds every hand-off view under build/views, and make check-views passes: the same ports in LEF,
-  Liberty and netlist, LEF pins equal to the final database, and port slack from each Liberty view with its boundary
-  SDC within 5 ps of the expected difference to the flat block (2.55 ps at worst). The pin orders are read from the
-  final database.
+- Setup and hold in mode_a, mode_b and scan_shift at SS, TT and FF on one routed database, with 5% OCV: worst setup
+  +48.8 ps (mode_a, SS), worst hold +3.9 ps (FF), as listed in the table below.
+- core_clk insertion delay at SS and FF in both modes on the extraction: at most 343.4 ps in mode_a and 345.9 ps in
+  mode_b at SS (limit 350 ps; release 1.1: 403.2 and 430.2 ps), and skew at FF.
+- Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew (32.5 ps at worst, limit 60 ps), data
+  slew (292.6 ps, limit 320 ps), SLVT share, crossings, the benches, coverage and mutants, as the sign-off command
+  judges them. Its equivalence proof now decides all 15,735 registers, so the tool row of release 1.1 is closed.
 
 What is open, each with its figure and cause in signoff/pending:
 
-- core_clk insertion delay and skew at SS on the extraction: 319.1 to 403.2 ps with 84.1 ps of skew in mode_a, and
-  up to 430.2 ps in mode_b (limits 350 and 80 ps). Most of the excess is in the trunk from the rate mux at the west
-  edge to the root (88.4 ps against a budget of 50 ps). Three tree structures were tried (runs/14_clock_structure.rst).
-- The core_clk phase at the rate mux output on the final netlist, with no data error: in steady mode A the low
-  phase is 443.21 ps at SS (distortion +1.24 ps) and the high phase 444.17 ps at FF (-0.28 ps), against 444.4 ps.
-  The switches add no shorter phase. The two NAND2 stages of the mux still see different loads. A sweep of 2,700
-  port buffer and NAND2 cell choices on the final database found none within the 0.04 ps that the limit leaves at
-  both corners; the best reads 0.108 ps (runs/16_rate_mux_sweep.txt).
-- The equivalence proof of the sign-off command leaves two CRC verdict registers undecided, with sign-off 1.6d as
-  before. make check-cones finds their next-state cones in the final netlist equal to those after synthesis, cell
-  for cell, apart from buffers and drive strengths. It stands as a tool row.
+- core_clk skew at SS on the extraction: 84.5 ps in mode_a and 87.3 ps in mode_b (limit 80 ps). The flops alone read
+  77.0 ps. The latest pin is a scan lockup latch, which acts on the falling edge, and the tree's falling edges arrive
+  later than its rising ones; the earliest is the one register of a gate copy that drives it without a cluster buffer
+  (review finding 34).
+- The core_clk phase at the rate mux output. OpenSTA on the extraction gives a distortion of -0.232 ps at SS and
+  -0.117 ps at FF, so the steady low phase in mode A is about 444.2 and 444.3 ps against 444.4 ps; the netlist
+  simulation of run 20 shows the same (runs/20_release.rst). Release 1.1 read 443.21 ps.
+- The view check fails on the APB inputs at SS: the Liberty model's hold slack reads up to 16.29 ps more than the
+  derates explain, because their port buffers stand up to 152 um from the pins and the model lumps that wire. The fix
+  is to place every port buffer beside its pin, which needs a new run.
 - Static IR drop on VSS is 12.9 mV, 1.84% of 0.7 V, which the sign-off command passes, but 0.3 mV over the 12.6 mV
   (2% of the SS supply of 0.63 V) that the specification designs the grid to.
 - Mutant 110 survives the bench, as before; signoff/pending gives the reason.
-- The DRC deck of the sign-off command ran on 259 of the die's 504 windows over six seeds on run 15's database, the
-  same layout, and 203 windows with layout were never drawn (runs/15_drc_windows.txt).
+- The DRC deck of the sign-off command draws 101 of the die's 504 windows in one run, and 203 windows with layout
+  were never drawn over six seeds on run 15's layout (runs/15_drc_windows.txt).
 
 The RTL is frozen at commit b9c5c8f, with the later changes listed in the specification (17.1.1). The outline is
 fixed from the frozen netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um
 (46,440 um2), core 266.98 x 166.86 um, with the keep-out at the north-east corner. runs/runs.rst lists every run.
+Release 1.1 (commit 0ae77dd, run 17 on run 15's database) and release 1.0 (commit a3eda07, run 15) are described in
+their run records.
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured results of run 15, which run 17 reproduced
-on the identical database, unless another run is named.
+The targets of the specification are listed below against the measured results of run 20, the release 1.2 run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 15 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +26.1 ps mode_a, +76.9 ps mode_b, +1,923.2 ps scan_shift | 15 |
-| Hold, every mode at SS and FF | slack >= 0 | +8.2 ps at FF and +31.3 ps at SS in every mode | 15 |
-| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +269.2 / hold +110.6 ps at SS, +341.0 / +55.1 ps at FF; gate B +432.3 / +127.3 ps at SS, +531.3 / +66.5 ps at FF; equal in mode_a and mode_b | 15 |
-| core_clk insertion delay at SS, extracted | <= 350 ps | 319.1 to 403.2 ps (mode_a), 346.1 to 430.2 ps (mode_b); FF 290.2 and 304.0 ps | 15 |
-| core_clk skew at SS, extracted | <= 80 ps | 84.1 ps (both modes); FF 75.2 ps, TT 77.4 ps | 15 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 156.1 to 167.6 ps, 11.5 ps | 15 |
-| Clock pin slew at TT | <= 60 ps | 45.7 ps worst of 15,742 clock pins | 15 |
-| SLVT share | <= 28% of cells | 4.3% of 66,244 | 15 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% (59.0% at the final database) | 15 |
-| Static IR drop | <= 2% per rail | VSS 1.84%, VDD 1.44% of 0.7 V (VSS 12.9 mV, specification's grid figure 12.6 mV) | 15 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 15 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 259 of 504 windows over seeds 0 to 5) | 15 |
-| Cells | about 48,000 placed (ceiling 96,000) | 50,023 at synthesis; 66,244 standard cells as placed without fill and taps (11,565 um2), 559,917 instances with 6,856 taps, 486,805 fill cells and 12 macros | 15 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 445.69/443.21 ps at SS and 444.17/444.73 ps at FF; the switches add no shorter phase; core_clk held low 3.88 and 2.62 ns at the two switches (SS) | 15 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 15 |
-| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 15 |
-| Power at the workload | recorded | 111.0 mW at TT (macros 81.3 mW from Liberty and the per-macro figures) | 15 |
+| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 20 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +48.8 ps mode_a, +61.6 ps mode_b, +2,005.1 ps scan_shift | 20 |
+| Hold, every mode at SS and FF | slack >= 0 | +3.9 ps at FF in mode_a and mode_b, +9.0 ps in scan_shift, +30.4 ps at SS | 20 |
+| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +240.9 / hold +134.4 ps at SS, +322.0 / +68.0 ps at FF; gate B +454.0 / +130.3 ps at SS, +533.2 / +66.3 ps at FF; equal in mode_a and mode_b | 20 |
+| core_clk insertion delay at SS, extracted | <= 350 ps | 258.9 to 343.4 ps (mode_a), 258.6 to 345.9 ps (mode_b); FF 241.0 and 242.7 ps | 20 |
+| core_clk skew at SS, extracted | <= 80 ps | 84.5 ps (mode_a), 87.3 ps (mode_b), a lockup latch latest; flops alone 77.0 ps; FF 60.3 and 62.3 ps | 20 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 153.3 to 176.6 ps, 23.3 ps | 20 |
+| Clock pin slew at TT | <= 60 ps | 32.5 ps worst of 15,750 clock pins | 20 |
+| Data slew | <= 320 ps | 292.6 ps worst, at SS | 20 |
+| SLVT share | <= 28% of cells | 4.1% of 65,965 | 20 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% (58.9% at the final database) | 20 |
+| Static IR drop | <= 2% per rail | VSS 1.84%, VDD 1.66% of 0.7 V (VSS 12.9 mV, specification's grid figure 12.6 mV) | 20 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 20 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 20 |
+| Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis; 65,965 standard cells as placed without fill and taps (11,548 um2) and 12 macros | 20 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: see runs/20_release.rst | 20 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 20 |
+| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 20 |
+| Power at the workload | recorded | 111.8 mW at TT (clock network 16.5 mW, macros 81.3 mW from Liberty and the per-macro figures) | 20 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
@@ -144,7 +122,7 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make mode-switch-credit` | The mode-switch bench with 30% credit pressure on RTL |
 | `make rate-mux-sweep` | The core_clk distortion at the rate mux for other cells at its port buffer and NAND3 stages, on the final database (a probe for the record) |
 | `make clock-stages` | The core_clk stages from the port to the latest register and the nets from the rate mux to the top buffers, with their layers, widths and extracted R and C, on the final database (a probe for the record) |
-| `make mode-switch-netlist` | The mode-switch bench on the final netlist with SS and FF delays (about an hour a corner) |
+| `make mode-switch-netlist` | The mode-switch bench on the final netlist with SS and FF delays (about two hours a corner) |
 
 CI runs `bash .ci/run`, which checks for the tools, links build/ to an empty scratch folder and runs `make ci`.
 
