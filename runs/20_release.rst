@@ -229,9 +229,40 @@ flow/layout_picture.py on the copy of final.odb and final.gds).
 .. image:: 20_routed.png
    :alt: Routed layout of run 20
 
-7. Own checks and status
+7. Rate mux phases
+==================
+
+With each enable buffered, the NAND3x2 pair is nearly balanced on run 20's extraction. scripts/rate_mux_sweep.tcl
+reads the distortion at u_rate_mux.u_join/Y as built as -0.232 ps at SS and -0.117 ps at FF (run 19: +7.243 and
++0.096 ps), so the steady low phase in mode A is about 444.21 ps at SS and 444.33 ps at FF, against 444.4 ps. The
+sweep of 972 port buffer, gate and join cells on this extraction (runs/20_rate_mux_sweep.txt) finds one choice within
+0.04 ps at both corners: a BUFx2 RVT port buffer and a NAND3x2 RVT gate ahead of the NAND3x2 SLVT join (-0.016 ps at
+SS, -0.011 ps at FF). The gate is an RTL cell, so that choice needs an RTL change and a new run, and its margin is
+within the change that rerouting the mux nets could make. The choice that the sweep on run 19 found reads -4.897 ps
+here, because run 19's figures carried the slow enable edges (runs/19_release.rst, section 5).
+
+NETLIST_PLACEHOLDER
+
+8. Own checks and status
 ========================
 
-make signoff of run 20 passed check-bumps, four-state, mode-switch (RTL, 12 of 12), mode-switch-credit and scan-sim
-(8 chains), each with its fault target, and failed clock-report on the core_clk skew of section 5. The other own
-checks were still running when this record was written.
+The own checks of make signoff at e240002 ended as below, before its last, mode-switch-netlist, which takes about
+two hours a corner and was still running when this record was written.
+
+.. code-block:: text
+
+   PASS  check-bumps, check-bumps-fault, four-state, four-state-fault, mode-switch, mode-switch-credit,
+         mode-switch-fault, scan-sim, scan-sim-fault
+   FAIL  clock-report
+   PASS  clock-report-fault, layout-report, layout-report-fault, check-views
+   FAIL  check-views-fault
+   PASS  check-cones, check-cones-fault, reset-release, reset-release-fault
+
+clock-report fails on core_clk skew at SS (section 5). check-views passes: every sampled port of each model lies
+within 1.8 ps of its expected difference to the flat block. That check, as of e240002, samples the five worst slacks
+of each kind, and none of them is an APB input here; the sampling of commit 3ec7db4, which adds the five inputs
+with the longest port nets and fails on run 19's APB inputs, was not run on run 20's views, whose port buffers stand
+where run 19's did. check-views-fault fails: the check caught the LEF with a pin moved, but passed the model copy
+whose scan_out[7] arcs are 10 ps early, because scan_out[7] is not among the sampled ports on this database
+(scan_out[2] is). The fault target names a fixed port while the check samples by slack, so the check does not show
+that it catches an error on any port; both are listed in signoff/pending.

@@ -52,9 +52,13 @@ What is open, each with its figure and cause in signoff/pending:
 - The core_clk phase at the rate mux output. OpenSTA on the extraction gives a distortion of -0.232 ps at SS and
   -0.117 ps at FF, so the steady low phase in mode A is about 444.2 and 444.3 ps against 444.4 ps; the netlist
   simulation of run 20 shows the same (runs/20_release.rst). Release 1.1 read 443.21 ps.
-- The view check fails on the APB inputs at SS: the Liberty model's hold slack reads up to 16.29 ps more than the
-  derates explain, because their port buffers stand up to 152 um from the pins and the model lumps that wire. The fix
-  is to place every port buffer beside its pin, which needs a new run.
+- The hand-off Liberty views are optimistic on the APB inputs. On run 19's views the view check, with the sampling of
+  commit 3ec7db4, finds the model's hold slack up to 16.29 ps above what the derates explain at SS, because global
+  placement leaves those port buffers up to 152 um from their pins and the model lumps that wire. Run 20 has the
+  same placement. Its make check-views (the sampling of e240002) passes without sampling an APB input, and its fault
+  target fails, since the 10 ps error it plants on scan_out[7] falls on a port that the check does not sample. The
+  stricter sampling was not run on run 20's views. Placing every port buffer beside its pin needs a new run; the
+  change is on branch port-buffers, judged at placement only.
 - Static IR drop on VSS is 12.9 mV, 1.84% of 0.7 V, which the sign-off command passes, but 0.3 mV over the 12.6 mV
   (2% of the SS supply of 0.63 V) that the specification designs the grid to.
 - Mutant 110 survives the bench, as before; signoff/pending gives the reason.
