@@ -12,20 +12,22 @@ hard block, shispare_la, on ASAP7, with 12 SRAM macros and its own power grid up
 given in Shispare-LA interface, called the interface specification here, and the rules behind it in Shispare-LA
 specification, called the specification.
 
-Limits quoted here are those of the specification. Measured figures come from run 20, the release run of release
-1.2, unless a table or paragraph names another source. Run 20 built the slice with make signoff
-SIGNOFF_FLAGS=--record from a fresh clone of commit e240002 with an empty build folder, and ran the sign-off command
-and the own checks on that build. Release 1.2 changes the rate mux and the core_clk tree (section 3.2) and repairs
-slew in the flow, so its layout is new and no figure of the final database of releases 1.0 and 1.1 (runs 15 and 17)
-holds for it.
+Limits quoted here are those of the specification. Measured figures come from run 20, the release run of release 1.2,
+unless a table or paragraph names another source. Release 1.2 is commit a5c4bca, whose design and flow are those of
+commit e240002. Run 20 built the slice with make signoff SIGNOFF_FLAGS=--record from a fresh clone of commit e240002
+with an empty build folder, and ran the sign-off command and the own checks on that build. Release 1.2 changes the
+rate mux and the core_clk tree (section 3.2) and repairs slew in the flow, so its layout is new and no figure of the
+final database of releases 1.0 and 1.1 (runs 15 and 17) holds for it.
 
 The sign-off command of run 20 ended in SIGNOFF FAIL, with 26 groups passed and the clocks and electrical groups
-failed. Their six failed items are the slew rows that signoff/pending carries for run 19. Nothing fails under those
-rows in run 20, and the command fails a pending row under which nothing fails, so the verdict stands until the rows
-are removed and the command is run again. The slew checks themselves pass. The worst register clock pin slew is
-32.5 ps at TT against 60 ps, and the worst data pin slew is 296.9 ps at FF against 320 ps. The equivalence proof
-decides every register. The slice is not signed off by run 20, and the targets that are still missed are listed in
-section 9.
+failed. Their six failed items are the slew rows that signoff/pending of commit e240002 carries for run 19. Nothing
+fails under those rows in run 20, and the command fails a pending row under which nothing fails. The slew checks
+themselves pass. The worst register clock pin slew is 32.5 ps at TT against 60 ps, and the worst data pin slew is
+296.9 ps at FF against 320 ps. The equivalence proof decides every register. The command was run again on the same
+build at commit a5c4bca, whose pending list no longer carries those rows, and ended in SIGNOFF PASS with the same
+figures, so the slice is signed off by the sign-off command. Not every target of the specification is met: make
+clock-report of run 20 fails on core_clk skew (section 3.2), and the core_clk low phase on the final netlist is short
+of its limit (section 3.3). The targets that are still missed are listed in section 9.
 
 The outline of the slice is listed below from the final database of run 20 (build/flow/final.odb) and its LEF view, in
 die coordinates, which are those of the LEF view, with the origin at the south-west corner.
@@ -387,10 +389,9 @@ the same database). A chip clock tree must be balanced from these figures and no
 
 Every core_clk edge passes one rising and one falling transition in the rate mux, where the clk_a branch gate and the
 join are the same cell so that their rise-fall differences offset. No core_clk high or low phase at the rate mux
-output may be shorter than half a clk_a period (444.4 ps). make mode-switch-netlist measures the phases on the final
-netlist with delays and ideal 50% PLL clocks. Its run on the final netlist of run 20 had not ended when these notes
-were written, so the SS and FF rows below are those of run 19, on the final netlist of commit 8838eb7. That netlist
-has the same rate mux cells but no enable buffers, and a layout of its own. The RTL row is run 20's.
+output may be shorter than half a clk_a period (444.4 ps). The phases of steady mode A are listed below from make
+mode-switch on the RTL and make mode-switch-netlist on the final netlist of run 20, with delays and ideal 50% PLL
+clocks. The netlist simulations ran on a copy of run 20's final netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -400,26 +401,26 @@ has the same rate mux cells but no enable buffers, and a layout of its own. The 
      - High phase (ps)
      - Low phase (ps)
      - High phase less half a period (ps)
-   * - None (RTL, run 20)
+   * - None (RTL)
      - 444.45
      - 444.45
      - 0
-   * - SS, run 19
-     - 437.27
-     - 451.63
-     - -7.18
-   * - FF, run 19
-     - 443.87
-     - 445.03
-     - -0.58
+   * - SS
+     - 444.69
+     - 444.21
+     - +0.24
+   * - FF
+     - 444.57
+     - 444.33
+     - +0.12
 
-In run 19 the switches add no phase shorter than steady state at either corner, and every data check passes. The
-high phase at SS is 7.2 ps short, because the rise delay of the NAND3x2 cells grows with their input slew at SS and
-their fall delay does not, so the rising edge of core_clk leaves the mux later than the falling edge. In mode B the
-phases of run 19 are 663.39 and 669.91 ps at SS and 667.98 and 665.32 ps at FF, far above the limit.
+The low phase is 0.19 ps short of the limit at SS and 0.07 ps short at FF, in every cycle of steady mode A. Power-on
+and the two switches add no shorter phase at either corner, and every data check passes. In mode B the phases are
+669.67 and 663.63 ps at SS and 668.04 and 665.26 ps at FF, far above the limit. Run 19, without the enable buffers,
+read a high phase of 437.27 ps at SS, from the slow edges of its unbuffered enables (runs/19_release.rst, section 5).
 
-A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and run 19 already
-misses the rule with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
+A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
+already missed with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
 pulse width check passed with 381.5 ps of slack in mode_a at SS in run 20.
 
 3.4 Rate change
@@ -435,7 +436,7 @@ The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS
 #. Start the traffic at the new lane rate.
 
 During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch of
-run 20 on the RTL and by make mode-switch-netlist on the final netlist of run 19 are listed below.
+run 20 on the RTL and by make mode-switch-netlist on the final netlist of run 20 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -448,11 +449,11 @@ run 20 on the RTL and by make mode-switch-netlist on the final netlist of run 19
    * - A to B
      - 61.0 ns
      - 3.41 ns
-     - 3.859 ns and 3.853 ns
+     - 3.853 ns and 3.853 ns
    * - B to A
      - 61.0 ns
      - 2.66 ns
-     - 2.665 ns and 2.660 ns
+     - 2.658 ns and 2.660 ns
 
 A RATE write while a change is in progress is followed through the synchronizers without a short phase. Beats that
 arrive during a change are lost or corrupted, and the interface specification (section 7) gives how the pipeline
@@ -697,8 +698,8 @@ timing), and the worst port path starts at trace_down_ready.
 The trace ready budget of 500 ps leaves 61.6 ps in run 20, on the path from trace_down_ready to the down FIFO's
 prefetch register. The model reads 22.6 ps more on trace_down_ready and 22.2 ps more on trace_up_ready, because its
 check arcs take no derate (section 8), so the flat and sign-off figures are the ones to budget with. The worst hold
-path of the slice is the lane input of the last row. With the minimum input delay of 0 it leaves 3.9 ps at FF, so
-the chip must not deliver lane data earlier than the clock edge at the reference register.
+path of the slice is the lane input of the last row. With the minimum input delay of 0 it leaves 3.9 ps at FF, so lane
+data from the chip must not change before the clock edge reaches the reference register.
 
 The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
 maximum delay of 888.9 ps to their synchronizers, with no hold check. In mode_a and mode_b the constraints hold
@@ -830,7 +831,10 @@ driver gives, and not from an ideal edge (runs/16_view_models.rst).
 make check-views compares every port's slack from each Liberty view with its boundary SDC, in an OpenSTA session that
 reads nothing else, against the flat slice with the design SDC and the same parasitics, and allows 5 ps beyond the
 difference that the way the model is built explains. It also checks that the LEF, the Liberty views and the netlist
-have the same ports and that the LEF pins equal those of the final database. make check-views of run 20 had not run when these notes were written.
+have the same ports and that the LEF pins equal those of the final database. make check-views of run 20 passes. The
+largest excess is 1.80 ps (scan_out[2], SS, scan_shift), and 1.42 ps in mode_a and mode_b (trace_down_data[45], SS).
+The check samples the five worst slacks of each kind, so it does not see the long APB input nets, on which the model's
+hold slack reads high. The check of the release commit also samples those nets and fails on them (section 9).
 
 In the Liberty views of run 20 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
 against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 59.7 ps to 333.1
@@ -870,24 +874,22 @@ them stand in signoff/pending.
        The insertion delay is within its limit (343.4 and 345.9 ps), and FF passes with 60.3 and 62.3 ps of skew.
      - 80 ps
    * - core_clk phases at the rate mux output, final netlist
-     - Run 20: not measured when these notes were written. Run 19: high phase 437.27 ps at SS and 443.87 ps at FF
-       in steady mode A, with no data error, and the switches add no shorter phase. make rate-mux-sweep on run 19's
-       database found one choice of 972 within 0.04 ps of half a period at SS and FF, a NAND3x1_ASAP7_75t_L gate
-       with a NAND3x2_ASAP7_75t_R join (+0.014 and -0.023 ps). That choice changes the RTL, is not in this
-       release, and has not been read on run 20's database.
+     - Run 20: low phase 444.21 ps at SS and 444.33 ps at FF in steady mode A, in every cycle, with no data error.
+       Power-on and the switches add no shorter phase. The cell sweep on run 20's extraction finds one choice of 972
+       within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a NAND3x2_ASAP7_75t_R gate ahead of the
+       NAND3x2_ASAP7_75t_SL join (-0.016 and -0.011 ps). The gate is an RTL cell, so that choice needs an RTL change
+       and a new run.
      - 444.4 ps
    * - Model hold slack on long input port nets
      - Run 20: make check-views passes. It samples the five worst slacks of each kind, and apb_sel and apb_addr, whose
-       port nets are the longest, are not among them. The check of commit 3ec7db4 also samples the five inputs with
-       the longest port nets, and on the mode_a view at SS it reads the model's hold slack of apb_sel 20.91 ps, and
-       that of four apb_addr bits 13.4 to 15.5 ps, beyond the difference that the model explains. Run 19's check
-       failed on apb_write by 7.82 ps. The APB input nets run from the south pins to port buffers beside the APB
-       logic, and placing those buffers beside their pins is not in this release.
+       port nets are the longest, are not among them. The check of the release commit a5c4bca also samples the five
+       inputs with the longest port nets, and on run 20's mode_a view at SS it reads the model's hold slack of apb_sel
+       20.91 ps, and that of four apb_addr bits 13.4 to 15.5 ps, beyond the difference that the model explains. Run
+       19's check failed on apb_write by 7.82 ps. Global placement pulls every port buffer but those of clk_a and
+       clk_b towards its loads, up to 152 um from its pin in run 19, whose placement run 20 repeats, and the model
+       lumps that wire into the pin. Placing the port buffers beside their pins needs a new run and is not in this
+       release.
      - Within 5 ps of the difference that the model explains
-   * - Sign-off verdict
-     - Run 20: SIGNOFF FAIL on the six slew rows of signoff/pending, which list the slew misses of run 19. Nothing
-       fails under them in run 20, and the command fails a pending row with no failure.
-     - SIGNOFF PASS
    * - IR drop share
      - Run 20: 12.86 mV on VSS, 1.837% of 0.7 V and 2.042% of 0.63 V. The grid is designed to 12.6 mV.
      - The chip's share of the drop above the bumps

@@ -1,6 +1,6 @@
-==================================================================
+=============================================================================
 Run 20: release 1.2 run, slew repairs on the fourth clock structure (e240002)
-==================================================================
+=============================================================================
 
 1. Run
 ======
@@ -127,7 +127,7 @@ pins A and B of the NAND3 gates.
 
 Every slack is positive, and the sign-off command reads the same worst figures (setup +48.8 ps in mode_a at SS, hold
 +3.9 ps at FF). The worst hold path at FF is the lane input up_lane_data[13] into u_up.u_destripe.lane_data_reg[13],
-against the core_clk budget of the port. The worst data slew is 292.6 ps at SS (_74616_/A2, 329.4 ps in run 19) and
+against the core_clk budget of the port. The worst data slew is 292.6 ps at SS (_74616_/A2, 329.4 ps in run 19) and 296.9 ps at FF (place8370/A) and
 the worst register clock pin slew 32.5 ps at TT (68.989 ps in run 19, 45.7 ps in run 15), both under their limits of
 320 and 60 ps.
 
@@ -241,7 +241,52 @@ SS, -0.011 ps at FF). The gate is an RTL cell, so that choice needs an RTL chang
 within the change that rerouting the mux nets could make. The choice that the sweep on run 19 found reads -4.897 ps
 here, because run 19's figures carried the slow enable edges (runs/19_release.rst, section 5).
 
-NETLIST_PLACEHOLDER
+The mode-switch netlist simulations (make mode-switch-netlist at e240002, on a copy of run 20's final files in a
+folder of their own, while make signoff ran) passed every data check at both corners and failed the phase check on
+the low phase, by 0.19 ps at SS and 0.07 ps at FF. The phases in ps are listed below from the bench's SWITCH lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Phase
+     - SS
+     - FF
+     - Run 19, SS
+     - Run 19, FF
+   * - Steady mode A, high
+     - 444.69
+     - 444.57
+     - 437.27
+     - 443.87
+   * - Steady mode A, low
+     - 444.21
+     - 444.33
+     - 451.63
+     - 445.03
+   * - Steady mode B, high
+     - 669.67
+     - 668.04
+     - 663.39
+     - 667.98
+   * - Steady mode B, low
+     - 663.63
+     - 665.26
+     - 669.91
+     - 665.32
+   * - Shortest phase at either switch
+     - 444.21
+     - 444.33
+     - 437.27
+     - 443.87
+   * - core_clk held low at the switches (ns)
+     - 3.853, 2.658
+     - 3.853, 2.660
+     - 3.859, 2.665
+     - 3.853, 2.660
+
+The switches add no phase shorter than steady state. The steady distortion in mode A is 0.24 ps at SS and 0.12 ps at
+FF, against run 15's 1.24 and 0.28 ps, and matches the OpenSTA figures above.
 
 8. Own checks and status
 ========================
@@ -261,8 +306,9 @@ two hours a corner and was still running when this record was written.
 clock-report fails on core_clk skew at SS (section 5). check-views passes: every sampled port of each model lies
 within 1.8 ps of its expected difference to the flat block. That check, as of e240002, samples the five worst slacks
 of each kind, and none of them is an APB input here; the sampling of commit 3ec7db4, which adds the five inputs
-with the longest port nets and fails on run 19's APB inputs, was not run on run 20's views, whose port buffers stand
-where run 19's did. check-views-fault fails: the check caught the LEF with a pin moved, but passed the model copy
+with the longest port nets, was run on run 20's views in mode_a at SS alone (scripts/check_views.tcl of a5c4bca,
+outside make) and finds apb_sel 20.91 ps and four apb_addr bits 13.4 to 15.5 ps outside their ranges, since the port
+buffers stand where run 19's did. check-views-fault fails: the check caught the LEF with a pin moved, but passed the model copy
 whose scan_out[7] arcs are 10 ps early, because scan_out[7] is not among the sampled ports on this database
 (scan_out[2] is). The fault target names a fixed port while the check samples by slack, so the check does not show
 that it catches an error on any port; both are listed in signoff/pending.

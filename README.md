@@ -39,9 +39,10 @@ What is closed:
   +48.8 ps (mode_a, SS), worst hold +3.9 ps (FF), as listed in the table below.
 - core_clk insertion delay at SS and FF in both modes on the extraction: at most 343.4 ps in mode_a and 345.9 ps in
   mode_b at SS (limit 350 ps; release 1.1: 403.2 and 430.2 ps), and skew at FF.
-- Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew (32.5 ps at worst, limit 60 ps), data
-  slew (292.6 ps, limit 320 ps), SLVT share, crossings, the benches, coverage and mutants, as the sign-off command
-  judges them. Its equivalence proof now decides all 15,735 registers, so the tool row of release 1.1 is closed.
+- Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew (32.5 ps at worst, limit 60 ps), data slew
+  (296.9 ps at FF, 292.6 ps at SS, limit 320 ps), SLVT share, crossings, the benches, coverage and mutants, as the
+  sign-off command judges them. Its equivalence proof now decides all 15,735 registers, so the tool row of release 1.1
+  is closed.
 
 What is open, each with its figure and cause in signoff/pending:
 
@@ -49,15 +50,16 @@ What is open, each with its figure and cause in signoff/pending:
   77.0 ps. The latest pin is a scan lockup latch, which acts on the falling edge, and the tree's falling edges arrive
   later than its rising ones; the earliest is the one register of a gate copy that drives it without a cluster buffer
   (review finding 34).
-- The core_clk phase at the rate mux output. OpenSTA on the extraction gives a distortion of -0.232 ps at SS and
-  -0.117 ps at FF, so the steady low phase in mode A is about 444.2 and 444.3 ps against 444.4 ps; the netlist
-  simulation of run 20 shows the same (runs/20_release.rst). Release 1.1 read 443.21 ps.
+- The core_clk phase at the rate mux output. On run 20's final netlist the steady low phase in mode A is 444.21 ps at
+  SS and 444.33 ps at FF against 444.4 ps, with no data error and no shorter phase at the switches (release 1.1:
+  443.21 ps). A sweep of port buffer and NAND3 cells on the extraction finds one choice within 0.04 ps at both
+  corners, which needs an RTL change and a new run (runs/20_release.rst).
 - The hand-off Liberty views are optimistic on the APB inputs. On run 19's views the view check, with the sampling of
   commit 3ec7db4, finds the model's hold slack up to 16.29 ps above what the derates explain at SS, because global
   placement leaves those port buffers up to 152 um from their pins and the model lumps that wire. Run 20 has the
   same placement. Its make check-views (the sampling of e240002) passes without sampling an APB input, and its fault
   target fails, since the 10 ps error it plants on scan_out[7] falls on a port that the check does not sample. The
-  stricter sampling was not run on run 20's views. Placing every port buffer beside its pin needs a new run; the
+  stricter sampling, run on run 20's views in mode_a at SS alone, finds apb_sel 20.91 ps outside. Placing every port buffer beside its pin needs a new run; the
   change is on branch port-buffers, judged at placement only.
 - Static IR drop on VSS is 12.9 mV, 1.84% of 0.7 V, which the sign-off command passes, but 0.3 mV over the 12.6 mV
   (2% of the SS supply of 0.63 V) that the specification designs the grid to.
@@ -85,14 +87,14 @@ The targets of the specification are listed below against the measured results o
 | core_clk skew at SS, extracted | <= 80 ps | 84.5 ps (mode_a), 87.3 ps (mode_b), a lockup latch latest; flops alone 77.0 ps; FF 60.3 and 62.3 ps | 20 |
 | trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 153.3 to 176.6 ps, 23.3 ps | 20 |
 | Clock pin slew at TT | <= 60 ps | 32.5 ps worst of 15,750 clock pins | 20 |
-| Data slew | <= 320 ps | 292.6 ps worst, at SS | 20 |
+| Data slew | <= 320 ps | 296.9 ps worst (FF), 292.6 ps at SS | 20 |
 | SLVT share | <= 28% of cells | 4.1% of 65,965 | 20 |
 | Utilization at the floorplan | 54% of the core less the keep-out | 53.9% (58.9% at the final database) | 20 |
 | Static IR drop | <= 2% per rail | VSS 1.84%, VDD 1.66% of 0.7 V (VSS 12.9 mV, specification's grid figure 12.6 mV) | 20 |
 | Routing | M1 to M7, no violation | no violation, no overflow | 20 |
 | DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 20 |
 | Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis; 65,965 standard cells as placed without fill and taps (11,548 um2) and 12 macros | 20 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: see runs/20_release.rst | 20 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.69/444.21 ps at SS and 444.57/444.33 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns | 20 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 20 |
 | Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 20 |
 | Power at the workload | recorded | 111.8 mW at TT (clock network 16.5 mW, macros 81.3 mW from Liberty and the per-macro figures) | 20 |
