@@ -17,13 +17,16 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Release 1.2
 
 Release 1.2 is commit a5c4bca. Its design and flow are those of commit e240002; the commits between them change
-documents, records, the sampling of the view check and signoff/pending. Its figures come from run 20
+documents, records, the sampling of the view check and signoff/pending, and the commits after a5c4bca change
+documents, records and the own rows of signoff/pending only. Its figures come from run 20
 ([runs/20_release.rst](runs/20_release.rst)): `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of e240002
 with an empty build folder built everything to GDS and the hand-off views and ran the sign-off command and the own
 checks. That sign-off run passed every check of the design and ended in SIGNOFF FAIL only because six rows of the
 pending list, for slew misses of run 19, had nothing left under them. a5c4bca removes those rows, and the sign-off
-command was run again at a5c4bca on the same build folder, in which no flow stage had changed. CI passed at e240002
-in 2,256 s.
+command run again at a5c4bca on the same build folder, in which no flow stage had changed, ended in **SIGNOFF PASS**
+(28 groups). Three own checks fail: make clock-report on core_clk skew at SS, make mode-switch-netlist on the low
+phase by 0.19 ps, and check-views-fault, whose planted error falls outside the ports that the view check samples.
+CI passed at e240002 in 2,256 s.
 
 Release 1.2 changes the core_clk structure and the repairs around it, to take off the insertion delay and skew that
 release 1.1 missed. The rate mux has NAND3 gates for clk_a, clk_b and scan_clk, each enable driven by a BUFx4f SLVT,
