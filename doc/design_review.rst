@@ -320,8 +320,8 @@ The findings are listed below.
      - The mode-switch netlist simulations on run 19's final netlist: steady mode A high phase 437.27 ps at SS and
        443.87 ps at FF (distortion -7.18 and -0.58 ps), no shorter phase at the switches, no data error
        (runs/19_release.rst, section 5). That figure came from the slow enable edges, which the timer carried
-       through u_gate_a. On run 20, with each enable buffered, OpenSTA on the extraction reads -0.232 ps at SS and
-       -0.117 ps at FF, so the finding stands at about 0.2 ps
+       through u_gate_a. On run 20, with each enable buffered, the netlist reads a steady low phase of 444.21 ps at
+       SS and 444.33 ps at FF (runs/20_release.rst, section 7), so the finding stands at 0.19 ps
    * - 37
      - In scan_shift the trace registers' mean arrival at FF is 222.5 ps against 321.2 ps for all registers on the
        tree-stage database, so the 17-buffer chain of run 09 no longer fits, and trace_up_data[19] misses shift
