@@ -15,6 +15,9 @@ Run 20 is make signoff SIGNOFF_FLAGS=--record from a fresh clone of commit e2400
 - a slew pass at the end of each threshold round, which swaps the driver of every pin over 310 ps at either corner
   to the next faster threshold (run 19: four pins up to 329.4 ps at SS).
 
+CI (bash .ci/run in a fresh clone, with an empty HOME) passed at e240002 in 2,256 s and at a5c4bca in 2,462 s, both
+beside run 20 on the machine.
+
 2. Flow up to detailed route
 ============================
 

@@ -26,7 +26,7 @@ pending list, for slew misses of run 19, had nothing left under them. a5c4bca re
 command run again at a5c4bca on the same build folder, in which no flow stage had changed, ended in **SIGNOFF PASS**
 (28 groups). Three own checks fail: make clock-report on core_clk skew at SS, make mode-switch-netlist on the low
 phase by 0.19 ps, and check-views-fault, whose planted error falls outside the ports that the view check samples.
-CI passed at e240002 in 2,256 s.
+CI passed at e240002 in 2,256 s and at a5c4bca in 2,462 s.
 
 Release 1.2 changes the core_clk structure and the repairs around it, to take off the insertion delay and skew that
 release 1.1 missed. The rate mux has NAND3 gates for clk_a, clk_b and scan_clk, each enable driven by a BUFx4f SLVT,
