@@ -89,7 +89,10 @@ module credit_checker (
   logic [7:0] over_return_first;
   logic [7:0] over_return_second;
 
-  assign flags_on = ~suspended & ~flags_hold_q;
+  // A tap loss clears tap fail pending and sets the suspension at the same
+  // edge, and suspended rises one cycle after suspend_set_q, so the flags look
+  // at suspend_set_q as well to leave no cycle between the two.
+  assign flags_on = ~suspended & ~suspend_set_q & ~flags_hold_q;
 
   for (genvar vc = 0; vc < 8; vc++) begin : g_vc
     logic [10:0] current;

@@ -56,11 +56,15 @@ module lane_destripe (
   assign all_valid        = &lane_valid_reg;
   assign lane_error_event = |lane_valid_reg && !all_valid;
 
-  // streak counts passes while searching and failures while locked, so the
-  // third failure in a row is streak == 2 on a failing verdict.
+  // While locked, streak counts failures in a row, so the third is streak == 2
+  // on a failing verdict. While searching, streak is 0 with no pass to count,
+  // 1 after a pass, and 2 after a failure that directly followed a pass. That
+  // failure keeps the boundary, because a CRC pass on a wrong boundary is
+  // practically impossible, so a link error after a pass costs one flit; the
+  // next failure in a row slips.
   assign failure          = verdict_valid && !verdict_pass;
   assign align_loss_event = failure && locked && streak[1];
-  assign slip             = failure && (!locked || streak[1]);
+  assign slip             = failure && (locked ? streak[1] : !streak[0]);
 
   // A slip decided in this cycle removes the beat presented in this cycle. With
   // no beat present it waits for the next one.
@@ -94,7 +98,7 @@ module lane_destripe (
     end else if (verdict_valid) begin
       if (!locked) begin
         locked <= verdict_pass && streak[0];
-        streak <= {1'b0, verdict_pass && !streak[0]};
+        streak <= {!verdict_pass && streak[0], verdict_pass && !streak[0]};
       end else if (verdict_pass) begin
         streak <= '0;
       end else begin

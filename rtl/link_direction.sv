@@ -263,10 +263,22 @@ module link_direction #(
   logic [11:1] error_event;
   logic        record_written_event;
   logic [2:0]  record_drop_event;
+  logic        align_loss_record;
+
+  // An alignment loss is raised on the failing verdict that also gives a CRC
+  // failure, and the lower code takes the cycle. Its record is therefore
+  // formed one cycle later, which no CRC failure can share, because verdicts
+  // are at least eight cycles apart.
+  always_ff @(posedge clk) begin
+    if (rst)
+      align_loss_record <= 1'b0;
+    else
+      align_loss_record <= align_loss_event;
+  end
 
   assign error_event[1]  = lane_error_event;
   assign error_event[2]  = crc_fail;
-  assign error_event[3]  = align_loss_event;
+  assign error_event[3]  = align_loss_record;
   assign error_event[4]  = seq_error_event;
   assign error_event[5]  = replay_mismatch_event;
   assign error_event[6]  = ack_out_of_window_event;

@@ -7,8 +7,7 @@ module rate_clock_mux (
   input  logic       clk_b,
   input  logic       scan_clk,
   input  logic       test_mode,
-  input  logic       core_rst_n,
-  input  logic       apb_rst_n,
+  input  logic       power_on,
   input  logic       rate_select,
   output logic       core_clk,
   output logic [1:0] branch_enabled
@@ -18,13 +17,17 @@ module rate_clock_mux (
   // Power-on term
   // ---------------------------------------------------------------------------
 
-  // Each branch holds its power-on select for 63 cycles after its synchronizer
-  // releases (56 ns on clk_a, 84 ns on clk_b). That outlasts the four apb_clk
-  // periods the RATE register needs to return to clk_a, so neither branch
-  // leaves its power-on select while RATE still shows the old rate.
+  // power_on is the power-on term, registered in apb_clk, where it also
+  // resets RATE, so both branches and RATE act on one and the same term. It
+  // is high for at least one apb_clk period, which each branch's synchronizer
+  // sees. Each branch holds its power-on select for 63 cycles after its
+  // synchronizer releases (56 ns on clk_a, 84 ns on clk_b). That outlasts the
+  // cycles that RATE, already 0, takes to reach the branch through its
+  // synchronizer, so neither branch leaves its power-on select while it still
+  // sees the old rate.
   logic power_on_n;
 
-  assign power_on_n = core_rst_n || apb_rst_n;
+  assign power_on_n = !power_on;
 
   logic       power_on_a;
   logic       power_on_b;

@@ -52,6 +52,7 @@ module shispare_la #(
   logic       trace_clock;
   logic       apb_clock;
   logic       rate_select;
+  logic       power_on_rst;
   logic [1:0] branch_enabled;
 
   rate_clock_mux u_rate_mux (
@@ -59,8 +60,7 @@ module shispare_la #(
     .clk_b          (clk_b),
     .scan_clk       (scan_clk),
     .test_mode      (test_mode),
-    .core_rst_n     (core_rst_n),
-    .apb_rst_n      (apb_rst_n),
+    .power_on       (power_on_rst),
     .rate_select    (rate_select),
     .core_clk       (core_clk),
     .branch_enabled (branch_enabled)
@@ -138,7 +138,6 @@ module shispare_la #(
   // Control registers and the APB crossing
   // ---------------------------------------------------------------------------
 
-  logic                        power_on_rst;
   logic                        bridge_request;
   logic                        bridge_write;
   logic [11:0]                 bridge_addr;
@@ -150,8 +149,14 @@ module shispare_la #(
   logic [4:0]                  counter_index;
   logic [31:0]                 counter_value;
 
-  // The rate register survives a reset of one domain alone.
-  assign power_on_rst = apb_rst & core_rst_apb;
+  // The power-on term is formed here alone: the APB reset and the core reset
+  // both asserted as seen in apb_clk. The register resets RATE and is the
+  // term that the rate mux synchronizes into clk_a and clk_b, so two resets
+  // that overlap by any amount take the power-on in both places or in
+  // neither. The rate register survives a reset of one domain alone.
+  always_ff @(posedge apb_clock) begin
+    power_on_rst <= apb_rst & core_rst_apb;
+  end
 
   apb_slave #(
     .FILTER_ENTRIES (FILTER_ENTRIES)

@@ -41,8 +41,8 @@ reason = "event counters in Gray code, stepping at most once a core cycle, read 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb.rate_select", "u_rate_mux.enable_a", "u_rate_mux.enable_b"]
-reason = "rate select into each PLL branch and each branch enable into the other branch and into apb_clk for RATE_STATUS"
+from   = ["u_apb.rate_select", "u_rate_mux.enable_a", "u_rate_mux.enable_b", "power_on_rst"]
+reason = "rate select and the power-on term, both registered in apb_clk, into each PLL branch, and each branch enable into the other branch and into apb_clk for RATE_STATUS"
 
 [[crossing]]
 scheme = "qualified"
@@ -60,7 +60,7 @@ reason = "bridge read data and error held by the core side while the acknowledge
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-reason = "core reset port, asynchronous to every clock, synchronized in core_clk, trace_clk and apb_clk and into the power-on term of each PLL branch"
+reason = "core reset port, asynchronous to every clock, synchronized in core_clk, trace_clk and apb_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -70,4 +70,4 @@ reason = "trace reset port, asynchronous, synchronized in trace_clk and core_clk
 [[crossing]]
 scheme = "reset"
 from   = ["apb_rst_n"]
-reason = "APB reset port, asynchronous, synchronized in apb_clk and core_clk and into the power-on term of each PLL branch"
+reason = "APB reset port, asynchronous, synchronized in apb_clk and core_clk"
