@@ -89,6 +89,14 @@ fix_cell u_rate_mux.u_join                     [expr {$core_x0 + 5.0}] $clk_a_y
 fix_cell u_rate_mux.u_gate_b                   [expr {$core_x0 + 3.0}] $clk_b_y
 fix_cell u_rate_mux.u_gate_scan                [expr {$core_x0 + 7.0}] $clk_b_y
 
+# The power-on register drives only the rate mux synchronizers and the reset
+# of RATE. Left free, it drew the rate mux flops 30 um into the core and the
+# tree then split their clock buffer off the PLL port net (run 21's tree
+# stage: the clk_a port buffer drove 34 um and core_clk arrived 35 ps late).
+# It stands fixed beside the mux, so that those flops stay at the west edge.
+set power_on [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] {power_on_rst*}]
+fix_cell $power_on [expr {$core_x0 + 9.0}] [expr {$clk_b_y + 8.0}]
+
 read_sdc $::env(FLOW_SDC)
 
 # scan_en is left free here, so that its net is repaired and shift paths are
