@@ -102,9 +102,9 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 # No hold check on the acknowledge, read data, Gray counters and chain links
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
-# RATE select into the select synchronizer of each PLL branch
+# RATE select and the power-on term into their synchronizers in each PLL branch
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks {clk_a clk_b}]
-# No hold check on the rate select into either branch
+# No hold check on the rate select or the power-on term into either branch
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks {clk_a clk_b}]
 
 # Branch A enable into its synchronizer in branch B
@@ -128,8 +128,9 @@ set_false_path -hold -from [get_clocks {clk_a clk_b}] -to [get_clocks apb_clk]
 
 set reset_ports [get_ports {core_rst_n trace_rst_n apb_rst_n}]
 
-# The reset pins are asynchronous and reach only the first flop of the nine
-# reset synchronizers. A zero input delay on core_clk gives them a start point.
+# The reset pins are asynchronous and reach only the first flop of the seven
+# reset synchronizers in core_clk, trace_clk and apb_clk. A zero input delay
+# on core_clk gives them a start point.
 set_input_delay 0.0 -clock core_clk $reset_ports
 
 # Reset pins to the synchronizers of every domain, core_clk included, bounded
