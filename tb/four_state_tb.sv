@@ -10,6 +10,8 @@ module four_state_tb;
   localparam real PERIOD_B     = 1.3333;
   localparam real PERIOD_TRACE = 1.0;
   localparam real PERIOD_APB   = 10.0;
+  localparam real POWER_ON_LOW = 100.0;
+  localparam int  CORE_EDGES   = 3;
   localparam int  IDLE_CYCLES  = 300;
   localparam int  FLITS        = 24;
 
@@ -217,6 +219,38 @@ module four_state_tb;
   end
 
   // ===========================================================================
+  // core_clk at power-on
+  // ===========================================================================
+
+  // core_clk starts only once the power-on register in apb_clk has reached the
+  // clk_a branch. The core reset synchronizer needs CORE_EDGES of its edges
+  // before the pins rise. Only a rise from a known 0 counts, because a clock
+  // that toggles between 0 and X still clocks every flop in simulation.
+  bit      released        = 0;
+  logic    core_clk_was    = 1'bx;
+  realtime core_clk_first  = -1.0;
+  realtime core_clk_rise   = -1.0;
+  int      core_clk_rises  = 0;
+  int      core_clk_faults = 0;
+
+  always @(dut.core_clk) begin
+    if (!released) begin
+      if ($isunknown(dut.core_clk)) begin
+        if (core_clk_rises > 0)
+          core_clk_faults++;
+      end else if (dut.core_clk && core_clk_was === 1'b0) begin
+        if (core_clk_rises == 0)
+          core_clk_first = $realtime;
+        else if ($realtime - core_clk_rise < PERIOD_A - 0.001 || $realtime - core_clk_rise > PERIOD_A + 0.001)
+          core_clk_faults++;
+        core_clk_rise = $realtime;
+        core_clk_rises++;
+      end
+      core_clk_was = dut.core_clk;
+    end
+  end
+
+  // ===========================================================================
   // APB
   // ===========================================================================
 
@@ -323,13 +357,18 @@ module four_state_tb;
   endfunction
 
   initial begin
-    // Resets asserted together with every clock running
-    repeat (15)
-      @(posedge apb_clk);
-    #3;
+    // Resets asserted together for the shortest power-on. Every clock runs
+    // from 0.7 ns, and the release stays clear of their edges.
+    #(POWER_ON_LOW + 1.0);
+    released    = 1;
     core_rst_n  = 1;
     trace_rst_n = 1;
     apb_rst_n   = 1;
+    if (core_clk_rises > 0)
+      $display("FIGURE power_on_core_clk_ns %0.3f", core_clk_first);
+    check(core_clk_rises >= CORE_EDGES && core_clk_faults == 0,
+          $sformatf("core_clk ran from clk_a before the resets were released: %0d rises, %0d unknown or off period",
+                    core_clk_rises, core_clk_faults));
     repeat (3)
       @(posedge apb_clk);
     checking = 1;

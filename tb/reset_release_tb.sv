@@ -18,6 +18,15 @@ module reset_release_tb;
   localparam real STALL_NS     = 5000.0;
   localparam int  SYNCS        = 9;
   localparam int  MOST_EDGES   = 3;
+  localparam int  BRANCH_SYNC  = 7;
+  localparam int  HOLD_CYCLES  = 63;
+  localparam real PIN_DELAY    = 1.0;
+
+  // The power-on register follows the pins through a two-flop synchronizer
+  // and its own flop, all on apb_clk.
+  localparam int     POWER_ON_LEAST = 3;
+  localparam int     POWER_ON_MOST  = 4;
+  localparam longint APB_FS         = 64'd10000000;
 
   localparam int  CORE_PIN     = 0;
   localparam int  TRACE_PIN    = 1;
@@ -125,11 +134,18 @@ module reset_release_tb;
     end
   end
 
+  // apb_clk is asynchronous to clk_a and clk_b. The power-on sweep moves its
+  // phase against them by stretching one low phase while the resets are held,
+  // which never shortens an apb_clk period.
+  real apb_stretch = 0.0;
+
   initial begin
     apb_clk = 0;
     #0.7;
     forever begin
-      #(PERIOD_APB / 2) apb_clk = 1;
+      #(PERIOD_APB / 2 + apb_stretch);
+      apb_stretch = 0.0;
+      apb_clk     = 1;
       #(PERIOD_APB / 2) apb_clk = 0;
     end
   end
@@ -205,6 +221,10 @@ module reset_release_tb;
 
 `undef RESET_SYNC
 
+  // The two rate mux synchronizers take the power-on register, not a pin.
+  wire power_on_pins = !core_rst_n && !apb_rst_n;
+  wire power_on_term = dut.power_on_rst;
+
   function automatic string sync_name(int g);
     case (g)
       0:       return "u_core_reset_core";
@@ -261,10 +281,12 @@ module reset_release_tb;
   // Synchronizer watch
   // ===========================================================================
 
-  // Edges are counted from the pin change, and a rising edge in the same time
-  // step as the change counts as the first. That edge may or may not sample the
-  // new level, as in the sampling window of a real flop, so a release after
-  // two edges and one after three are both correct.
+  // Edges are counted from the change of reset_n, and a rising edge in the
+  // same time step as the change counts as the first. That edge may or may not
+  // sample the new level, as in the sampling window of a real flop, so a
+  // release after two edges and one after three are both correct. reset_n is
+  // a pin for the first seven synchronizers and the power-on register for the
+  // two in the rate mux.
   bit armed = 0;
 
   int release_edges[SYNCS][MOST_EDGES + 2];
@@ -305,7 +327,7 @@ module reset_release_tb;
         if (pending) begin
           edges++;
           if (edges > MOST_EDGES) begin
-            sync_error(g, $sformatf("rst still %s %0d edges after the pin changed at %0.3f ns",
+            sync_error(g, $sformatf("rst still %s %0d edges after reset_n changed at %0.3f ns",
                                     releasing ? "asserted" : "released", edges, changed_at));
             pending = 0;
           end
@@ -318,8 +340,11 @@ module reset_release_tb;
         if ($isunknown(sync_reset_n[g]))
           sync_error(g, "reset_n unknown");
         if (pending)
-          sync_error(g, $sformatf("pin changed again %0d edges after its change at %0.3f ns, before rst followed",
+          sync_error(g, $sformatf("reset_n changed again %0d edges after its change at %0.3f ns, before rst followed",
                                   edges, changed_at));
+        if (g >= BRANCH_SYNC && sync_reset_n[g] !== !power_on_term)
+          sync_error(g, $sformatf("reset_n went %b with the power-on register at %b", sync_reset_n[g],
+                                  power_on_term));
         pending    = 1;
         releasing  = sync_reset_n[g];
         changed_at = $realtime;
@@ -332,28 +357,187 @@ module reset_release_tb;
         if ($isunknown(sync_rst[g])) begin
           sync_error(g, "rst unknown");
         end else if (!pending) begin
-          sync_error(g, $sformatf("rst changed to %0b with no pin change pending", sync_rst[g]));
+          sync_error(g, $sformatf("rst changed to %0b with no reset_n change pending", sync_rst[g]));
         end else if (last_rise != $realtime) begin
           sync_error(g, $sformatf("rst changed to %0b %0.1f ps after the last clock edge", sync_rst[g],
                                   ($realtime - last_rise) * 1000.0));
           pending = 0;
         end else if (sync_rst[g] == releasing) begin
-          sync_error(g, $sformatf("rst changed to %0b after the pin went %0b", sync_rst[g], releasing));
+          sync_error(g, $sformatf("rst changed to %0b after reset_n went %0b", sync_rst[g], releasing));
           pending = 0;
         end else begin
           if (releasing) begin
             releases[g]++;
             release_edges[g][edges]++;
             if (edges < 2)
-              sync_error(g, $sformatf("rst released after %0d edge(s), pin released at %0.3f ns", edges,
+              sync_error(g, $sformatf("rst released after %0d edge(s), reset_n released at %0.3f ns", edges,
                                       changed_at));
           end else begin
             assertions[g]++;
             assert_edges[g][edges]++;
             if (edges < 1)
-              sync_error(g, $sformatf("rst asserted with no clock edge, pin asserted at %0.3f ns", changed_at));
+              sync_error(g, $sformatf("rst asserted with no clock edge, reset_n asserted at %0.3f ns", changed_at));
           end
           pending = 0;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Power-on register
+  // ===========================================================================
+
+  function automatic longint to_fs(realtime time_ns);
+    return longint'(time_ns * 1.0e6);
+  endfunction
+
+  // Both pins low is the power-on request. The register must follow it on an
+  // apb_clk edge, 3 or 4 edges later, and must never move for one pin alone.
+  realtime apb_rise          = -1.0;
+  realtime power_on_pins_at  = 0.0;
+  realtime power_on_moved_at = -1.0;
+  int      power_on_edges    = 0;
+  bit      power_on_pending  = 0;
+  int      power_on_errors   = 0;
+  int      power_on_rises[POWER_ON_MOST + 1];
+  int      power_on_falls[POWER_ON_MOST + 1];
+
+  // Phase of the last register change after the last rise of clk_a and clk_b
+  realtime branch_rise[2];
+  longint  power_on_phase[2];
+
+  initial begin
+    branch_rise[0] = 0.0;
+    branch_rise[1] = 0.0;
+    for (int e = 0; e <= POWER_ON_MOST; e++) begin
+      power_on_rises[e] = 0;
+      power_on_falls[e] = 0;
+    end
+  end
+
+  always @(posedge clk_a)
+    branch_rise[0] = $realtime;
+
+  always @(posedge clk_b)
+    branch_rise[1] = $realtime;
+
+  function automatic void power_on_error(string text);
+    power_on_errors++;
+    note_error({"power-on register: ", text});
+  endfunction
+
+  always @(posedge apb_clk) begin
+    apb_rise = $realtime;
+    if (armed) begin
+      if ($isunknown(power_on_term))
+        power_on_error("unknown at an apb_clk edge");
+      if (power_on_pending) begin
+        power_on_edges++;
+        if (power_on_edges > POWER_ON_MOST) begin
+          power_on_error($sformatf("still %0b %0d apb_clk edges after the pins moved at %0.3f ns", power_on_term,
+                                   power_on_edges, power_on_pins_at));
+          power_on_pending = 0;
+        end
+      end
+    end
+  end
+
+  always @(power_on_pins) begin
+    if (armed) begin
+      if (power_on_pending)
+        power_on_error($sformatf("pins moved again %0d apb_clk edges after %0.3f ns, before the register followed",
+                                 power_on_edges, power_on_pins_at));
+      power_on_pending = 1;
+      power_on_pins_at = $realtime;
+      power_on_edges   = (apb_rise == $realtime) ? 1 : 0;
+    end
+  end
+
+  always @(power_on_term) begin
+    if (armed) begin
+      if ($isunknown(power_on_term)) begin
+        power_on_error("unknown");
+      end else if (!power_on_pending) begin
+        power_on_error($sformatf("changed to %0b with both pins unchanged", power_on_term));
+      end else if (apb_rise != $realtime) begin
+        power_on_error($sformatf("changed to %0b %0.1f ps after the last apb_clk edge", power_on_term,
+                                 ($realtime - apb_rise) * 1000.0));
+        power_on_pending = 0;
+      end else if (power_on_term != power_on_pins) begin
+        power_on_error($sformatf("changed to %0b while the pins ask for %0b", power_on_term, power_on_pins));
+        power_on_pending = 0;
+      end else begin
+        if (power_on_edges < POWER_ON_LEAST)
+          power_on_error($sformatf("changed to %0b %0d apb_clk edge(s) after the pins moved at %0.3f ns",
+                                   power_on_term, power_on_edges, power_on_pins_at));
+        else if (power_on_term)
+          power_on_rises[power_on_edges]++;
+        else
+          power_on_falls[power_on_edges]++;
+        power_on_moved_at = $realtime;
+        power_on_phase[0] = (to_fs($realtime) - to_fs(branch_rise[0])) % period_fs(BRANCH_SYNC);
+        power_on_phase[1] = (to_fs($realtime) - to_fs(branch_rise[1])) % period_fs(BRANCH_SYNC + 1);
+        power_on_pending  = 0;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Power-on hold in each branch
+  // ===========================================================================
+
+  // Each branch keeps the clk_a select for HOLD_CYCLES of its own edges after
+  // its synchronizer releases, so that it never acts on a rate that RATE held
+  // before the power-on.
+  wire [1:0] branch_holding = {dut.u_rate_mux.holding_b, dut.u_rate_mux.holding_a};
+
+  int holds[2];
+  int hold_errors[2];
+
+  initial begin
+    holds[0]       = 0;
+    holds[1]       = 0;
+    hold_errors[0] = 0;
+    hold_errors[1] = 0;
+  end
+
+  function automatic void hold_error(int b, string text);
+    hold_errors[b]++;
+    note_error($sformatf("%s branch hold: %s", b == 0 ? "clk_a" : "clk_b", text));
+  endfunction
+
+  for (genvar b = 0; b < 2; b++) begin : hold_watch
+    longint edges         = 0;
+    longint released_edge = -1;
+
+    always @(posedge sync_clk[BRANCH_SYNC + b])
+      edges++;
+
+    always @(sync_rst[BRANCH_SYNC + b]) begin
+      if (armed) begin
+        if (sync_rst[BRANCH_SYNC + b] === 1'b0) begin
+          released_edge = edges;
+          if (branch_holding[b] !== 1'b1)
+            hold_error(b, $sformatf("holding is %b when the synchronizer releases", branch_holding[b]));
+        end else begin
+          released_edge = -1;
+        end
+      end
+    end
+
+    always @(branch_holding[b]) begin
+      if (armed) begin
+        if ($isunknown(branch_holding[b])) begin
+          hold_error(b, "holding unknown");
+        end else if (!branch_holding[b]) begin
+          if (released_edge < 0)
+            hold_error(b, "hold ended with no release of the synchronizer before it");
+          else if (edges - released_edge != HOLD_CYCLES)
+            hold_error(b, $sformatf("hold ended %0d edges after the release", edges - released_edge));
+          else
+            holds[b]++;
+          released_edge = -1;
         end
       end
     end
@@ -467,7 +651,24 @@ module reset_release_tb;
     endcase
   endtask
 
+  // For the two rate mux synchronizers the phase is that of the power-on
+  // register against clk_a or clk_b. The pins move PIN_DELAY after an apb_clk
+  // edge, and the low phase that follows is stretched so that the register,
+  // POWER_ON_LEAST apb_clk edges later, moves at the wanted phase.
+  longint power_on_target = 0;
+
   task automatic at_phase(int g, real offset);
+    longint period;
+    longint change;
+    if (g >= BRANCH_SYNC) begin
+      period          = period_fs(g);
+      power_on_target = longint'(offset * 1.0e6) % period;
+      @(posedge apb_clk);
+      change      = to_fs($realtime) + POWER_ON_LEAST * APB_FS - to_fs(branch_rise[g - BRANCH_SYNC]);
+      apb_stretch = real'((power_on_target - change % period + period) % period) / 1.0e6;
+      #(PIN_DELAY);
+      return;
+    end
     case (g)
       0:       @(posedge sync_clk[0]);
       1:       @(posedge sync_clk[1]);
@@ -483,6 +684,24 @@ module reset_release_tb;
       #(offset);
   endtask
 
+  int power_on_phase_hits   = 0;
+  int power_on_phase_misses = 0;
+
+  function automatic void check_power_on_phase(int g, realtime since, string what);
+    int b;
+    b = g - BRANCH_SYNC;
+    if (sync_reset_n[BRANCH_SYNC] !== !power_on_term || sync_reset_n[BRANCH_SYNC + 1] !== !power_on_term)
+      sync_error(g, $sformatf("reset_n %b in clk_a and %b in clk_b with the power-on register at %b",
+                              sync_reset_n[BRANCH_SYNC], sync_reset_n[BRANCH_SYNC + 1], power_on_term));
+    if (power_on_moved_at < since || power_on_phase[b] != power_on_target) begin
+      power_on_phase_misses++;
+      note_error($sformatf("power-on register %s %0.3f ps after a %s rise, %0.3f ps wanted", what,
+                           power_on_phase[b] / 1000.0, clock_name(g), power_on_target / 1000.0));
+    end else begin
+      power_on_phase_hits++;
+    end
+  endfunction
+
   int apb_low_errors      = 0;
   int early_slverr_errors = 0;
   int clock_errors        = 0;
@@ -491,6 +710,7 @@ module reset_release_tb;
   task automatic reset_cycle(int g, real offset);
     int        pin;
     realtime   asserted_at;
+    realtime   released_at;
     longint    edges_before;
     int        expected_edges;
     bit [31:0] data;
@@ -512,6 +732,8 @@ module reset_release_tb;
     // Ports in reset. The apb_clk synchronizers assert within three of its
     // edges, so the checks start 40 ns after the pin.
     #40.0;
+    if (pin == POWER_ON)
+      check_power_on_phase(g, asserted_at, "rose");
     if (pin == APB_PIN || pin == POWER_ON) begin
       repeat (4) begin
         @(negedge apb_clk);
@@ -547,8 +769,11 @@ module reset_release_tb;
     end
 
     // Registers after the release
+    released_at = $realtime;
     repeat (5)
       @(posedge apb_clk);
+    if (pin == POWER_ON)
+      check_power_on_phase(g, released_at, "fell");
     expect_read(12'h004, 32'h0, "RATE after the release");
     expect_read(12'h008, 32'h1, "RATE_STATUS after the release");
     if (pin == CORE_PIN || pin == POWER_ON) begin
@@ -581,10 +806,32 @@ module reset_release_tb;
     return text;
   endfunction
 
+  function automatic string power_on_histogram(bit released);
+    string text;
+    int    count;
+    text = "";
+    for (int e = 0; e <= POWER_ON_MOST; e++) begin
+      count = released ? power_on_falls[e] : power_on_rises[e];
+      if (count > 0)
+        text = {text, $sformatf(" %0d:%0d", e, count)};
+    end
+    return text;
+  endfunction
+
+  function automatic int histogram_total(bit released);
+    int total;
+    total = 0;
+    for (int e = 0; e <= POWER_ON_MOST; e++)
+      total += released ? power_on_falls[e] : power_on_rises[e];
+    return total;
+  endfunction
+
   task automatic finish_run();
     int expected_cycles;
+    int power_on_cycles;
 
     expected_cycles = steps + random_count;
+    power_on_cycles = 2 * expected_cycles;
     for (int g = 0; g < SYNCS; g++) begin
       $display("FIGURE %s release_edges%s assert_edges%s", sync_name(g), histogram(g, 1),
                histogram(g, 0));
@@ -592,6 +839,20 @@ module reset_release_tb;
             $sformatf("%s on %s: %0d releases and %0d assertions, %0d late, early, glitched or unknown",
                       sync_name(g), clock_name(g), releases[g], assertions[g], sync_errors[g]));
     end
+
+    // Power-on register and the branch holds
+    $display("FIGURE power_on_rst fall_apb_edges%s rise_apb_edges%s", power_on_histogram(1), power_on_histogram(0));
+    check(power_on_errors == 0 && histogram_total(0) >= power_on_cycles && histogram_total(1) >= power_on_cycles,
+          $sformatf("power-on register on apb_clk: %0d rises and %0d falls, %0d to %0d edges after both pins, %0d %s",
+                    histogram_total(0), histogram_total(1), POWER_ON_LEAST, POWER_ON_MOST, power_on_errors,
+                    "late, early, glitched, unknown or moved by one pin"));
+    check(power_on_phase_misses == 0 && power_on_phase_hits == 2 * power_on_cycles,
+          $sformatf("power-on register moved at the swept phase of clk_a or clk_b in %0d of %0d changes",
+                    power_on_phase_hits, 2 * power_on_cycles));
+    for (int b = 0; b < 2; b++)
+      check(hold_errors[b] == 0 && holds[b] == releases[BRANCH_SYNC + b] && holds[b] >= expected_cycles,
+            $sformatf("%s branch kept the power-on select for %0d of its cycles after %0d of %0d releases",
+                      b == 0 ? "clk_a" : "clk_b", HOLD_CYCLES, holds[b], releases[BRANCH_SYNC + b]));
     check(clock_errors == 0, "core_clk ran from clk_a through every reset");
     check(valid_errors == 0, "trace_up_valid and trace_down_valid low and known throughout");
     check(apb_low_errors == 0, "apb_ready, apb_slverr and apb_rdata low while the APB reset is asserted");
@@ -625,8 +886,8 @@ module reset_release_tb;
     random_state = random_state ^ 32'(seed);
     $display("INFO  %0d phase steps and %0d random offsets per synchronizer, seed %0d", steps, random_count, seed);
 
-    // Power-on with every pin low
-    #(LOW_TIME + 20.0);
+    // Power-on with every pin low for the shortest time allowed
+    #(LOW_TIME);
     for (int g = 0; g < SYNCS; g++)
       if (sync_rst[g] !== 1'b1)
         note_error($sformatf("%s: rst is %b after %0.0f ns with the pin low", sync_name(g), sync_rst[g],

@@ -2,7 +2,7 @@
 # switch.mk : mode-switch and four-state simulations
 # ==============================================================================
 
-SWITCH_BUILD   ?= build/switch
+SWITCH_BUILD   ?= $(BUILD)/switch
 SWITCH_THREADS ?= 3
 SWITCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SWITCH_MODELS  := tb/models/asap7_cells.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_128x64.sv \
@@ -190,7 +190,15 @@ four-state-fault:
 	@$(call four_state_run,$(SWITCH_BUILD)/fault_slverr,$(SWITCH_BUILD)/fault_slverr)
 	@log=$(SWITCH_BUILD)/fault_slverr/run.log; \
 	if grep -Eq '^FAIL  .*apb_slverr' $$log && grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \
-	  echo "four-state-fault: PASS, the check caught apb_slverr without its reset"; \
+	  echo "four-state-fault: the check caught apb_slverr without its reset"; \
 	else \
 	  echo "four-state-fault: FAIL, the check missed apb_slverr without its reset"; exit 1; \
+	fi
+	@$(call fault_copy,$(SWITCH_BUILD)/fault_power_on_polarity,tests/faults/power_on_polarity.patch)
+	@$(call four_state_run,$(SWITCH_BUILD)/fault_power_on_polarity,$(SWITCH_BUILD)/fault_power_on_polarity)
+	@log=$(SWITCH_BUILD)/fault_power_on_polarity/run.log; \
+	if grep -Eq '^FAIL  core_clk ran from clk_a' $$log && grep -Eq '^[0-9]+ passed, [1-9][0-9]* failed$$' $$log; then \
+	  echo "four-state-fault: PASS, the check caught apb_slverr without its reset and a power-on that never happens"; \
+	else \
+	  echo "four-state-fault: FAIL, the check missed a power-on that never happens"; exit 1; \
 	fi
