@@ -6,20 +6,21 @@ Shispare-LA design review
 ===========
 
 The plan was reviewed against the requirements before any design work. Concrete cases were worked through it step by
-step, its budgets were recomputed, and only faults that could be shown with a failing case were reported. Findings 1
-to 15 come from that review. Findings 16 to 21 are faults found later in the replay, extraction, reset and clocking
-rules. Findings 22 to 26 are counterexamples from the Murphi models of the replay protocol and the extractor pipeline,
-and each of them is also a testbench case. Findings 27 to 31 come from a review of the clock structure of sections
-12.3 and 18.3 before its flow change, and findings 32 to 38 from a review of the fourth structure (commit 635aeea)
-before its first full run. Findings 27, 28 and 31 were read with OpenSTA at SS in mode_a on placement
-estimates, on a trial tree that the new tree step (top levels by the flow, leaves by the tree builder) built on a
-placed database of commit abb0da8, which still had the NAND2 and NAND3 rate mux. Findings 29 and 30 were computed by
-OpenSTA from the kit Liberty alone, with the new rate mux cells. The fixes of findings 1 to 26 are part of the
-Shispare-LA specification, and the runs named in the last column are those of its section 19. Sections 12.3 and 18.3
-of the specification were revised after findings 27 to 31 (commit e3fe376), and the last column gives run 15's
-figures where a finding is still open. Findings 32 to 38 were read with OpenSTA on the tree-stage database of that
-structure (placement estimates, before hold repair), with the SDC's 5% OCV derates unless marked nominal; the last
-column gives run 19's figures.
+step, its budgets were recomputed, and only faults that could be shown with a failing case were reported. Findings 1 to
+15 come from that review. Findings 16 to 21 are faults found later in the replay, extraction, reset and clocking rules.
+Findings 22 to 26 are counterexamples from the Murphi models of the replay protocol and the extractor pipeline, and each
+of them is also a testbench case. Findings 27 to 31 come from a review of the clock structure of sections 12.3 and 18.3
+before its flow change, and findings 32 to 38 from a review of the fourth structure (commit 635aeea) before its first
+full run. Findings 39 to 42 are faults of release 1.2 that were found at the ports of the design and traced to its RTL,
+which commit 419b10d mends. Findings 27, 28 and 31 were read with OpenSTA at SS in mode_a on placement estimates, on a
+trial tree that the new tree step (top levels by the flow, leaves by the tree builder) built on a placed database of
+commit abb0da8, which still had the NAND2 and NAND3 rate mux. Findings 29 and 30 were computed by OpenSTA from the kit
+Liberty alone, with the new rate mux cells. The fixes of findings 1 to 26 and 39 to 42 are part of the Shispare-LA
+specification, and the runs named in the last column are those of its section 19. Sections 12.3 and 18.3 of the
+specification were revised after findings 27 to 31 (commit e3fe376), and the last column gives run 15's figures where a
+finding is still open. Findings 32 to 38 were read with OpenSTA on the tree-stage database of that structure (placement
+estimates, before hold repair), with the SDC's 5% OCV derates unless marked nominal; the last column gives run 19's
+figures.
 
 The findings are listed below.
 
@@ -164,19 +165,21 @@ The findings are listed below.
        flagging.
      - High
      - Credit flags are off in both directions from the CRC failure, and after a confirmed tap loss both checkers
-       are suspended until reloaded
+       are suspended until reloaded, with no cycle between the two (finding 40)
      - +test=taploss
    * - 20
      - A burst that corrupted two adjacent flits made a locked tap slip, which cost up to 11 flits of lost alignment
        for an error that the link repairs by replay.
      - Medium
-     - A locked aligner tolerates two failures and slips on the third. While searching, every failure slips one beat.
+     - A locked aligner tolerates two failures and slips on the third. While searching, a failure slips one beat
+       unless it directly follows a pass, which keeps the boundary (finding 39).
      - +test=alignment
    * - 21
      - The power-on term could leave both rate mux branches enabled when one PLL clock saw it and the other did not.
      - High
-     - The power-on term is stretched until clk_a, clk_b and apb_clk have all sampled it, and the clk_a branch waits
-       for the clk_b enable, synchronized into clk_a, to be low
+     - The power-on term is one apb_clk register, high for at least one apb_clk cycle, so both branch synchronizers
+       see it. It also resets RATE, and each branch holds its clk_a select for 63 of its own cycles (finding 42). The
+       clk_a branch waits for the clk_b enable, synchronized into clk_a, to be low.
      - +test=rate
    * - 22
      - A CRC failure before sync was counted as a pending tap failure. The first ack covering expected then gave a
@@ -337,3 +340,40 @@ The findings are listed below.
      - repair_design after the tree buffers these nets
      - Sign-off slew check of run 19 at SS: no ENA or SE pin over 320 ps; the four pins over it (up to 329.4 ps) lie
        on two nets driven by capture flops, which the threshold rounds now repair (e240002)
+   * - 39
+     - While searching, every CRC failure slipped one beat. A link error in the flit after the first pass of a search
+       moved a correct boundary, and every later flit failed until the search had walked round: 8 CRC failures for
+       one error on the wire, a tap loss when the ack of the lost flit arrived, both credit checkers suspended until
+       reloaded, and the packets of those flits never extracted or traced.
+     - High
+     - While searching, a failure directly after a pass keeps the boundary and clears the pass count, and the next
+       failure in a row slips (specification, section 3.2). The relock bounds of section 3.3 still hold.
+     - +test=search_error, +test=alignment
+   * - 40
+     - A tap loss clears tap fail pending and sets the suspension at one edge, but the checker saw the suspension one
+       cycle later, so its events were on for that cycle. With DOWN_CREDIT_LIMIT[2] at 0, a data packet on down VC 2
+       that reached the checker in that cycle raised an overrun (code 9, counted in DOWN_COUNTER[12]) at the tap
+       loss, and a credit return that overflowed a VC raised an over-return the same way.
+     - Medium
+     - The checker also keeps its events off in the cycle in which the suspension is being set (specification,
+       section 7)
+     - +test=credit_gap
+   * - 41
+     - An alignment loss fired in the cycle of the CRC failure of its own verdict, and the lower code took the record.
+       With CONTROL at 0xF and three bad up flits after lock, trace_up carried a code 2 record for each failure and
+       no code 3 record.
+     - Medium
+     - The alignment-loss record is formed one core cycle after the CRC failure record of its verdict (interface
+       specification, section 4.3)
+     - +test=align_record
+   * - 42
+     - The rate mux formed its own power-on term from the pins, while RATE was reset from the resets as seen in
+       apb_clk. In mode B, with apb_rst_n falling 2.5 ns before a 200 ns core reset ended, core_clk switched to clk_a
+       about 2 ns after core_rst_n rose and took 60 edges at 1.125 GHz while RATE still read 1, then stayed low about
+       30 ns until the clk_b branch returned. Overlaps of 2.5 and 4.0 ns did this, 1.0 ns did nothing, and 5.5 ns or
+       more took a full power-on.
+     - High
+     - The power-on term is one apb_clk register, set while the APB reset and the core reset as seen in apb_clk are
+       both asserted. It resets RATE, and the rate mux synchronizes it into clk_a and clk_b, so two overlapping resets
+       take the power-on in both places or in neither (specification, section 13.2).
+     - +test=resets (its overlapped_resets case)

@@ -355,48 +355,68 @@ The event record is listed below. Values 2'b10 and 2'b11 of bits [63:62] are not
 For example, a CRC failure with expected sequence number 0x21 gives the record 0x4884000000000000.
 
 The event codes are listed below. Every event is that of the record's own direction, and the specification section
-that defines it is given.
+that defines it is given. The delay is the number of core cycles from the lane cycle that causes the event to the
+cycle in which its record is formed. That lane cycle is the one in which beat 7 of the flit that raises the event is
+at the lane pins, with these exceptions: for code 1 it is the cycle of the faulty beat itself, for codes 6 and 7 beat 7
+of the other direction's flit that carries the ack, and for codes 9 to 11 beat 7 of the flit that holds the packet's
+first payload dword (for code 10 a flit of the other direction), plus that dword's beat index.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 10 44 28 18
 
    * - Code
      - Event
      - Defined in
+     - Delay
    * - 1
      - Lane error
      - Section 3.1
+     - 1
    * - 2
      - CRC failure
      - Section 4
+     - 2
    * - 3
      - Alignment loss
      - Section 3.2
+     - 3
    * - 4
      - Sequence error
      - Section 5.2
+     - 5
    * - 5
      - Replay mismatch
      - Section 5.2
+     - 17
    * - 6
      - Ack out of window
      - Section 5.4
+     - 5 or 6
    * - 7
      - Tap loss
      - Section 5.4
+     - 5 or 6
    * - 8
      - Window overrun
      - Section 5.2
+     - 5
    * - 9
      - Credit overrun, either slot
      - Section 7
+     - 13
    * - 10
      - Credit over-return, either slot
      - Section 7
+     - 13
    * - 11
      - Malformed packet, either slot
      - Section 2.4
+     - 10
+
+An ack is held for one cycle when a passing flit of the record's own direction has its beat 7 at the lane pins in the
+same cycle as the flit that carries the ack, and codes 6 and 7 then take 6 cycles. An alignment loss fires with the
+CRC failure of its verdict, and its record is formed one core cycle after that failure's record.
 
 5. APB
 ======
@@ -595,7 +615,8 @@ The fields of the APB-domain registers are listed below.
      - clk_a branch enabled, synchronized into apb_clk
    * - RATE_STATUS
      - [1]
-     - clk_b branch enabled, synchronized into apb_clk
+     - clk_b branch enabled, synchronized into apb_clk. During a rate change RATE_STATUS reads the old value, 0x0 or
+       the new value, never 0x3.
    * - COUNTER_CLEAR
      - [0]
      - Writing 1 clears every event counter of both directions in the apb_clk cycle after the write completes
@@ -781,9 +802,9 @@ testbench must accept every outcome that the row allows.
        are 4 less the occupancy at the start of the cycle, so an entry popped in that cycle is not reused until the
        next. Each candidate that finds no room is dropped and counted in its own source.
    * - Several event codes in one cycle
-     - Only the lowest code gets an event record, and every event is counted. The delay from an event to the record
-       writer is fixed for each code but not the same for all, so events of different codes that fire close together
-       may or may not share a cycle.
+     - Only the lowest code gets an event record, and every event is counted. Each code reaches the record writer
+       with its own delay (section 4.3), so events of different codes can meet in one cycle. The alignment-loss
+       record follows the CRC failure record of its verdict by one cycle, and only a lane error can take that cycle.
    * - Several filter entries matching one packet
      - The lowest enabled entry is recorded
    * - FIFO full and ready in the same cycle

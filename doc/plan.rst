@@ -171,7 +171,8 @@ searching state after reset and moves as listed below.
      - CRC failure
      - CRC pass
    * - Searching
-     - Slip by one beat. The pass count is cleared.
+     - Slip by one beat if the verdict before was not a pass. A failure directly after a pass keeps the boundary and
+       clears the pass count, and the next failure in a row slips.
      - After the second pass in a row, locked
    * - Locked
      - After the third failure in a row, align_loss event, slip by one beat and go to searching
@@ -180,13 +181,16 @@ searching state after reset and moves as listed below.
 A slip discards the next beat taken, the one that would have been beat 0 of the next flit, so every later boundary
 falls one beat later. The verdict of a flit arrives in the same cycle as the first beat of the next flit or earlier,
 so a slip always removes exactly one beat at a flit boundary. A burst that corrupts two adjacent flits keeps lock.
+While searching, a pass shows that the boundary is right, because a misaligned flit practically never passes its CRC.
+A link error in the flit after a pass therefore costs that flit alone.
 
 3.3 Relock bounds
 -----------------
 
-Flits are counted here in groups of 8 beats taken, and a misaligned flit is assumed to fail its CRC. After reset the
-boundary can be off by 0 to 7 beats. Each failure slips one beat, so at most 7 failures bring the boundary into place
-and two passes lock it, which bounds the search at 9 flits from the first beat taken.
+Flits are counted here in groups of 8 beats taken, with no link errors, and a misaligned flit is assumed to fail its
+CRC. A pass is then seen only on the right boundary, so while the boundary is wrong no failure follows a pass and
+every failure slips one beat. After reset the boundary can be off by 0 to 7 beats, so at most 7 failures bring it into
+place and two passes lock it, which bounds the search at 9 flits from the first beat taken.
 
 A beat dropped while locked (for example by a lane error) leaves the boundary one beat late. Slips only move it later,
 so 7 slips are needed. The first three failures lose lock and make the first slip, six more failures make the rest and
@@ -243,9 +247,9 @@ Each direction has one tracker. Its state is listed below with the values it tak
 Sequence number s uses slot s[6:0]. A flit s is stored when slot_valid[s[6:0]] is 1, slot_lap[s[6:0]] equals s[7] and
 (expected - 1 - s) mod 256 < 128. Retiring a flit by ack leaves its slot unchanged, so a retired flit can still be
 replayed, compared and rewound. A slot changes only when it is overwritten on a new lap or cleared. A reset clears
-every slot valid bit, and so does a tap loss, one cycle after its event. After a tap loss the flits that passed the
-tap while it was out of step are unknown, so a surviving slot could be compared against a flit of a new lap with the
-same sequence number. With the window empty, oldest - 1 equals newest.
+every slot valid bit, and so does a tap loss, one cycle after its event. A store in that cycle keeps its slot. After a
+tap loss the flits that passed the tap while it was out of step are unknown, so a surviving slot could be compared
+against a flit of a new lap with the same sequence number. With the window empty, oldest - 1 equals newest.
 
 5.2 Flit decisions
 ------------------
@@ -293,8 +297,8 @@ raised. The flit is extracted with the charge flag set (section 6.2).
 
 A compare reads the stored beats and compares them with the replayed beats. Flit type [1:0], ack valid [2] and ack
 sequence [23:16] of dword 0 and all of dword 31 are left out. Any difference raises exactly one replay mismatch event
-for the flit, after its last beat. The flit is extracted again from the checkpoint of its slot, with the replay flag
-set and the charge flag clear (section 6.2). The shadow is not written.
+for the flit, after its last beat. Its replayed beats are extracted again, from the checkpoint of its slot, with the
+replay flag set and the charge flag clear (section 6.2). The shadow is not written.
 
 Bank writes and compare reads take place at one fixed pipeline stage, so the write of one flit and the read of the
 next never meet on a single-port bank. Every macro output is registered in the shadow channel before use.
@@ -441,10 +445,11 @@ A consume is a data packet (type 2 to 15) of direction D with its charge flag se
 event is raised in that packet's slot and the count stays 0. Otherwise the count is decremented. Credit returns of D
 consume nothing, and a packet whose first payload dword lies in a compared replay flit is never charged.
 
-Overrun and over-return events are not raised while the checker is suspended, or while tap fail pending of either
-direction is 1, but the counts are updated as usual. A tap loss of either direction suspends both checkers until they
-are reloaded. The order of returns, consumes and a reload in one cycle is given in the interface specification,
-section 7.
+Overrun and over-return events are not raised while tap fail pending of either direction is 1 or while the checker is
+suspended, but the counts are updated as usual. A tap loss of either direction suspends both checkers until they are
+reloaded, and the suspension acts from the cycle in which the loss clears tap fail pending, so the events stay off
+without a break from the tap failure to the reload. The order of returns, consumes and a reload in one cycle is given
+in the interface specification, section 7.
 
 8. Trace filters and records
 ============================
@@ -455,12 +460,14 @@ a 64-bit mask and an enable bit. A packet of any type, replayed or not, is selec
 packets are formed only while the direction's trace enable in CONTROL is 1.
 
 Event records are formed while the direction's event-record enable in CONTROL is 1. At most one event record is formed
-per cycle, for the lowest event code that fires in that cycle.
+per cycle, for the lowest event code that fires in that cycle. An alignment loss fires with the CRC failure of its
+verdict, and its record is formed one core cycle after that failure's record.
 
 Records pass through a staging queue of 4 entries. The head of the queue is written to the trace FIFO in every cycle
-in which the FIFO is not full, and each write counts a record written. A candidate that finds no free entry is dropped
-and counted. The pipeline is never stalled. Record formats, the candidate order and the free-entry rule are given in the
-interface specification, sections 4 and 7.
+in which the FIFO is not full, and each write counts a record written. A candidate enters the queue at the end of its
+cycle, so it is written to the FIFO in a later cycle. A candidate that finds no free entry is dropped and counted. The
+pipeline is never stalled. Record formats, the candidate order and the free-entry rule are given in the interface
+specification, sections 4 and 7.
 
 9. Trace FIFO and port
 ======================
@@ -547,8 +554,9 @@ sources to its 32-bit count, which wraps. An apb_clk period holds at most 12 cor
 so a source steps at most 12 times between two samples, well within the 64 steps of its counter.
 
 The counts survive a core reset and are cleared by an APB reset or by COUNTER_CLEAR. The Gray counters reset with the
-core, and the snapshots reset with the core reset as seen in apb_clk. During an APB reset alone the snapshots keep
-following the Gray counters, so events in that time are not counted.
+core, and the snapshots reset with the core reset as seen in apb_clk. An event raised less than 2 apb_clk cycles before
+core_rst_n falls may or may not be counted. During an APB reset alone the snapshots keep following the Gray counters,
+so events in that time are not counted.
 
 12. Clocks and modes
 ====================
@@ -698,22 +706,27 @@ uses it and drives synchronous resets there. The nine reset_sync instances (two 
      - trace_clk, core_clk
    * - apb_rst_n
      - apb_clk, core_clk
-   * - Power-on term
+   * - Power-on term (an apb_clk register, section 13.2)
      - clk_a, clk_b
 
 13.2 Power-on
 -------------
 
-The power-on term is core_rst_n and apb_rst_n both asserted. It is synchronized into clk_a and clk_b and selects
-clk_a in both branches, so the clk_b branch turns off and the clk_a branch turns on once it has seen the clk_b enable
+The power-on term is one register on apb_clk, set while the APB reset and the core reset, both as seen in apb_clk,
+are asserted. It resets RATE to 0 (mode A), and the rate mux synchronizes it into clk_a and clk_b, where it selects
+clk_a in both branches. The clk_b branch turns off, and the clk_a branch turns on once it has seen the clk_b enable
 low through its synchronizer. core_clk therefore runs from clk_a during power-on, and the core logic is reset
-synchronously. In apb_clk it resets RATE to 0 (mode A), because RATE is reset by the APB reset AND the core reset as
-seen in apb_clk.
+synchronously. Because RATE and both branches take the same register, two reset pulses that overlap by any amount
+either both take the power-on or neither does.
 
-Each branch holds the power-on selection for 63 of its own cycles after its synchronizer releases (56 ns on clk_a,
-84 ns on clk_b). This stretch outlasts the apb_clk cycles that RATE needs to return to 0, so neither branch acts on a
-rate that RATE still holds from before the power-on. At power-on both pins are held low together for at least 100 ns
-with clk_a, clk_b and apb_clk running, and at any other time every reset pin is held low for at least 100 ns.
+Each branch holds its clk_a select for 63 of its own cycles after its synchronizer releases (56 ns on clk_a, 84 ns on
+clk_b). This outlasts the cycles that RATE, already 0, takes to reach the branch through its synchronizer, so neither
+branch acts on a rate that RATE held before the power-on.
+
+At power-on both pins are held low together for at least 100 ns with clk_a, clk_b and apb_clk running, and at any
+other time every reset pin is held low for at least 100 ns. In the worst case core_clk starts only when the power-on
+term reaches the rate mux, 3 or 4 apb_clk edges after both pins fall, and it runs from clk_a at most 50 ns after the
+fall. The minimum of 100 ns therefore leaves the core reset at least 50 core_clk cycles.
 
 13.3 Reset of one domain alone
 ------------------------------
@@ -772,9 +785,11 @@ is in reset the port accepts no transfer. The effect of each reset alone is list
      - Counts cleared, snapshots follow the Gray counters
 
 The first access after a reset is handled as follows. An APB access that begins while apb_slave is in reset waits with
-apb_ready low and is completed once the reset has ended. A core-register access whose setup phase falls within 3
-apb_clk cycles after core_rst_n rises may end with PSLVERR, and later ones complete normally. After trace_rst_n rises,
-valid stays low until the FIFO holds a record written after both sides left reset.
+apb_ready low and is completed once the reset has ended. An access that the master holds across an APB reset is
+performed after the reset, and a write of it that reached the core before the reset takes effect again. A
+core-register access whose setup phase falls within 3 apb_clk cycles after core_rst_n rises may end with PSLVERR, and
+later ones complete normally. After trace_rst_n rises, valid stays low until the FIFO holds a record written after both
+sides left reset.
 
 14. Crossings and exceptions
 ============================
@@ -830,6 +845,10 @@ reason. test_mode and scan_en are static in every mode.
      - clk_a, clk_b
      - Rate select
      - 2-flop synchronizer in each branch
+   * - apb_clk
+     - clk_a, clk_b
+     - Power-on term
+     - reset_sync in each branch (section 13.1)
    * - clk_a, clk_b
      - clk_b, clk_a
      - Branch enables
@@ -840,7 +859,7 @@ reason. test_mode and scan_en are static in every mode.
      - 2-flop synchronizer
    * - Pins
      - Each domain
-     - core_rst_n, trace_rst_n, apb_rst_n, power-on term
+     - core_rst_n, trace_rst_n, apb_rst_n
      - reset_sync (section 13.1)
 
 A reset of either end of a crossing returns both ends to idle.
@@ -916,8 +935,9 @@ its paths start and end on the same clock.
      - No
    * - set_max_delay 888.9 and set_false_path -hold, apb_clk to clk_a and clk_b
      - mode_a, mode_b
-     - RATE select into u_rate_mux.u_select_sync_a and u_rate_mux.u_select_sync_b
-     - Asynchronous clocks, one bit into a 2-flop synchronizer.
+     - RATE select into u_rate_mux.u_select_sync_a and u_rate_mux.u_select_sync_b, and the power-on term into
+       u_rate_mux.u_power_on_sync_a and u_rate_mux.u_power_on_sync_b
+     - Asynchronous clocks, each one bit into a 2-flop synchronizer.
      - No
    * - set_max_delay 888.9 and set_false_path -hold, clk_a to clk_b
      - mode_a, mode_b
@@ -936,12 +956,12 @@ its paths start and end on the same clock.
      - No
    * - set_input_delay 0 (core_clk) on the reset pins
      - mode_a, mode_b
-     - core_rst_n, trace_rst_n and apb_rst_n to the first flop of the nine reset synchronizers
+     - core_rst_n, trace_rst_n and apb_rst_n to the first flop of the seven reset synchronizers that they feed
      - The pins are asynchronous. The zero delay only gives the bound below a start point.
      - Not a relaxation
    * - set_max_delay 888.9 -from and set_false_path -hold -from the reset pins
      - mode_a, mode_b
-     - The same paths, into core_clk, trace_clk, apb_clk, clk_a and clk_b
+     - The same paths, into core_clk, trace_clk and apb_clk
      - Asynchronous pins. A late pin only moves the synchronized reset by one cycle of its domain.
      - Yes, into u_core_reset_core, u_trace_reset_core and u_apb_reset_core. The reset release testbench covers
        it (make reset-release).
@@ -992,8 +1012,9 @@ its paths start and end on the same clock.
 
 The disabled D checks of scan_shift lie inside scan_clk and rest on the proof in their row. Apart from them only the
 reset bound has paths that start and end on one clock, from the reset pins to the three core_clk synchronizers. The reset release testbench (make reset-release) asserts and releases each reset pin in mode A at 32 phases across
-one period of each synchronizer clock and at 16 random offsets. It checks that every one of the nine synchronized
-resets is released after two or three rising edges of its clock, asserted after at most three, and never glitches or
+one period of each synchronizer clock and at 16 random offsets. The two power-on synchronizers take the power-on
+register, so for them the phase swept is that of the register's change against clk_a and clk_b. It checks that every
+one of the nine synchronized resets is released after two or three rising edges of its clock, asserted after at most three, and never glitches or
 goes unknown, and that the outputs of section 13.3 behave as stated after each release. The arrival time of a pin
 within the cycle therefore changes only the latency, by at most one cycle. The relaxation rests on the structure of section 13.1, in which a reset pin reaches nothing but the first
 flop of a reset synchronizer.
@@ -1203,6 +1224,24 @@ RTL changes made after the freeze are listed below with their reasons.
      - core_clk missed its insertion delay target at SS in run 15 (403.2 ps in mode_a, 430.2 ps in mode_b). The test
        clock mux added about 27 ps to every mode_b arrival, and the NAND2xp5 stages in LVT took 43 ps from the port
        buffer to the mux output (section 18.3)
+   * - 419b10d
+     - While searching, a CRC failure directly after a pass keeps the boundary, and the next failure in a row slips
+       (section 3.2)
+     - One link error in the flit after the first pass of a search walked a correct boundary round: 8 CRC failures,
+       a tap loss, both credit checkers suspended until reloaded and the packets of those flits never extracted
+   * - 419b10d
+     - The credit checkers keep their events off in the cycle in which a tap loss sets the suspension (section 7)
+     - At a tap loss a packet on a VC without credit raised an overrun (code 9), because the events were on for the
+       one cycle between the fall of tap fail pending and the suspension. An over-return was raised the same way.
+   * - 419b10d
+     - The alignment-loss record is formed one core cycle after the CRC failure record of its verdict (section 8)
+     - An alignment loss fired in the cycle of the CRC failure of its verdict, whose lower code took the record, so no
+       code 3 record was ever written
+   * - 419b10d
+     - The power-on term is one apb_clk register, which resets RATE and which the rate mux synchronizes into clk_a and
+       clk_b (section 13.2)
+     - In mode B, core and APB resets that overlapped by 2.5 ns switched core_clk to clk_a for 60 edges while RATE
+       stayed 1, because the mux formed its own term from the pins and RATE missed the overlap
 
 17.2 Zones
 ----------
