@@ -90,7 +90,10 @@
       "+test=alignment",
       "+test=resets",
       "+test=apb",
-      "+test=rate"
+      "+test=rate",
+      "+test=search_error",
+      "+test=credit_gap",
+      "+test=align_record"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1578,15 +1578,32 @@ Its runs are listed below by their +test name.
    * - alignment
      - Release from reset at each of the 8 beat offsets, a dropped beat, two adjacent corrupted flits
    * - resets
-     - Each reset alone in mid-traffic in mode B, and an access at every port in the first cycle after it ends
+     - Each reset alone in mid-traffic in mode B, and an access at every port in the first cycle after it ends.
+       Then core and APB reset pulses that overlap by 1 to 20 ns, in both orders and at four apb_clk phases, with
+       mode B traffic running through them. After each pair either RATE reads 0 and core_clk runs from clk_a, or
+       RATE reads 1, RATE_STATUS never shows the clk_a branch and every flit after the core release is taken in order
    * - apb
      - Every register, access errors, core accesses during core reset, counters and COUNTER_CLEAR
    * - rate
-     - Power-on, then A to B to A with 1,000 flits each way between switches and an APB reset between switches,
-       with every core_clk phase measured at the rate mux output
+     - Power-on, then A to B to A with 20 flits each way in each mode, and RATE and RATE_STATUS read after each
+       switch
+   * - search_error
+     - A link CRC error in the flit after the first pass of the search, in each direction. It costs one CRC failure,
+       the replay is stored as the first good copy, and no tap loss or credit suspension follows. Also a pass after
+       a kept failure, two failures in a row after a pass, and relock within 9 flits from reset, 11 after a dropped
+       beat and 5 after an extra beat
+   * - credit_gap
+     - Tap losses in each direction with a data packet or a credit return on a VC whose limit is 0, its first
+       payload dword draining from 12 cycles before to 3 cycles after beat 0 of the ack flit, with no credit event at
+       any offset. Then one overrun and one over-return on each checker with no tap failure pending
+   * - align_record
+     - An alignment loss on idle flits in each direction, with the tracker synced and not synced, giving exactly one
+       alignment-loss record, one cycle after the CRC failure record of the third failure
 
-The rate run passes with no data error and no core_clk phase shorter than 444.4 ps. It is also run on the final
-netlist with delays at SS and FF, and a shortfall there is reported, not hidden.
+The mode-switch testbench (make mode-switch) switches A to B to A with 1,000 flits each way between switches and an
+APB reset between switches, and measures every core_clk phase at the rate mux output. It passes with no data error
+and no core_clk phase shorter than 444.4 ps. It is also run on the final netlist with delays at SS and FF (make
+mode-switch-netlist), and a shortfall there is reported, not hidden.
 
 20. Open points
 ===============

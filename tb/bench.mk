@@ -5,7 +5,7 @@
 BENCH_BUILD    := $(BUILD)/tb
 BENCH_THREADS  ?= 3
 BENCH_PERIOD   := 0.8889
-BENCH_TESTS    := workload replay taploss window trace alignment resets apb rate
+BENCH_TESTS    := workload replay taploss window trace alignment resets apb rate search_error credit_gap align_record
 
 # File lists from design.json, or from the folders until it exists
 BENCH_RTL      := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null || ls rtl/*.sv)
@@ -48,6 +48,6 @@ bench: $(BENCH_BUILD)/obj/bench
 	  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/run.$$test.log | tail -1); \
 	  last=$$(grep -vE '^(FIGURE |- )' $(BENCH_BUILD)/run.$$test.log | grep -v '^$$' | tail -1); \
 	  if [ "$$last" != "BENCH PASS" ]; then failed=1; verdict="$${verdict:-BENCH FAIL: no verdict}"; fi; \
-	  printf "%-10s %6.1f s  %s\n" $$test $$seconds "$$verdict"; \
+	  printf "%-12s %6.1f s  %s\n" $$test $$seconds "$$verdict"; \
 	done; \
 	exit $$failed

@@ -634,6 +634,15 @@ package shispare_la_model_pkg;
       side[DOWN].core_reset();
     endfunction
 
+    // Power-on, which returns RATE to mode A and clears every count
+    function void power_on();
+      core_reset();
+      rate = 0;
+      for (int d = 0; d < 2; d++)
+        foreach (side[d].count[k])
+          side[d].count[k] = 0;
+    endfunction
+
     function void counter_clear();
       settle();
       for (int d = 0; d < 2; d++)
@@ -791,18 +800,21 @@ package shispare_la_model_pkg;
         m.event_fired(EV_CRC_FAIL, now);
         if (m.synced)
           m.tap_fail_pending = 1;
-        m.pass_run = 0;
         if (!m.locked) begin
-          m.slip_pending = 1;
+          // A failure straight after a pass keeps the boundary, the next one in a row slips.
+          if (m.pass_run == 0)
+            m.slip_pending = 1;
         end else begin
           m.fail_run++;
           if (m.fail_run == 3) begin
-            m.event_fired(EV_ALIGN_LOSS, now);
+            // Its record is formed in the cycle after the CRC failure record of the same verdict.
+            m.event_fired(EV_ALIGN_LOSS, now + 1);
             m.slip_pending = 1;
             m.locked = 0;
             m.fail_run = 0;
           end
         end
+        m.pass_run = 0;
       end
     endfunction
 
@@ -924,6 +936,8 @@ package shispare_la_model_pkg;
         m.newest = ack;
         foreach (m.slot_valid[s])
           m.slot_valid[s] = 0;
+        // The suspension starts in the same step that clears tap fail pending, so no credit event
+        // can slip in between.
         side[UP].suspended = 1;
         side[DOWN].suspended = 1;
       end else if (!m.window_empty && 8'(ack - m.oldest) <= 8'(m.newest - m.oldest)) begin

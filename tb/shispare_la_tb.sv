@@ -686,6 +686,11 @@ module shispare_la_tb;
     return (d == UP) ? "up" : "down";
   endfunction
 
+  // String arguments, so that the shorter text is not padded to the longer one
+  function automatic string choose(bit condition, string when_true, string when_false);
+    return condition ? when_true : when_false;
+  endfunction
+
   // Packet records and event records are compared as two streams, since their order is free.
   function automatic void check_records_body(string tag, slice_model reference);
     for (int d = 0; d < 2; d++) begin
@@ -952,7 +957,7 @@ module shispare_la_tb;
           restart_core();
           case_lost_replay(case_argument);
         end
-        default: overlapped_resets(case_argument);
+        default: overlapped_resets();
       endcase
       stream_case_busy = 0;
     end
@@ -1735,7 +1740,7 @@ module shispare_la_tb;
     start(32'h0006);
     reg_write(12'h100, 32'h0);
 
-    // Each beat offset after a core reset
+    // Each beat offset after a core reset, locked 9 flits after the partial one
     for (int offset = 0; offset < 8; offset++) begin
       core_reset_quiet();
       lanes.push_flit(UP, new_flit(UP), offset, 7);
@@ -1744,6 +1749,10 @@ module shispare_la_tb;
       for (int k = 0; k < 16; k++) begin
         lanes.push_flit(UP, new_flit(UP));
         lanes.push_flit(DOWN, new_flit(DOWN));
+        if (k == 8) begin
+          settle();
+          expect_read(12'h104, 32'h3, $sformatf("offset %0d: STATUS 9 flits after the first beat", offset), 32'h3);
+        end
       end
       check_alignment($sformatf("offset %0d", offset));
     end
@@ -1760,6 +1769,10 @@ module shispare_la_tb;
     for (int k = 0; k < 16; k++) begin
       lanes.push_flit(UP, new_flit(UP));
       lanes.push_flit(DOWN, new_flit(DOWN));
+      if (k == 10) begin
+        settle();
+        expect_read(12'h104, 32'h3, "dropped beat: STATUS 11 flits after it", 32'h3);
+      end
     end
     check_alignment("dropped beat");
 
@@ -1797,6 +1810,447 @@ module shispare_la_tb;
     end
     check_counters("alignment");
     check_state("alignment");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // search_error
+  // ---------------------------------------------------------------------------
+
+  // Flit s passes, and s+1 is corrupted on the wire ahead of the tap and the receiver. The link
+  // replays s+1 and goes on with s+2, and the other direction acks two flits behind, as the
+  // receiver saw them.
+  task automatic case_error_after_pass(int d);
+    bit [31:0] counts_before[2][16];
+    bit [31:0] counts_after[2][16];
+    string     tag;
+    int        other;
+    flit_t     flit[10];
+    bit [7:0]  first;
+    other = 1 - d;
+    tag   = {direction_name(d), " error after the first pass"};
+    restart_core();
+    read_counters(counts_before);
+    first = next_seq[d];
+    for (int k = 0; k < 10; k++)
+      flit[k] = new_flit(d);
+
+    for (int slot = 0; slot < 13; slot++) begin
+      int seen;
+      seen = slot - 2;
+      if (slot == 0)
+        lanes.push_flit(d, flit[0]);
+      else if (slot == 1)
+        lanes.push_flit(d, damaged(flit[1]));
+      else if (slot == 2)
+        lanes.push_flit(d, replay_flit(d, first + 8'd1));
+      else if (slot < 11)
+        lanes.push_flit(d, flit[slot - 1]);
+      lanes.push_flit(other, new_flit(other, seen >= 0, (seen <= 1) ? first : first + 8'(seen - 1)));
+    end
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    check_all(tag);
+    read_counters(counts_after);
+    expect_change(tag, counts_before, counts_after, d, CNT_CRC, 1);
+    expect_change(tag, counts_before, counts_after, d, CNT_TAP_LOSS, 0);
+    expect_change(tag, counts_before, counts_after, d, CNT_REPLAY, 1);
+    expect_change(tag, counts_before, counts_after, d, CNT_MISMATCH, 0);
+    expect_change(tag, counts_before, counts_after, d, CNT_SEQ, 0);
+    expect_change(tag, counts_before, counts_after, d, CNT_ALIGN, 0);
+    if (counts_after[d][CNT_PACKETS] == counts_before[d][CNT_PACKETS])
+      fail($sformatf("%s: no %s packet was extracted", tag, direction_name(d)));
+    expect_read(12'h104, 32'h0F, {tag, " STATUS"}, 32'hFF);
+    expect_read(seq_register(d), 32'(first + 8'd10), {tag, " expected"}, 32'hFF);
+
+    // A clean replay of the first good copy matches it, and a changed one does not.
+    counts_before = counts_after;
+    send(d, replay_flit(d, first + 8'd1), 48);
+    send(d, altered(replay_flit(d, first + 8'd1)), 48);
+    send(d, replay_flit(d, first + 8'd5), 48);
+    check_all({tag, ", replays"});
+    read_counters(counts_after);
+    expect_change(tag, counts_before, counts_after, d, CNT_REPLAY, 3);
+    expect_change(tag, counts_before, counts_after, d, CNT_MISMATCH, 1);
+  endtask
+
+  // Pass, failure, pass: one pass counted and no lock. A failure straight after the second pass
+  // is kept as well, and two more passes lock.
+  task automatic case_pass_after_kept();
+    bit [31:0] counts_before[2][16];
+    bit [31:0] counts_after[2][16];
+    string     tag;
+    tag = "pass after a kept failure";
+    restart_core();
+    read_counters(counts_before);
+    for (int d = 0; d < 2; d++) begin
+      lanes.push_flit(d, idle_flit(d));
+      lanes.push_flit(d, damaged(idle_flit(d)));
+      lanes.push_flit(d, idle_flit(d));
+    end
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    settle();
+    expect_read(12'h104, 32'h0, {tag, ": STATUS after pass, failure, pass"}, 32'h3);
+
+    for (int d = 0; d < 2; d++) begin
+      lanes.push_flit(d, damaged(idle_flit(d)));
+      lanes.push_flit(d, idle_flit(d));
+      lanes.push_flit(d, idle_flit(d));
+    end
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    check_all(tag);
+    read_counters(counts_after);
+    expect_read(12'h104, 32'h3, {tag, ": STATUS after two more passes"}, 32'h3);
+    for (int d = 0; d < 2; d++) begin
+      expect_change(tag, counts_before, counts_after, d, CNT_CRC, 2);
+      expect_change(tag, counts_before, counts_after, d, CNT_ALIGN, 0);
+    end
+  endtask
+
+  // Pass, then two failures in a row. The second slips, so the search walks the boundary round
+  // with 7 more failures and locks on the tenth flit after them.
+  task automatic case_second_failure();
+    bit [31:0] counts_before[2][16];
+    bit [31:0] counts_after[2][16];
+    string     tag;
+    tag = "second failure after a pass";
+    restart_core();
+    read_counters(counts_before);
+    for (int d = 0; d < 2; d++) begin
+      lanes.push_flit(d, idle_flit(d));
+      lanes.push_flit(d, damaged(idle_flit(d)));
+      lanes.push_flit(d, damaged(idle_flit(d)));
+      for (int k = 0; k < 10; k++)
+        lanes.push_flit(d, idle_flit(d));
+    end
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    check_all(tag);
+    read_counters(counts_after);
+    expect_read(12'h104, 32'h3, {tag, ": STATUS"}, 32'h3);
+    for (int d = 0; d < 2; d++)
+      expect_change(tag, counts_before, counts_after, d, CNT_CRC, 9);
+  endtask
+
+  // Lock must return within 9 flits of the first beat taken after reset, 11 after a beat dropped
+  // while locked and 5 after an extra beat. Each step sends exactly that many flits.
+  task automatic case_relock_bounds();
+    bit [31:0] counts_before[2][16];
+    bit [31:0] counts_after[2][16];
+    flit_t     flit;
+    string     tag;
+
+    for (int offset = 0; offset < 8; offset++) begin
+      int first_beat[2];
+      tag = $sformatf("relock from beat %0d", offset);
+      first_beat[UP]   = offset;
+      first_beat[DOWN] = (offset + 3) % 8;
+      read_counters(counts_before);
+      core_reset_quiet();
+      for (int d = 0; d < 2; d++)
+        lanes.push_flit(d, new_flit(d), first_beat[d], 7);
+      lanes.even_up();
+      for (int k = 0; k < 9; k++) begin
+        lanes.push_flit(UP, new_flit(UP));
+        lanes.push_flit(DOWN, new_flit(DOWN));
+      end
+      settle();
+      expect_read(12'h104, 32'h3, {tag, ": STATUS"}, 32'h3);
+      read_counters(counts_after);
+      for (int d = 0; d < 2; d++)
+        expect_change(tag, counts_before, counts_after, d, CNT_CRC, (8 - first_beat[d]) % 8);
+    end
+
+    // Beat 3 lost while locked: on up it never arrives, on down it comes with a lane invalid.
+    tag = "relock after a dropped beat";
+    read_counters(counts_before);
+    flit = new_flit(UP);
+    lanes.push_flit(UP, flit, 0, 2);
+    lanes.push_flit(UP, flit, 4, 7);
+    flit = new_flit(DOWN);
+    lanes.push_flit(DOWN, flit, 0, 2);
+    lanes.push_beat(DOWN, flit[128*3 +: 128], 4'hB);
+    lanes.push_flit(DOWN, flit, 4, 7);
+    lanes.even_up();
+    for (int k = 0; k < 11; k++) begin
+      lanes.push_flit(UP, new_flit(UP));
+      lanes.push_flit(DOWN, new_flit(DOWN));
+    end
+    settle();
+    expect_read(12'h104, 32'h3, {tag, ": STATUS"}, 32'h3);
+    read_counters(counts_after);
+    for (int d = 0; d < 2; d++) begin
+      expect_change(tag, counts_before, counts_after, d, CNT_CRC, 9);
+      expect_change(tag, counts_before, counts_after, d, CNT_ALIGN, 1);
+    end
+
+    // Beat 3 repeated while locked
+    tag = "relock after an extra beat";
+    read_counters(counts_before);
+    for (int d = 0; d < 2; d++) begin
+      flit = new_flit(d);
+      lanes.push_flit(d, flit, 0, 3);
+      lanes.push_flit(d, flit, 3, 7);
+    end
+    for (int k = 0; k < 4; k++) begin
+      lanes.push_flit(UP, new_flit(UP));
+      lanes.push_flit(DOWN, new_flit(DOWN));
+    end
+    settle();
+    expect_read(12'h104, 32'h3, {tag, ": STATUS"}, 32'h3);
+    read_counters(counts_after);
+    for (int d = 0; d < 2; d++) begin
+      expect_change(tag, counts_before, counts_after, d, CNT_CRC, 3);
+      expect_change(tag, counts_before, counts_after, d, CNT_ALIGN, 1);
+    end
+    check_counters("relock bounds");
+    check_state("relock bounds");
+  endtask
+
+  task automatic test_search_error();
+    start(32'h000A);
+    for (int d = 0; d < 2; d++)
+      case_error_after_pass(d);
+    case_pass_after_kept();
+    case_second_failure();
+    case_relock_bounds();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // credit_gap
+  // ---------------------------------------------------------------------------
+
+  // A new flit with at most one packet of two dwords, whose first payload dword is in the given
+  // beat, followed by a pad. With a zero header the flit holds no packet.
+  function automatic flit_t single_packet_flit(int d, dword_t header, int beat, bit ack_valid = 0,
+                                               bit [7:0] ack_seq = 0);
+    flit_t    flit;
+    bit [4:0] offset;
+    flit   = random_payload();
+    offset = 0;
+    if (header != 0) begin
+      offset = (beat == 0) ? 5'd1 : 5'(4 * beat - 1);
+      flit[32*offset +: 32] = header;
+      flit[32*(offset + 2) +: 32] &= 32'hFFFF_FFF0;
+    end
+    flit[31:0] = flit_header(FLIT_NEW, next_seq[d], ack_valid, ack_seq, offset);
+    flit = seal(flit);
+    sent[d][next_seq[d]] = flit;
+    next_seq[d]++;
+    return flit;
+  endfunction
+
+  bit [31:0] gap_counts[2][16];
+
+  // Each count is judged against the last one read, so that one miss is reported once.
+  task automatic expect_gap_count(string tag, int d, int k);
+    bit [31:0] value;
+    reg_read((d == UP ? 12'h400 : 12'h440) + 12'(4 * k), value);
+    if (value != gap_counts[d][k]) begin
+      fail($sformatf("%s: %s counter %0d (%s) is %0d, expected %0d", tag, direction_name(d), k, counter_names[k],
+                     value, gap_counts[d][k]));
+      gap_counts[d][k] = value;
+    end
+  endtask
+
+  // Flit n of the failing direction is corrupted at the tap alone. The other direction sends a
+  // packet on VC 2, whose limit is 0, and then flit m with the ack of n, which counts the tap loss.
+  // delta is the drain time of the packet's first payload dword less that of beat 0 of flit m. The
+  // failing direction goes on with idle flits level with the other direction's, or its lanes stay
+  // idle, because a flit of its own that completes with flit m holds the ack back by one cycle.
+  task automatic credit_gap_case(int failing, bit over_return, bit busy, int delta);
+    string    tag;
+    int       other;
+    int       beat;
+    int       gap;
+    int       from[2];
+    dword_t   header;
+    bit [7:0] lost;
+    bit [7:0] acked;
+    other = 1 - failing;
+    tag = $sformatf("%s tap failure, %s lanes, %s at %0d cycles from the ack flit", direction_name(failing),
+                    choose(busy, "busy", "idle"), choose(over_return, "over-return", "overrun"), delta);
+
+    // Both trackers synced and locked, both checkers reloaded
+    acked = next_seq[other];
+    lanes.push_flit(failing, single_packet_flit(failing, 0, 0));
+    lanes.push_flit(other, single_packet_flit(other, 0, 0));
+    lanes.push_flit(failing, single_packet_flit(failing, 0, 0, 1, acked));
+    lanes.push_flit(other, single_packet_flit(other, 0, 0));
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    settle();
+    reg_write(12'h108, 32'h3);
+    for (int d = 0; d < 2; d++)
+      from[d] = observed[d].size();
+
+    // Beat 3 and a longer gap reach the earliest offsets.
+    if (delta >= 0) begin
+      beat = delta;
+      gap  = 0;
+    end else if (delta >= -8) begin
+      beat = 8 + delta;
+      gap  = 0;
+    end else begin
+      beat = 3;
+      gap  = -5 - delta;
+    end
+    header = over_return ? packet_header(1, 2, 2, 5, 8'h3C) : packet_header(2, 2, 2, 0, 8'h3C);
+
+    lost = next_seq[failing];
+    lanes.push_flit(failing, damaged(single_packet_flit(failing, 0, 0)));
+    for (int k = 0; k < 5; k++)
+      if (busy)
+        lanes.push_flit(failing, idle_flit(failing));
+    lanes.push_flit(other, single_packet_flit(other, 0, 0));
+    lanes.push_flit(other, single_packet_flit(other, 0, 0));
+    lanes.push_flit(other, single_packet_flit(other, (delta < 0) ? header : 32'd0, beat));
+    lanes.push_gap(other, gap);
+    lanes.push_flit(other, single_packet_flit(other, (delta >= 0) ? header : 32'd0, beat, 1, lost));
+    for (int k = 0; k < 2; k++)
+      lanes.push_flit(other, single_packet_flit(other, 0, 0));
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    settle();
+
+    gap_counts[failing][CNT_TAP_LOSS]++;
+    for (int d = 0; d < 2; d++) begin
+      expect_gap_count(tag, d, CNT_CREDIT_OVER);
+      expect_gap_count(tag, d, CNT_OVER_RETURN);
+      expect_gap_count(tag, d, CNT_TAP_LOSS);
+      for (int i = from[d]; i < observed[d].size(); i++)
+        if (observed[d][i][63:62] == 2'b01 && observed[d][i][61:58] inside {4'd9, 4'd10})
+          fail($sformatf("%s: %s event record %016h", tag, direction_name(d), observed[d][i]));
+    end
+    expect_read(12'h104, 32'hC0, {tag, ": STATUS"}, 32'hF0);
+  endtask
+
+  task automatic test_credit_gap();
+    bit [31:0] counts_before[2][16];
+    bit [31:0] counts_after[2][16];
+    int        from[2];
+
+    start(32'h000B);
+    reg_write(12'h100, 32'hF);
+    all_filters();
+    set_limits(UP, 255);
+    set_limits(DOWN, 255);
+    reg_write(12'h148, 32'd0);
+    reg_write(12'h168, 32'd0);
+    read_counters(gap_counts);
+
+    // Packet from 12 cycles ahead of the ack flit's beat 0 to 3 cycles after it
+    for (int failing = 0; failing < 2; failing++)
+      for (int over_return = 0; over_return < 2; over_return++) begin
+        for (int busy = 1; busy >= 0; busy--)
+          for (int delta = -12; delta <= 3; delta++)
+            credit_gap_case(failing, over_return[0], busy[0], delta);
+        check_all($sformatf("credit gap, %s tap failures, %s", direction_name(failing),
+                            choose(over_return[0], "over-returns", "overruns")));
+      end
+
+    // With nothing pending after a reload, each checker raises one overrun and one over-return.
+    for (int d = 0; d < 2; d++) begin
+      lanes.push_flit(d, single_packet_flit(d, 0, 0));
+      lanes.push_flit(d, single_packet_flit(d, 0, 0));
+    end
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    settle();
+    reg_write(12'h108, 32'h3);
+    read_counters(counts_before);
+    for (int d = 0; d < 2; d++)
+      from[d] = observed[d].size();
+    for (int d = 0; d < 2; d++)
+      lanes.push_flit(d, single_packet_flit(d, packet_header(2, 2, 2, 0, 8'h5A), 3));
+    for (int d = 0; d < 2; d++)
+      lanes.push_flit(d, single_packet_flit(d, packet_header(1, 2, 2, 5, 8'h5A), 3));
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    check_all("credit events");
+    read_counters(counts_after);
+    for (int d = 0; d < 2; d++) begin
+      int codes[2];
+      expect_change("credit events", counts_before, counts_after, d, CNT_CREDIT_OVER, 1);
+      expect_change("credit events", counts_before, counts_after, d, CNT_OVER_RETURN, 1);
+      codes = '{0, 0};
+      for (int i = from[d]; i < observed[d].size(); i++)
+        if (observed[d][i][63:62] == 2'b01 && observed[d][i][61:58] inside {4'd9, 4'd10})
+          codes[observed[d][i][61:58] - 4'd9]++;
+      if (codes[0] != 1 || codes[1] != 1)
+        fail($sformatf("credit events: %s gave %0d overrun and %0d over-return records, expected one of each",
+                       direction_name(d), codes[0], codes[1]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // align_record
+  // ---------------------------------------------------------------------------
+
+  // Three bad flits lose lock. The search then slips once per failure, so 7 more failures bring
+  // the boundary round, and every failure and the loss each give one record.
+  task automatic case_align_record(int d, bit synced);
+    bit [31:0] counts_before[2][16];
+    bit [31:0] counts_after[2][16];
+    string     tag;
+    string     codes;
+    int        other;
+    int        from[2];
+    bit [7:0]  expected;
+    other = 1 - d;
+    tag   = $sformatf("%s alignment loss, tracker %s", direction_name(d), choose(synced, "synced", "not synced"));
+    restart_core();
+
+    for (int k = 0; k < 3; k++) begin
+      lanes.push_flit(d, synced ? new_flit(d) : idle_flit(d));
+      lanes.push_flit(other, idle_flit(other));
+    end
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    settle();
+    expected = synced ? next_seq[d] : 8'd0;
+    read_counters(counts_before);
+    for (int i = 0; i < 2; i++)
+      from[i] = observed[i].size();
+
+    for (int k = 0; k < 15; k++) begin
+      lanes.push_flit(d, (k < 3) ? damaged(idle_flit(d)) : idle_flit(d));
+      lanes.push_flit(other, idle_flit(other));
+    end
+    if (synced)
+      lanes.push_flit(d, new_flit(d));
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    check_all(tag);
+    read_counters(counts_after);
+    expect_change(tag, counts_before, counts_after, d, CNT_ALIGN, 1);
+    expect_change(tag, counts_before, counts_after, d, CNT_CRC, 10);
+    expect_read(12'h104, 32'h3, {tag, ": STATUS"}, 32'h3);
+
+    codes = "";
+    for (int i = from[d]; i < observed[d].size(); i++)
+      if (observed[d][i][63:62] == 2'b01) begin
+        codes = {codes, $sformatf("%0d", observed[d][i][61:58])};
+        if (observed[d][i][57:50] != expected)
+          fail($sformatf("%s: record %016h carries expected %02h, not %02h", tag, observed[d][i],
+                         observed[d][i][57:50], expected));
+      end
+    if (codes != "22232222222")
+      fail($sformatf("%s: event record codes %s, expected 22232222222", tag, codes));
+    for (int i = from[other]; i < observed[other].size(); i++)
+      if (observed[other][i][63:62] == 2'b01)
+        fail($sformatf("%s: %s event record %016h", tag, direction_name(other), observed[other][i]));
+  endtask
+
+  task automatic test_align_record();
+    start(32'h000C);
+    for (int synced = 0; synced < 2; synced++)
+      for (int d = 0; d < 2; d++) begin
+        case_align_record(d, synced[0]);
+        if (d == UP && !synced)
+          expect_read(12'h40C, 32'd1, "UP_COUNTER[3] after one alignment loss");
+      end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2055,68 +2509,240 @@ module shispare_la_tb;
     model       = guesses[match < 0 ? 0 : match];
     guessing    = 0;
     model_blind = 0;
-    run_case(CASE_OVERLAP, 0);
-    run_case(CASE_OVERLAP, 1);
+    run_case(CASE_OVERLAP);
   endtask
 
-  // Core reset and APB reset overlapping by 1 ns in mode B. RATE is reset only when one apb_clk edge
-  // samples both pins low, so the overlap is placed clear of the edges or around one.
-  task automatic overlapped_resets(bit around_edge);
-    bit [31:0] value;
-    bit [31:0] counts[2][16];
-    bit        rate;
-    int        tries;
-    string     tag;
-    tag  = around_edge ? "overlap around an apb_clk edge" : "overlap between apb_clk edges";
-    rate = !around_edge;
-    settle();
-    expect_read(12'h004, 32'h1, {tag, ": RATE before"});
+  // Traffic for the reset pairs: lockstep flits with acks, topped up as the lanes drain, and held
+  // back while paused.
+  bit pair_traffic_on;
+  bit pair_traffic_paused;
+  int pair_flits;
 
+  initial begin
+    pair_traffic_on     = 0;
+    pair_traffic_paused = 0;
+    pair_flits          = 0;
+    forever begin
+      wait (pair_traffic_on == 1);
+      while (pair_traffic_on) begin
+        if (!pair_traffic_paused && lanes.size(UP) < 12) begin
+          lockstep_body(1, 1, 0);
+          pair_flits++;
+        end else begin
+          @(posedge clk_b);
+        end
+      end
+    end
+  end
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime)
+      #(moment - $realtime);
+  endtask
+
+  function automatic void core_pin_low();
+    core_rst_n  = 0;
+    model_blind = 1;
     model.core_reset();
-    core_rst_n = 0;
-    repeat (12)
-      @(posedge apb_clk);
-    #(around_edge ? 9.5 : 4.0);
-    apb_rst_n = 0;
-    #1.0;
-    core_rst_n = 1;
-    model.counter_clear();
-    repeat (12)
-      @(posedge apb_clk);
-    #2;
-    apb_rst_n = 1;
-    repeat (4)
-      @(posedge apb_clk);
+  endfunction
 
-    expect_read(12'h004, {31'd0, rate}, {tag, ": RATE"});
-    tries = 0;
-    do begin
-      reg_read(12'h008, value);
-      tries++;
-    end while (value[1:0] != (rate ? 2'b10 : 2'b01) && tries < 40);
-    repeat (20)
-      @(posedge apb_clk);
-    expect_read(12'h008, rate ? 32'h2 : 32'h1, {tag, ": RATE_STATUS"}, 32'h3);
-    lanes_on_b = rate;
-    model.rate = rate;
+  realtime overlaps[10]      = '{1.0, 1.5, 2.0, 2.5, 3.0, 4.0, 5.5, 8.0, 12.0, 20.0};
+  realtime overlap_phases[4] = '{0.6, 3.3, 6.1, 9.4};
+  int      power_on_pairs;
+  int      plain_pairs;
 
-    // Returns owed from before the reset would be over-returns now, so none are sent.
-    standard_setup();
+  // One core reset pulse and one APB reset pulse of 120 ns, the second falling at the given phase
+  // after an apb_clk edge and the first rising the overlap later. Traffic at the mode B rate runs
+  // through both pulses, with a gap around the core release so that the first beat taken after it
+  // is beat 0 of a flit.
+  task automatic reset_pair(bit apb_first, realtime overlap, realtime phase);
+    string     tag;
+    realtime   second_fall;
+    realtime   core_rise;
+    realtime   apb_rise;
+    realtime   last_rise;
+    int        predicted;
+    int        reads;
+    bit        rate_zero_seen;
+    bit        clk_a_seen;
+    bit        taken;
+    bit [31:0] value;
+    bit        error;
+    int        waits;
+    bit [31:0] counts[2][16];
+    longint    early[2][16];
+    longint    late[2][16];
+    int        errors_before;
+    tag = $sformatf("%s reset first, %0.1f ns overlap, apb_clk phase %0.1f ns", choose(apb_first, "APB", "core"),
+                    overlap, phase);
+    errors_before = errors;
+
+    // A power-on is taken exactly when one apb_clk edge samples both pins low, so the outcome is
+    // predicted only where no edge lies within 0.3 ns of either end of the overlap.
+    if (phase + 0.3 <= 10.0 && phase + overlap - 0.3 >= 10.0)
+      predicted = 1;
+    else if (phase + overlap + 0.3 >= 10.0)
+      predicted = -1;
+    else
+      predicted = 0;
+
+    pair_flits          = 0;
+    pair_traffic_paused = 0;
+    pair_traffic_on     = 1;
+    @(posedge apb_clk);
+    second_fall = $realtime + 120.0 + phase;
+    core_rise   = apb_first ? second_fall + 120.0 : second_fall + overlap;
+    apb_rise    = apb_first ? second_fall + overlap : second_fall + 120.0;
+    last_rise   = (core_rise > apb_rise) ? core_rise : apb_rise;
+    rate_zero_seen = 0;
+    clk_a_seen     = 0;
+    reads          = 0;
+
+    fork
+      // Pins
+      begin
+        #1.0;
+        if (apb_first)
+          apb_rst_n = 0;
+        else
+          core_pin_low();
+        wait_until(second_fall);
+        if (apb_first)
+          core_pin_low();
+        else
+          apb_rst_n = 0;
+        wait_until(apb_first ? apb_rise : core_rise);
+        if (apb_first) begin
+          apb_rst_n = 1;
+        end else begin
+          core_rst_n  = 1;
+          model_blind = 0;
+        end
+        wait_until(apb_first ? core_rise : apb_rise);
+        if (apb_first) begin
+          core_rst_n  = 1;
+          model_blind = 0;
+        end else begin
+          apb_rst_n = 1;
+        end
+      end
+
+      // Lanes idle from before the core release to 6 clk_b cycles after it
+      begin
+        wait_until(core_rise - 45.0);
+        pair_traffic_paused = 1;
+        wait_until(core_rise);
+        repeat (6)
+          @(posedge clk_b);
+        pair_flits = 0;
+        pair_traffic_paused = 0;
+        wait (pair_flits >= 16);
+        pair_traffic_on = 0;
+      end
+
+      // Model counts around the point where the APB side starts counting again
+      begin
+        if (apb_first) begin
+          wait_until(core_rise);
+          for (int d = 0; d < 2; d++) begin
+            early[d] = model.side[d].count;
+            late[d]  = model.side[d].count;
+          end
+        end else begin
+          wait_until(apb_rise - 40.0);
+          for (int d = 0; d < 2; d++)
+            early[d] = model.side[d].count;
+          wait_until(apb_rise + 50.0);
+          for (int d = 0; d < 2; d++)
+            late[d] = model.side[d].count;
+        end
+      end
+
+      // RATE and RATE_STATUS from the APB release until 200 ns after the last release. The first
+      // access waits for the slave to leave reset.
+      begin
+        wait_until(apb_rise);
+        while ($realtime < last_rise + 200.0) begin
+          apb_access(0, 12'h008, 0, value, error, waits);
+          if (!error && value[0])
+            clk_a_seen = 1;
+          apb_access(0, 12'h004, 0, value, error, waits);
+          if (!error && !value[0])
+            rate_zero_seen = 1;
+          reads++;
+        end
+      end
+    join
+    settle();
+
+    reg_read(12'h004, value);
+    taken = !value[0];
+    if (taken)
+      power_on_pairs++;
+    else
+      plain_pairs++;
+    if (predicted >= 0 && taken != predicted[0])
+      fail($sformatf("%s: power-on %s, expected %s", tag, choose(taken, "taken", "not taken"),
+                     choose(predicted[0], "taken", "not taken")));
+
+    if (!taken) begin
+      // core_clk stayed on clk_b, and the core took every flit after its release in order.
+      if (clk_a_seen || rate_zero_seen)
+        fail($sformatf("%s: RATE is 1 but %0d reads after the APB release showed%s%s", tag, reads,
+                       choose(clk_a_seen, " the clk_a branch enabled", ""), choose(rate_zero_seen, " RATE 0", "")));
+      expect_read(12'h008, 32'h2, {tag, ": RATE_STATUS"}, 32'h3);
+      expect_read(12'h104, model.reg_value(12'h104), {tag, ": STATUS"}, 32'hFF);
+      expect_read(12'h10C, model.reg_value(12'h10C), {tag, ": UP_SEQ"}, 32'h01FF_FFFF);
+      expect_read(12'h110, model.reg_value(12'h110), {tag, ": DOWN_SEQ"}, 32'h01FF_FFFF);
+      read_counters(counts);
+      for (int d = 0; d < 2; d++)
+        for (int k = 0; k < 16; k++)
+          if (counts[d][k] < model.side[d].count[k] - late[d][k] || counts[d][k] > model.side[d].count[k] - early[d][k])
+            fail($sformatf("%s: %s counter %0d (%s) is %0d, expected %0d to %0d", tag, direction_name(d), k,
+                           counter_names[k], counts[d][k], model.side[d].count[k] - late[d][k],
+                           model.side[d].count[k] - early[d][k]));
+      reg_write(12'h00C, 32'h1);
+    end else begin
+      // Power-on taken: core_clk runs from clk_a, so the core is restarted under mode A traffic.
+      reads = 0;
+      do begin
+        reg_read(12'h008, value);
+        reads++;
+      end while (value[1:0] != 2'b01 && reads < 40);
+      if (value[1:0] != 2'b01)
+        fail($sformatf("%s: RATE is 0 but RATE_STATUS is 0x%0h", tag, value));
+      lanes_on_b = 0;
+      model.power_on();
+      core_reset_quiet();
+      reg_write(12'h00C, 32'h1);
+      lockstep_traffic(12, 1, 0);
+      settle();
+      check_state({tag, ", mode A"});
+      check_counters({tag, ", mode A"});
+      switch_rate(1);
+    end
+    $display("reset pair, %s: power-on %s, %0d errors", tag, choose(taken, "taken", "not taken"),
+             errors - errors_before);
+  endtask
+
+  // Overlaps of 1 to 20 ns in both orders of the pins, at four phases of apb_clk
+  task automatic overlapped_resets();
+    settle();
+    expect_read(12'h004, 32'h1, "RATE before the reset pairs");
+    reg_write(12'h100, 32'h0);
+    reg_write(12'h00C, 32'h1);
+
+    // No credit returns, since the checkers stay suspended from the core reset on
     stream[UP].credit_percent   = 0;
     stream[DOWN].credit_percent = 0;
-    lockstep_traffic(20, 1, 0);
-    stream[UP].credit_percent   = 30;
-    stream[DOWN].credit_percent = 30;
-    check_all(tag);
-    read_counters(counts);
-    for (int d = 0; d < 2; d++) begin
-      if (counts[d][CNT_GOOD] != 20)
-        fail($sformatf("%s: %s counted %0d good flits, expected 20", tag, direction_name(d), counts[d][CNT_GOOD]));
-      for (int k = CNT_CRC; k <= CNT_MISMATCH; k++)
-        if (k != CNT_REPLAY && counts[d][k] != 0)
-          fail($sformatf("%s: %s counter %0d (%s) is %0d, expected 0", tag, direction_name(d), k, counter_names[k],
-                         counts[d][k]));
-    end
+    power_on_pairs = 0;
+    plain_pairs    = 0;
+    for (int order = 0; order < 2; order++)
+      foreach (overlaps[i])
+        foreach (overlap_phases[j])
+          reset_pair(order[0], overlaps[i], overlap_phases[j]);
+    $display("reset pairs: %0d took the power-on, %0d did not", power_on_pairs, plain_pairs);
+    check_all("reset pairs");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2298,16 +2924,19 @@ module shispare_la_tb;
       test_name = "workload";
     $display("test %s, clk_a period %0.4f ns", test_name, period_a);
     case (test_name)
-      "workload":  test_workload();
-      "replay":    test_replay();
-      "taploss":   test_taploss();
-      "window":    test_window();
-      "trace":     test_trace();
-      "alignment": test_alignment();
-      "resets":    test_resets();
-      "apb":       test_apb();
-      "rate":      test_rate();
-      default:     fail({"unknown test ", test_name});
+      "workload":     test_workload();
+      "replay":       test_replay();
+      "taploss":      test_taploss();
+      "window":       test_window();
+      "trace":        test_trace();
+      "alignment":    test_alignment();
+      "resets":       test_resets();
+      "apb":          test_apb();
+      "rate":         test_rate();
+      "search_error": test_search_error();
+      "credit_gap":   test_credit_gap();
+      "align_record": test_align_record();
+      default:        fail({"unknown test ", test_name});
     endcase
     finish();
   end
