@@ -115,18 +115,15 @@ if {$check eq "database"} {
 # Port slack of the flat block, one mode and corner
 # ------------------------------------------------------------------------------
 
-# Each port gets its worst setup and hold slack. The worst few inputs and
-# outputs on each side also get the part of the difference to the model
-# that follows from how the model is built. Its check arcs are nominal, so
-# they miss the 5% derate on the block's own data delay and capture clock
-# insertion. It has no clock reconvergence credit. A clock-to-output arc
-# holds the nominal latest arrival, which the boundary derate makes early.
-#
-# The inputs with the longest port nets are sampled as well, whatever their
-# slack. The model holds such a net as one lumped pin capacitance, so its
-# slack is least accurate there.
+# Each port gets its worst setup and hold slack, and the part of the
+# difference to the model that follows from how the model is built. Its check
+# arcs are nominal, so they miss the 5% derate on the block's own data delay
+# and capture clock insertion. It has no clock reconvergence credit. A
+# clock-to-output arc holds the nominal latest arrival, which the boundary
+# derate makes early. Every timed port is compared, since a model error can
+# sit on any port, and the model is least accurate on long port nets, which
+# it holds as one lumped pin capacitance.
 set ocv_derate 0.05
-set sample_size 5
 
 proc path_report {port side direction} {
   set ends [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -174,13 +171,6 @@ proc known_difference {port side direction} {
   return [list [expr {$share - abs($crpr)}] $data $clock $crpr $port_arrival]
 }
 
-# Port to first load, port driver included
-proc port_net_delay {port side} {
-  set path_end [lindex [find_timing_paths -from [get_ports $port] -path_delay $side] 0]
-  set points [get_property $path_end points]
-  return [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
-}
-
 proc slack_text {port side} {
   set slack [get_property $port slack_$side]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
@@ -225,39 +215,11 @@ if {$check eq "flat"} {
     }
   }
 
-  # Port net delay of each timed input
-  set net_delays {}
   foreach entry $timed {
-    lassign $entry name direction side
-    if {$direction eq "input" && ![dict exists $net_delays $name]} {
-      dict set net_delays $name [port_net_delay $name $side]
-    }
-  }
-
-  foreach direction {input output} {
-    foreach side {max min} {
-      set group {}
-      foreach entry $timed {
-        if {[lrange $entry 1 2] eq [list $direction $side]} {
-          lappend group $entry
-        }
-      }
-      set sample [lrange [lsort -real -index 3 $group] 0 [expr {$sample_size - 1}]]
-      if {$direction eq "input"} {
-        set nets [lmap entry $group {list $entry [dict get $net_delays [lindex $entry 0]]}]
-        foreach net [lrange [lsort -real -decreasing -index 1 $nets] 0 [expr {$sample_size - 1}]] {
-          if {[lindex $net 0] ni $sample} {
-            lappend sample [lindex $net 0]
-          }
-        }
-      }
-      foreach entry $sample {
-        lassign $entry name direction side slack
-        lassign [known_difference $name $side $direction] difference data clock crpr arrival
-        lappend lines [format "sample %s %s %s %.3f %.3f %.1f %.1f %.2f %.2f" \
-          $name $direction $side $slack $difference $data $clock $crpr $arrival]
-      }
-    }
+    lassign $entry name direction side slack
+    lassign [known_difference $name $side $direction] difference data clock crpr arrival
+    lappend lines [format "sample %s %s %s %.3f %.3f %.1f %.1f %.2f %.2f" \
+      $name $direction $side $slack $difference $data $clock $crpr $arrival]
   }
   write_lines $work/flat_$::env(MODE)_$::env(CORNER).txt $lines
   exit
