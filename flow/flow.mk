@@ -330,7 +330,7 @@ CHECK_STAGE      = flow/stage.sh $(CHECK_VIEWS_DIR)
 CHECK_INPUTS     = $(FLOW_BUILD)/final.odb $(VIEWS_DIR)/$(TOP).spef scripts/check_views.tcl flow/platform.tcl $(SDC_FILES)
 BLOCK_INPUTS     = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef scripts/check_views.tcl
 
-.PHONY: check-views check-views-fault check-cones check-cones-fault
+.PHONY: check-views check-views-data check-views-fault check-cones check-cones-fault
 
 # The flat block is timed from the final database with the view's SPEF and
 # the design SDC. The block SDC of each mode is read back at SS on the
@@ -338,7 +338,10 @@ BLOCK_INPUTS     = $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef scripts/check_
 # sessions that hold nothing but the views and kit Liberty. A warning while
 # an SDC is read fails the check, since it means that the SDC names
 # something outside them, and so does any warning in a model session.
-check-views: views
+check-views: check-views-data
+	@$(CHECK_VIEWS) CHECK=compare tclsh scripts/check_views.tcl
+
+check-views-data: views
 	@mkdir -p $(CHECK_VIEWS_DIR)
 	@$(CHECK_STAGE) check_views_database "$(FLOW_BUILD)/final.odb scripts/check_views.tcl" "" -- \
 	  $(CHECK_VIEWS) CHECK=database $(OPENROAD_ONE) scripts/check_views.tcl
@@ -354,12 +357,17 @@ check-views: views
 	    { echo "check-views: model session $$mode $$corner failed"; tail -5 $$log; exit 1; }; \
 	  if grep -E 'Warning|Error' $$log; then echo "check-views: FAIL, model session $$mode $$corner, see $$log"; exit 1; fi; \
 	done
-	@$(CHECK_VIEWS) CHECK=compare tclsh scripts/check_views.tcl
 
 # The check must fail on a copy of the LEF with one pin moved by 1 um, and on
 # a copy of the SS scan_shift model whose scan_out[7] clock-to-output arcs are
-# 10 ps early, read back in a model session of its own.
-check-views-fault: check-views
+# 10 ps early, read back in a model session of its own. It runs on the
+# sessions' results whether or not the comparison of the real views passes,
+# and scan_out[7] must pass that comparison, or the fault shows nothing.
+check-views-fault: check-views-data
+	@$(CHECK_VIEWS) CHECK=compare tclsh scripts/check_views.tcl > $(CHECK_VIEWS_DIR)/compare.log 2>&1 || true
+	@if grep -q 'FAIL  scan_shift SS: scan_out\[7\] ' $(CHECK_VIEWS_DIR)/compare.log; then \
+	  echo "check-views-fault: scan_out[7] fails without the fault, so the fault shows nothing"; exit 1; \
+	fi
 	@mkdir -p $(CHECK_VIEWS_DIR)/fault
 	@awk '$$1 == "PIN" && $$2 == "trace_up_valid" { inside = 1 } \
 	      inside && $$1 == "RECT" && !moved { $$3 += 1.0; $$5 += 1.0; moved = 1 } \
