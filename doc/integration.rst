@@ -12,24 +12,25 @@ hard block, shispare_la, on ASAP7, with 12 SRAM macros and its own power grid up
 given in Shispare-LA interface, called the interface specification here, and the rules behind it in Shispare-LA
 specification, called the specification.
 
-Limits quoted here are those of the specification. Measured figures come from run 20, the release run of release 1.2,
-unless a table or paragraph names another source. Release 1.2 is commit a5c4bca, whose design and flow are those of
-commit e240002. Run 20 built the slice with make signoff SIGNOFF_FLAGS=--record from a fresh clone of commit e240002
-with an empty build folder, and ran the sign-off command and the own checks on that build. Release 1.2 changes the
-rate mux and the core_clk tree (section 3.2) and repairs slew in the flow, so its layout is new and no figure of the
-final database of releases 1.0 and 1.1 (runs 15 and 17) holds for it.
+Limits quoted here are those of the specification. Measured figures come from run 21, the release run of release 1.3,
+unless a table or paragraph names another source. Release 1.3 has the design and flow of commit 25eb060. Run 21 built
+the slice with make final views timing-final at commit 25eb060 from an empty build folder, and make signoff
+SIGNOFF_FLAGS=--record at commit f6da223 ran the sign-off command and the own checks on that build. The layout of
+release 1.3 is new, and no figure of the final database of an earlier release holds for it.
 
-The sign-off command of run 20 ended in SIGNOFF FAIL, with 26 groups passed and the clocks and electrical groups
-failed. Their six failed items are the slew rows that signoff/pending of commit e240002 carries for run 19. Nothing
-fails under those rows in run 20, and the command fails a pending row under which nothing fails. The slew checks
-themselves pass. The worst register clock pin slew is 32.5 ps at TT against 60 ps, and the worst data pin slew is
-296.9 ps at FF against 320 ps. The equivalence proof decides every register. The command was run again on the same
-build at commit a5c4bca, whose pending list no longer carries those rows, and ended in SIGNOFF PASS with the same
-figures, so the slice is signed off by the sign-off command. Not every target of the specification is met: make
-clock-report of run 20 fails on core_clk skew (section 3.2), and the core_clk low phase on the final netlist is short
-of its limit (section 3.3). The targets that are still missed are listed in section 9.
+The sign-off command was run again on run 21's build at commit 5ce582b and ended in SIGNOFF OPEN, so the slice is not
+signed off. It passed 27 groups, and the one open group is the equivalence proof, which leaves the next states of the
+two CRC verdict registers (u_down.u_crc.verdict_pass and u_up.u_crc.verdict_pass) undecided and proves the other
+19,056 of 19,058 registers and every output, clock, reset and macro input. signoff/pending lists it as a fault of the
+tool, and make check-cones of run 21, which passed, stands in for it by comparing both cones of the final netlist with
+those after synthesis. Every other figure of that run equals the one of make signoff at f6da223 on the same build. The
+worst register clock pin slew is 33.4 ps at TT against 60 ps, and the worst data pin slew is 307.8 ps at SS against
+320 ps. Not every target of the specification is met. make clock-report of run 21 fails on core_clk skew at SS in both
+modes and on insertion delay in mode_b (section 3.2), the core_clk low phase on the final netlist is short of its
+limit (section 3.3), and make check-views of run 21 fails on the view models (section 8). The targets that are still
+missed are listed in section 9.
 
-The outline of the slice is listed below from the final database of run 20 (build/flow/final.odb) and its LEF view, in
+The outline of the slice is listed below from the final database of run 21 (build/flow/final.odb) and its LEF view, in
 die coordinates, which are those of the LEF view, with the origin at the south-west corner.
 
 .. list-table::
@@ -78,7 +79,7 @@ die coordinates, which are those of the LEF view, with the origin at the south-w
 The west edge faces the PHY of the slice's link, the east edge faces the capture fabric and the south edge faces the
 control fabric and the tester. The north edge carries no port and is the only edge that can abut another block. The
 slice routes its signals on M2 to M7 and carries only power on M8 and M9. Its LEF view obstructs only the shapes that
-the slice uses, and a router sees free tracks over it on M5, M7 and M9. The slice was signed off with nothing above
+the slice uses, and a router sees free tracks over it on M5, M7 and M9. Sign-off checked the slice with nothing above
 it, so the chip must route no signal across a slice and reaches each port from outside its edge.
 
 2.2 Trace-clock PLL keep-out
@@ -94,7 +95,7 @@ the east edge at y 56.220 um, 57.3 um below the keep-out.
 2.3 Supply pins and bumps
 -------------------------
 
-The supply pins of the slice are M9 straps, listed below from the LEF view of run 20 (build/views/shispare_la.lef).
+The supply pins of the slice are M9 straps, listed below from the LEF view of run 21 (build/views/shispare_la.lef).
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +117,9 @@ The supply pins of the slice are M9 straps, listed below from the LEF view of ru
 The grid is fed from bumps at a 50 um pitch for each rail with 16 um pads, VSS offset from VDD by half a pitch in x
 and y, and the array centred on the die. Every pad covers an M9 strap of its own net 6.25 um from its centre, east of
 the centre for VDD and west of it for VSS. Sign-off feeds each bump as points 2 um apart along that strap under the
-pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). Commit e240002 carries the
-same file as releases 1.0 and 1.1, and its 190 VDD and 126 VSS points all lie on the centre lines of the M9 straps of
-run 20's LEF view. make check-bumps of run 20 passed, with the file generated again from the floorplan equal to
-the committed one. The bump centres are listed below.
+pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). Its 190 VDD and 126 VSS points
+all lie on the centre lines of the M9 straps of run 21's LEF view. make check-bumps of run 21 passed, with the file
+generated again from the floorplan equal to the committed one. The bump centres are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -142,8 +142,8 @@ the committed one. The bump centres are listed below.
      - (235.648, 135.590)
 
 The two VDD bumps at y 110.590 nearest the keep-out reach only the part of their strap below it. The chip's bump map
-must keep these positions relative to the slice (specification, section 17.4), because the grid and its IR drop
-(section 6) were signed off with them.
+must keep these positions relative to the slice (specification, section 17.4), because sign-off checked the grid and
+its IR drop (section 6) with them.
 
 2.4 Four slices
 ---------------
@@ -184,9 +184,9 @@ has been checked at chip level, neither DRC across a shared edge nor IR drop wit
 ---------------
 
 The clock ports are listed below. The uncertainty is the allowance with which the slice was timed, and the jitter of
-each clock must fit inside it. The capacitance is that of the SS Liberty views of run 20, which lump the port net and
+each clock must fit inside it. The capacitance is that of the SS Liberty views of run 21, which lump the port net and
 the pins on it into one pin capacitance and give the same figure in mode_a, mode_b and scan_shift. The port buffer of
-clk_a and clk_b is read from the final netlist of run 20.
+clk_a and clk_b is read from the final netlist of run 21.
 
 .. list-table::
    :header-rows: 1
@@ -203,31 +203,31 @@ clk_a and clk_b is read from the final netlist of run 20.
      - PHY PLL A
      - 1.125 GHz (888.9 ps)
      - 27 / 8 ps
-     - BUFx2_ASAP7_75t_SL, 0.79 fF
+     - BUFx2_ASAP7_75t_SL, 0.78 fF
    * - clk_b
      - West
      - PHY PLL B
      - 750 MHz (1,333.3 ps)
      - 40 / 8 ps
-     - BUFx2_ASAP7_75t_SL, 0.83 fF
+     - BUFx2_ASAP7_75t_SL, 0.82 fF
    * - trace_clk
      - East
      - Capture fabric
      - 1.0 GHz
      - 30 / 8 ps
-     - 0.87 fF
+     - 0.86 fF
    * - apb_clk
      - South
      - Control fabric
      - 100 MHz
      - 100 / 8 ps
-     - 0.75 fF
+     - 0.72 fF
    * - scan_clk
      - South
      - Tester
      - 200 MHz, scan_shift only
      - 100 / 8 ps
-     - 1.36 fF
+     - 1.70 fF
 
 clk_a and clk_b are asynchronous to each other, and trace_clk and apb_clk are asynchronous to both and to each other.
 core_clk is formed inside the slice by the rate mux from clk_a in mode A and from clk_b in mode B. Both PLL clocks
@@ -238,7 +238,7 @@ changes its enable only on its own clock.
 -------------------
 
 Insertion delay is counted from the clock port to the register clock pins, with nominal cell delays and the extracted
-parasitics of the final database. The figures at SS are listed below from make clock-report of run 20. The limits are
+parasitics of the final database. The figures at SS are listed below from make clock-report of run 21. The limits are
 350 ps of insertion delay and 80 ps of skew on core_clk in both modes and on trace_clk.
 
 .. list-table::
@@ -256,59 +256,59 @@ parasitics of the final database. The figures at SS are listed below from make c
    * - clk_a
      - core_clk
      - mode_a
-     - 13,350
-     - 258.9
-     - 309.4
-     - 343.4
-     - 84.5
+     - 13,351
+     - 262.5
+     - 315.7
+     - 347.5
+     - 85.0
    * - clk_b
      - core_clk
      - mode_b
-     - 13,350
-     - 258.6
-     - 309.1
-     - 345.9
-     - 87.3
+     - 13,351
+     - 262.5
+     - 315.6
+     - 350.3
+     - 87.8
    * - clk_a
      - clk_a
      - mode_a
      - 13
-     - 67.5
-     - 69.1
-     - 70.0
-     - 2.5
+     - 67.4
+     - 68.0
+     - 69.5
+     - 2.1
    * - clk_b
      - clk_b
      - mode_a
      - 13
-     - 67.7
-     - 69.9
-     - 71.0
-     - 3.4
+     - 67.5
+     - 68.5
+     - 70.6
+     - 3.1
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 153.3
-     - 161.4
-     - 176.6
-     - 23.3
+     - 150.1
+     - 154.7
+     - 164.0
+     - 13.9
    * - apb_clk
      - apb_clk
      - mode_a
-     - 1,915
+     - 1,916
+     - 270.3
      - 291.6
-     - 312.4
-     - 391.6
-     - 100.0
+     - 330.4
+     - 60.1
    * - scan_clk
      - scan_clk
      - scan_shift
-     - 15,724
-     - 330.4
-     - 434.0
-     - 509.7
-     - 179.3
+     - 15,726
+     - 315.8
+     - 429.6
+     - 488.0
+     - 172.2
 
 The same report at FF is listed below.
 
@@ -327,62 +327,64 @@ The same report at FF is listed below.
    * - clk_a
      - core_clk
      - mode_a
-     - 13,350
-     - 180.7
-     - 215.7
-     - 241.0
-     - 60.3
+     - 13,351
+     - 182.4
+     - 221.0
+     - 247.5
+     - 65.1
    * - clk_b
      - core_clk
      - mode_b
-     - 13,350
-     - 180.4
-     - 215.3
-     - 242.7
-     - 62.3
+     - 13,351
+     - 182.2
+     - 220.8
+     - 247.2
+     - 65.1
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 89.5
-     - 98.7
-     - 108.9
-     - 19.4
+     - 87.6
+     - 92.3
+     - 95.5
+     - 7.9
    * - apb_clk
      - apb_clk
      - mode_a
-     - 1,915
-     - 182.6
-     - 202.8
-     - 285.2
-     - 102.6
+     - 1,916
+     - 168.6
+     - 187.0
+     - 226.2
+     - 57.6
    * - scan_clk
      - scan_clk
      - scan_shift
-     - 15,724
-     - 200.2
-     - 286.4
-     - 331.8
-     - 131.6
+     - 15,726
+     - 197.9
+     - 289.9
+     - 336.4
+     - 138.5
 
 The 13 registers on clk_a and on clk_b are the flops of that branch of the rate mux, with its power-on synchronizer
-and hold counter. At TT, core_clk reads 207.6 to 276.1 ps with 68.6 ps of skew in mode_a.
+and hold counter. At TT, core_clk reads 209.9 to 280.4 ps with 70.5 ps of skew in mode_a.
 
 The rate mux has a NAND3x2_ASAP7_75t_SL branch gate for each of clk_a, clk_b and scan_clk, with the clock on pin C,
 and a NAND3x2_ASAP7_75t_SL join of the three gate outputs (specification, section 12.3). The enable of each PLL branch
 drives pins A and B of its gate through a BUFx4f_ASAP7_75t_SL placed beside the gate. test_mode opens the scan_clk
 gate and holds both PLL gates off, so no test clock mux lies on either PLL branch, and clk_b passes the same two
-stages as clk_a. The rate mux output is reached 56.8 ps after the clk_a port at SS (56.5 ps after clk_b in mode_b),
-through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 136.5 ps
-after the clk_a port. The ten macro clock pins on core_clk are clocked at 301.4 to 322.8 ps at SS and are left out of
+stages as clk_a. The rate mux output is reached 56.3 ps after the clk_a port at SS (56.2 ps after clk_b in mode_b),
+through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 143.3 ps
+after the clk_a port. The ten macro clock pins on core_clk are clocked at 304.2 to 331.3 ps at SS and are left out of
 the skew figure.
 
-core_clk meets the insertion delay limit at SS and FF in both modes, and its skew is within 80 ps at FF. At SS the
-skew is 84.5 ps in mode_a and 87.3 ps in mode_b, and misses the limit, so make clock-report of run 20 fails (section
-9). The latest clock pin in both modes is the lockup latch scan_lockup_6_1 (DLLx1_ASAP7_75t_R) on a gated leaf of the
-down replay tracker's capture registers, which the report times on its falling edge less half a period. On their
-rising edges the core_clk registers read 258.9 to 335.9 ps with 77.0 ps of skew in mode_a at SS (make clock-stages on
-the same database). A chip clock tree must be balanced from these figures and not from the Liberty view (section 8).
+core_clk meets both limits at FF in both modes. At SS the skew is 85.0 ps in mode_a and 87.8 ps in mode_b, and in
+mode_b the latest clock pin is reached at 350.3 ps, 0.3 ps over the insertion limit, so make clock-report of run 21
+fails (section 9). The latest clock pin in both modes is the lockup latch scan_lockup_6_1 (DLLx1_ASAP7_75t_R) on a
+gated leaf of the down replay tracker's capture registers, which the report times on its falling edge less half a
+period. The earliest is u_up.u_tracker.u_channel.g_capture[3].captured[110], the only register on its gate copy. On
+their rising edges the core_clk registers read 262.5 to 341.0 ps with 78.5 ps of skew in both modes at SS (make
+clock-stages of run 21 on the same database). A chip clock tree must be balanced from these figures and not from the
+Liberty view (section 8).
 
 3.3 Rate mux duty cycle
 -----------------------
@@ -390,8 +392,8 @@ the same database). A chip clock tree must be balanced from these figures and no
 Every core_clk edge passes one rising and one falling transition in the rate mux, where the clk_a branch gate and the
 join are the same cell so that their rise-fall differences offset. No core_clk high or low phase at the rate mux
 output may be shorter than half a clk_a period (444.4 ps). The phases of steady mode A are listed below from make
-mode-switch on the RTL and make mode-switch-netlist on the final netlist of run 20, with delays and ideal 50% PLL
-clocks. The netlist simulations ran on a copy of run 20's final netlist and extraction.
+mode-switch on the RTL and make mode-switch-netlist on the final netlist of run 21, with delays and ideal 50% PLL
+clocks. The netlist simulations ran on a copy of run 21's final netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -406,22 +408,22 @@ clocks. The netlist simulations ran on a copy of run 20's final netlist and extr
      - 444.45
      - 0
    * - SS
-     - 444.69
-     - 444.21
-     - +0.24
+     - 444.59
+     - 444.31
+     - +0.14
    * - FF
-     - 444.57
-     - 444.33
-     - +0.12
+     - 444.53
+     - 444.37
+     - +0.08
 
-The low phase is 0.19 ps short of the limit at SS and 0.07 ps short at FF, in every cycle of steady mode A. Power-on
-and the two switches add no shorter phase at either corner, and every data check passes. In mode B the phases are
-669.67 and 663.63 ps at SS and 668.04 and 665.26 ps at FF, far above the limit. Run 19, without the enable buffers,
-read a high phase of 437.27 ps at SS, from the slow edges of its unbuffered enables (runs/19_release.rst, section 5).
+The low phase is 0.09 ps short of the limit at SS and 0.03 ps short at FF, in every cycle of steady mode A, so make
+mode-switch-netlist of run 21 fails at both corners. Power-on and the two switches add no shorter phase at either
+corner, and every data check passes. In mode B the phases are 669.58 and 663.72 ps at SS and 667.99 and 665.31 ps at
+FF, far above the limit.
 
 A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
 already missed with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
-pulse width check passed with 381.5 ps of slack in mode_a at SS in run 20.
+pulse width check passed with 379.6 ps of slack in mode_a at SS in run 21.
 
 3.4 Rate change
 ---------------
@@ -436,7 +438,7 @@ The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS
 #. Start the traffic at the new lane rate.
 
 During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch of
-run 20 on the RTL and by make mode-switch-netlist on the final netlist of run 20 are listed below.
+run 21 on the RTL and by make mode-switch-netlist on the final netlist of run 21 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +451,7 @@ run 20 on the RTL and by make mode-switch-netlist on the final netlist of run 20
    * - A to B
      - 61.0 ns
      - 3.41 ns
-     - 3.853 ns and 3.853 ns
+     - 3.853 ns and 3.409 ns
    * - B to A
      - 61.0 ns
      - 2.66 ns
@@ -476,7 +478,7 @@ reset pin is held low for at least 100 ns, at power-on and at any other time. Th
      - Port access at the end of the reset
    * - core_rst_n
      - West
-     - core_clk, trace_clk, apb_clk, and the power-on term in clk_a and clk_b
+     - core_clk, trace_clk, apb_clk
      - Lane beats are taken again within 4 core_clk cycles. A core-register access whose setup phase falls within
        3 apb_clk cycles may end with PSLVERR.
    * - trace_rst_n
@@ -485,15 +487,17 @@ reset pin is held low for at least 100 ns, at power-on and at any other time. Th
      - Trace valid stays low until the FIFO holds a record written after both sides left reset
    * - apb_rst_n
      - South
-     - apb_clk, core_clk, and the power-on term in clk_a and clk_b
+     - apb_clk, core_clk
      - An APB access that begins during the reset waits with apb_ready low and completes once the reset ends
 
 At power-on, core_rst_n and apb_rst_n are held low together for at least 100 ns with clk_a, clk_b and apb_clk running.
-This power-on term resets RATE to mode A and selects clk_a in both branches of the rate mux, and core_clk runs from
-clk_a while the core is reset. After the release each branch keeps the power-on selection for 63 of its own cycles (56
-ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation of run 20 holds all three pins
-low together for 149 ns with every clock running and releases them together, and no control output is unknown after
-that.
+The power-on term is one apb_clk register, set once apb_clk has sampled both resets asserted, 3 or 4 apb_clk edges
+after the pins fall. It resets RATE to mode A and selects clk_a in both branches of the rate mux, so core_clk runs
+from clk_a within 50 ns of the fall while the core is reset. Two resets that overlap by any amount take the power-on
+in RATE and both branches, or in none of them. After the release each branch keeps the clk_a selection for 63 of its
+own cycles (56 ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation (make
+four-state at commit ad30373) holds all three pins low together for 100 ns with every clock running and releases them
+together. core_clk first rises from a known 0 at 31.7 ns, and no control output is unknown after the release.
 
 A reset of one domain alone never stops or switches core_clk, and the rate survives it. Its effect at every port and
 crossing is given in the specification, section 13.3.
@@ -501,8 +505,8 @@ crossing is given in the specification, section 13.3.
 5. Port budgets
 ===============
 
-The port budgets as the slice was timed in run 20 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
-functional.sdc and scan_shift.sdc of commit e240002. Each external delay counts from the clock arrival at a
+The port budgets as the slice was timed in run 21 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
+functional.sdc and scan_shift.sdc of commit 25eb060. Each external delay counts from the clock arrival at a
 reference register, which is the register of the slice nearest the mean clock arrival of all registers on that clock.
 Every minimum delay is 0. Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The time left
 inside the slice is that of the specification, section 18.5.
@@ -548,7 +552,7 @@ inside the slice is that of the specification, section 18.5.
      - 2,760 ps
 
 The budgets assume that the chip delivers the clock edge to the register outside at the same time as the slice's
-reference register sees it. The mean register arrivals of run 20, read by sign-off with the extracted parasitics, are
+reference register sees it. The mean register arrivals of run 21, read by sign-off with the extracted parasitics, are
 listed below together with the port register farthest from the mean at SS. They are means over the port registers
 alone, so they differ from the means over every register in section 3.2.
 
@@ -564,40 +568,40 @@ alone, so they differ from the means over every register in section 3.2.
      - Farthest port register at SS
    * - core_clk
      - mode_a
-     - 299.6
-     - 240.4
-     - 209.8
-     - 14.8 ps from the mean
+     - 306.0
+     - 246.2
+     - 215.1
+     - 12.3 ps from the mean
    * - core_clk
      - mode_b
-     - 299.2
-     - 240.1
-     - 209.4
-     - 14.8 ps from the mean
+     - 305.9
+     - 246.0
+     - 214.9
+     - 12.3 ps from the mean
    * - trace_clk
      - mode_a, mode_b
-     - 156.7
-     - 117.3
-     - 96.2
-     - 7.5 ps from the mean
+     - 150.3
+     - 111.3
+     - 90.1
+     - 4.3 ps from the mean
    * - apb_clk
      - mode_a, mode_b
-     - 306.3
-     - 237.6
-     - 199.2
-     - 58.1 ps from the mean
+     - 285.4
+     - 219.5
+     - 183.3
+     - 28.8 ps from the mean
    * - scan_clk
      - scan_shift
-     - 422.6
-     - 329.1
-     - 279.5
-     - 78.0 ps from the mean
+     - 418.2
+     - 330.3
+     - 283.0
+     - 94.3 ps from the mean
 
-The boundary SDC views of run 20 (section 8) resolve every budget against the clock port. Each adds the clock arrival
+The boundary SDC views of run 21 (section 8) resolve every budget against the clock port. Each adds the clock arrival
 at the reference register to an input delay and takes it from an output delay, the late arrival for a maximum delay
 and the early arrival for a minimum delay, read with the extracted parasitics and the 5% derate. The arrivals so added
 are listed below from those files. They are the arrivals at one register with the derate, not the means above. The
-lane input delay of 356.0 ps in mode_a thus reads 680.9 ps (max) and 274.2 ps (min) against clk_a in
+lane input delay of 356.0 ps in mode_a thus reads 687.0 ps (max) and 281.0 ps (min) against clk_a in
 shispare_la_SS_mode_a.sdc.
 
 .. list-table::
@@ -613,41 +617,41 @@ shispare_la_SS_mode_a.sdc.
    * - core_clk
      - mode_a
      - clk_a
-     - 324.9 / 274.2
-     - 259.2 / 221.7
-     - 226.3 / 193.2
+     - 331.0 / 281.0
+     - 266.2 / 226.2
+     - 231.7 / 198.6
    * - core_clk
      - mode_b
      - clk_b
-     - 324.3 / 274.2
-     - 260.3 / 219.9
-     - 226.0 / 192.8
+     - 330.9 / 280.8
+     - 266.1 / 226.0
+     - 231.5 / 198.4
    * - trace_clk
      - mode_a, mode_b
      - trace_clk
-     - 169.5 / 143.9
-     - 126.7 / 107.9
-     - 103.7 / 88.7
+     - 162.4 / 138.2
+     - 120.1 / 102.6
+     - 96.9 / 83.4
    * - apb_clk
      - mode_a, mode_b
      - apb_clk
-     - 328.2 / 284.3
-     - 254.3 / 220.8
-     - 213.0 / 185.3
+     - 306.8 / 263.9
+     - 235.9 / 203.1
+     - 196.9 / 169.8
    * - scan_clk
      - scan_shift
      - scan_clk
-     - 442.9 / 380.8
-     - 343.8 / 297.0
-     - 292.3 / 252.0
+     - 437.9 / 375.7
+     - 345.1 / 297.0
+     - 294.8 / 255.2
 
-The port slack of run 20 is listed below. The sign-off figures are those of the sign-off report. The flat figures
+The port slack of run 21 is listed below. The sign-off figures are those of the sign-off report. The flat figures
 are those of the flow's final timing, which times the final database with its extracted parasitics (flow/timing.tcl,
 reports in build/flow/final_timing/reports) and lists the five worst paths of each clock group, or, where a port is
-not among them, those of the flat session of make check-views on the same database. The model figures come from an
-OpenSTA session that reads the SS Liberty view of the mode, its boundary SDC and the kit's INVBUF library, and
-nothing else. The worst setup path of the slice at SS in mode_a lies inside it (48.8 ps, in sign-off and in the flat
-timing), and the worst port path starts at trace_down_ready.
+not among them, those of the flat session of make check-views on the same database. The model figures come from the
+model session of make check-views, which reads the SS Liberty view of the mode, its boundary SDC and the kit's INVBUF
+library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (25.6 ps, in sign-off and
+in the flat timing), and the worst port path starts at trace_down_ready.
 
 .. list-table::
    :header-rows: 1
@@ -661,45 +665,45 @@ timing), and the worst port path starts at trace_down_ready.
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 61.6
-     - Sign-off in mode_b and flat timing in both modes, trace_down_ready to the u_down_fifo.prefetch_data[8]
-       prefetch register
+     - 65.0
+     - Sign-off in mode_b and flat timing in both modes, trace_down_ready to the trace_down_data[50] output
+       register
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 84.1
-     - SS model of release 1.2
+     - 79.2
+     - SS model of release 1.3
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 121.0
+     - 95.2
      - Flat session of make check-views
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 143.3
-     - SS model of release 1.2
+     - 115.8
+     - SS model of release 1.3
    * - trace_up_*, trace_down_* data and valid, out
      - Setup
      - mode_a, mode_b, SS
-     - 238.5
-     - Sign-off, at trace_down_data[56]
+     - 234.4
+     - Sign-off, at trace_down_data[50]
    * - trace_up_*, trace_down_* data and valid, out
      - Hold
      - mode_a, mode_b, FF
-     - 53.1
-     - Sign-off, at trace_up_data[35]
+     - 54.4
+     - Sign-off, at trace_up_data[28]
    * - up_lane_*, down_lane_*, in
      - Hold
      - mode_a, mode_b, FF
-     - 3.9
-     - Sign-off, up_lane_data[13] to its first register, u_up.u_destripe.lane_data_reg[13]
+     - 17.2
+     - Flat session of make check-views, at down_lane_data[110]
 
-The trace ready budget of 500 ps leaves 61.6 ps in run 20, on the path from trace_down_ready to the down FIFO's
-prefetch register. The model reads 22.6 ps more on trace_down_ready and 22.2 ps more on trace_up_ready, because its
-check arcs take no derate (section 8), so the flat and sign-off figures are the ones to budget with. The worst hold
-path of the slice is the lane input of the last row. With the minimum input delay of 0 it leaves 3.9 ps at FF, so lane
-data from the chip must not change before the clock edge reaches the reference register.
+The trace ready budget of 500 ps leaves 65.0 ps in run 21, on the path from trace_down_ready to the trace_down_data[50]
+output register. The model reads 14.3 ps more on trace_down_ready and 20.6 ps more on trace_up_ready, because its
+check arcs take no derate (section 8), so the flat and sign-off figures are the ones to budget with. The lane inputs
+leave 17.2 ps of hold slack at FF with the minimum input delay of 0, so lane data from the chip must not change before
+the clock edge reaches the reference register.
 
 The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
 maximum delay of 888.9 ps to their synchronizers, with no hold check. In mode_a and mode_b the constraints hold
@@ -712,8 +716,8 @@ outside scan_shift.
 The IR drop limit is a static drop of 2% per rail. The slice is one level fed directly from its bumps and takes the
 whole 2%, which at the SS supply of 0.63 V is 12.6 mV per rail (specification, section 17.5). Because the drops of the
 levels add, the drop of the package, the bumps and any chip grid above the bump points is not inside this budget. The
-drop measured by sign-off in run 20 is listed below. It is static, with the TT power of the workload run in mode_a
-(111.8 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
+drop measured by sign-off in run 21 is listed below. It is static, with the TT power of the workload run in mode_a
+(111.6 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
 
 .. list-table::
    :header-rows: 1
@@ -725,20 +729,20 @@ drop measured by sign-off in run 20 is listed below. It is static, with the TT p
      - Of 0.63 V
      - Worst point (um)
    * - VDD
-     - 11.58
-     - 1.655%
-     - 1.839%
-     - clkbuf_3_3_0_core_clk_leaf_62_net (BUFx16f_ASAP7_75t_SL), 0.81 um west of the keep-out, (201.582, 116.910)
+     - 11.88
+     - 1.697%
+     - 1.886%
+     - clkbuf_4_7__f_core_clk_leaf_61_net (BUFx16f_ASAP7_75t_SL), 1.62 um west of the keep-out, (200.772, 125.550)
    * - VSS
-     - 12.86
-     - 1.837%
-     - 2.042%
+     - 12.88
+     - 1.841%
+     - 2.045%
      - u_down_fifo.u_storage.u_ram, (252.904, 57.600)
 
-Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.86 mV,
-which is more than the 12.6 mV that the specification designs to at the SS supply (2.042% of 0.63 V) and leaves no
-share of the drop to the chip. The power of run 20's workload at TT is 111.8 mW a slice, 81.3 mW of it in the SRAM
-macros and 16.5 mW in the clock network. Both the power and the drop are estimates, because the macro power rests on
+Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.88 mV,
+which is more than the 12.6 mV that the specification designs to at the SS supply (2.045% of 0.63 V) and leaves no
+share of the drop to the chip. The power of run 21's workload at TT is 111.6 mW a slice, 81.3 mW of it in the SRAM
+macros and 16.4 mW in the clock network. Both the power and the drop are estimates, because the macro power rests on
 the macros' Liberty views and on the per-macro figures of the specification, section 17.5 (4 mW for each
 fakeram_256x128, 1.5 mW for each 128x64 macro), and because the activity comes from a simulation without cell delays,
 which leaves out glitch power.
@@ -781,7 +785,7 @@ and LVS treats them as black boxes. The chip must merge the macro layouts and ch
 ========
 
 make views builds the hand-off views into build/views from the final database and its extraction, and make signoff
-builds them as well. The views of release 1.2 are those of run 20, and they are listed below with CORNER one of SS, TT
+builds them as well. The views of release 1.3 are those of run 21, and they are listed below with CORNER one of SS, TT
 and FF and MODE one of mode_a, mode_b and scan_shift. README.txt in the same folder states how each view was written.
 
 .. list-table::
@@ -825,19 +829,20 @@ only that corner's libraries loaded, so that no model takes the clock-to-output 
 netlist are copies of the final database's, and the SPEF is its extraction. With the kit's cell Liberty and the SRAM
 Liberty at each corner, the netlist, the SPEF and the block SDC of a mode give the slice's timing as the flow reads
 it. A Liberty view is read with its boundary SDC and the kit's INVBUF library of the same corner, which holds the
-BUFx2_ASAP7_75t_R port driver. As in release 1.1, each Liberty view is written from the transition that each port's
-driver gives, and not from an ideal edge (runs/16_view_models.rst).
+BUFx2_ASAP7_75t_R port driver.
 
-make check-views compares every port's slack from each Liberty view with its boundary SDC, in an OpenSTA session that
-reads nothing else, against the flat slice with the design SDC and the same parasitics, and allows 5 ps beyond the
-difference that the way the model is built explains. It also checks that the LEF, the Liberty views and the netlist
-have the same ports and that the LEF pins equal those of the final database. make check-views of run 20 passes. The
-largest excess is 1.80 ps (scan_out[2], SS, scan_shift), and 1.42 ps in mode_a and mode_b (trace_down_data[45], SS).
-The check samples the five worst slacks of each kind, so it does not see the long APB input nets, on which the model's
-hold slack reads high. The check of the release commit also samples those nets and fails on them (section 9).
+make check-views compares the slack of every timed port from each Liberty view with its boundary SDC, in an OpenSTA
+session that reads nothing else, against the flat slice with the design SDC and the same parasitics, in each mode at
+SS and FF. It allows 5 ps beyond the difference that the way the model is built explains. It also checks that the
+LEF, the Liberty views and the netlist have the same ports and that the LEF pins equal those of the final database,
+and these checks pass. make check-views of run 21 fails with 188 mismatches, all on the APB ports and on the trace
+ports of the down direction. The model's slack lies up to 19.46 ps outside its expected range (apb_rdata[17], setup
+at FF) and up to 16.98 ps on the APB inputs (apb_addr[7], hold at SS). These port nets are long, because global
+placement draws their port buffers towards the loads and away from the pins, and the model lumps that wire into the
+pin (section 9).
 
-In the Liberty views of run 20 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
-against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 59.7 ps to 333.1
+In the Liberty views of run 21 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
+against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 59.7 ps to 338.1
 ps for a rising edge at SS. scan_in and scan_en carry arcs only in the scan_shift views, and there the functional
 inputs carry none, because every scan flop loads SI during a shift. scan_out carries clock-to-output arcs in the
 mode_a and mode_b views as well, against clk_a and clk_b, because every chain ends on a core_clk register. The
@@ -846,9 +851,9 @@ no cell of the slice reads them.
 
 The models carry nominal delays, and the boundary SDC applies the 5% derate again, which covers the clock-to-output
 arcs. The setup and hold arcs take no derate, so they leave out 5% of the slice's own data delay and capture clock
-insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 22.2 to 22.6 ps
+insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 14.3 to 20.6 ps
 more setup slack than the flat timing (section 5). Each port net is held as one lumped pin capacitance, so on a long,
-resistive port net the model's hold slack reads high (section 9). A clock-to-output arc holds the latest arrival only,
+resistive port net the model's slack reads high (section 9). A clock-to-output arc holds the latest arrival only,
 so output hold read from a model is optimistic by the early-late spread of the path. The reset ports keep a maximum
 delay that ignores clock latency, so their slack read from a model is optimistic by the capture clock insertion delay.
 The models also list VDD and VSS as plain input pins. Figures read from a model are therefore estimates. The chip's
@@ -858,7 +863,7 @@ figures of section 3.2.
 9. Open items
 =============
 
-The items still open at release 1.2 (run 20) are listed below, each with the run that measured it. The targets among
+The items still open at release 1.3 (run 21) are listed below, each with the run that measured it. The targets among
 them stand in signoff/pending.
 
 .. list-table::
@@ -868,37 +873,39 @@ them stand in signoff/pending.
    * - Item
      - Measured
      - Target
-   * - core_clk skew at SS
-     - Run 20, extracted: 84.5 ps in mode_a and 87.3 ps in mode_b, with the latest clock pin on the lockup latch
-       scan_lockup_6_1 timed on its falling edge. Over the rising edges of the registers it is 77.0 ps in mode_a.
-       The insertion delay is within its limit (343.4 and 345.9 ps), and FF passes with 60.3 and 62.3 ps of skew.
-     - 80 ps
+   * - core_clk skew and insertion delay at SS
+     - Run 21, make clock-report: 85.0 ps of skew in mode_a and 87.8 ps in mode_b, with the latest clock pin on the
+       lockup latch scan_lockup_6_1 timed on its falling edge. In mode_b that pin is reached at 350.3 ps, 0.3 ps over
+       the insertion limit (347.5 ps in mode_a). Over the rising edges of the registers the skew is 78.5 ps in both
+       modes (make clock-stages). FF passes with 247.5 and 247.2 ps and 65.1 ps of skew. Moving the late lockup
+       latches to earlier leaves, or giving every single-register gate copy a cluster buffer, needs a new run.
+     - 80 ps of skew, 350 ps of insertion delay
    * - core_clk phases at the rate mux output, final netlist
-     - Run 20: low phase 444.21 ps at SS and 444.33 ps at FF in steady mode A, in every cycle, with no data error.
-       Power-on and the switches add no shorter phase. The cell sweep on run 20's extraction finds one choice of 972
-       within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a NAND3x2_ASAP7_75t_R gate ahead of the
-       NAND3x2_ASAP7_75t_SL join (-0.016 and -0.011 ps). The gate is an RTL cell, so that choice needs an RTL change
-       and a new run.
+     - Run 21, make mode-switch-netlist: low phase 444.31 ps at SS and 444.37 ps at FF in steady mode A, in every
+       cycle, with no data error. Power-on and the switches add no shorter phase. A cell sweep on run 20's extraction
+       found one choice within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a NAND3x2_ASAP7_75t_R gate
+       ahead of the NAND3x2_ASAP7_75t_SL join. The gate is an RTL cell, so that choice needs an RTL change and a new
+       run.
      - 444.4 ps
-   * - Model hold slack on long input port nets
-     - Run 20: make check-views passes. It samples the five worst slacks of each kind, and apb_sel and apb_addr, whose
-       port nets are the longest, are not among them. The check of the release commit a5c4bca also samples the five
-       inputs with the longest port nets, and on run 20's mode_a view at SS it reads the model's hold slack of apb_sel
-       20.91 ps, and that of four apb_addr bits 13.4 to 15.5 ps, beyond the difference that the model explains. Run
-       19's check failed on apb_write by 7.82 ps. Global placement pulls every port buffer but those of clk_a and
-       clk_b towards its loads, up to 152 um from its pin in run 19, whose placement run 20 repeats, and the model
-       lumps that wire into the pin. Placing the port buffers beside their pins needs a new run and is not in this
-       release.
+   * - View models on long port nets
+     - Run 21: make check-views compares every timed port and fails with 188 mismatches. The model's slack lies up to
+       19.46 ps outside its expected range (apb_rdata[17], setup at FF) and up to 16.98 ps on the APB inputs
+       (apb_addr[7], hold at SS). Global placement draws the port buffers of the APB ports and of the down trace
+       ports towards their loads, and the model lumps that wire into the pin. Placing every port buffer beside its
+       pin needs a new run.
      - Within 5 ps of the difference that the model explains
+   * - Equivalence proof of the CRC verdict registers
+     - Run 21: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
+       u_up.u_crc.verdict_pass undecided and proves the other 19,056 of 19,058 registers. It stands in signoff/pending
+       as a fault of the tool. make check-cones finds both cones of the final netlist equal to those after synthesis
+       (1,557 and 1,550 logic cells, no difference).
+     - Every register proved
    * - IR drop share
-     - Run 20: 12.86 mV on VSS, 1.837% of 0.7 V and 2.042% of 0.63 V. The grid is designed to 12.6 mV.
+     - Run 21: 12.88 mV on VSS, 1.841% of 0.7 V and 2.045% of 0.63 V. The grid is designed to 12.6 mV.
      - The chip's share of the drop above the bumps
-   * - Mutant 110 (reset of the extractor's s3_valid)
-     - Run 20: survives the testbench, because its effect is masked unless the synchronized core reset lasts one
-       cycle, which the 100 ns minimum reset rules out
-     - Listed survivor
    * - DRC
-     - Run 20: the sign-off deck ran on 101 of the die's 504 windows, in one sign-off run
+     - Run 21: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
+       blocks break too
      - Every window
    * - Scan capture
      - Only scan shift is timed. Capture with test_mode at 1 and scan_en at 0 has no timing mode of its own.
@@ -908,8 +915,8 @@ them stand in signoff/pending.
 =============
 
 The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order). The
-tables were generated again from the final database of run 20 and came out identical to those below, and every pin
-centre in them equals that of the LEF view of run 20. The groups and their order are those of the specification,
+tables were generated again from the final database of run 21 and came out identical to those below, and every pin
+centre in them equals that of the LEF view of run 21. The groups and their order are those of the specification,
 section 17.3, spread over the fixed outline. The tables are not edited by hand.
 
 .. include:: pin_order.rst

@@ -185,3 +185,13 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 65,965 standard cells
+   * - 21
+     - make final views timing-final at 25eb060 (RTL mends of 419b10d, power-on register fixed beside the rate mux),
+       then make signoff at f6da223 and the sign-off command at 5ce582b on the same build: release 1.3
+       (runs/21_release.rst)
+     - 25.6
+     - 0
+     - 10.5
+     - 0
+     - 0
+     - 66,086 standard cells

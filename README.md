@@ -7,100 +7,111 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 20, release 1.2: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/20_routed.png)
+![Routed layout of run 21, release 1.3: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/21_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the plan review with every later finding is in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the pin orders, are in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit a5c4bca. Its design and flow are those of commit e240002; the commits between them change
-documents, records, the sampling of the view check and signoff/pending, and the commits after a5c4bca change
-documents, records and the own rows of signoff/pending only. Its figures come from run 20
-([runs/20_release.rst](runs/20_release.rst)): `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of e240002
-with an empty build folder built everything to GDS and the hand-off views and ran the sign-off command and the own
-checks. That sign-off run passed every check of the design and ended in SIGNOFF FAIL only because six rows of the
-pending list, for slew misses of run 19, had nothing left under them. a5c4bca removes those rows, and the sign-off
-command run again at a5c4bca on the same build folder, in which no flow stage had changed, ended in **SIGNOFF PASS**
-(28 groups). Three own checks fail: make clock-report on core_clk skew at SS, make mode-switch-netlist on the low
-phase by 0.19 ps, and check-views-fault, whose planted error falls outside the ports that the view check samples.
-CI passed at e240002 in 2,256 s and at a5c4bca in 2,462 s.
+Release 1.3 is commit 5ce582b. Its design and flow are those of commit 25eb060; the commits between them change the
+testbench, the own check benches, documents and signoff/pending, and the commits after 5ce582b change the view check's
+make targets, documents, records and the own rows of signoff/pending only. Its figures come from run 21
+([runs/21_release.rst](runs/21_release.rst)): `make final views timing-final` at 25eb060 built everything to GDS and
+the hand-off views, and `make signoff SIGNOFF_FLAGS=--record` at f6da223 on the same build ran the sign-off command
+and the own checks. That sign-off run passed every group but the equivalence proof, which left the next states of
+the two CRC verdict registers undecided, and ended in SIGNOFF FAIL. 5ce582b lists that item as a 'tool:' row of
+signoff/pending, and the sign-off command run again at 5ce582b on the same build folder ended in **SIGNOFF OPEN**
+(27 groups passed; open: equiv). Release 1.3 is therefore not signed off, and the tool row is the only open group.
+Two own checks fail: make clock-report (core_clk skew at SS, and mode_b insertion 0.3 ps over) and make check-views
+(188 mismatches on long port nets). check-views-fault failed under make signoff only because it then required a
+passing check-views; at 21669d1 it runs on the sessions' results and passes. CI passed at b8e58c3 in 910 s.
 
-Release 1.2 changes the core_clk structure and the repairs around it, to take off the insertion delay and skew that
-release 1.1 missed. The rate mux has NAND3 gates for clk_a, clk_b and scan_clk, each enable driven by a BUFx4f SLVT,
-and a NAND3 join, so mode_b no longer passes a test clock mux. The upper tree buffers stand half of the way from
-their loads towards their drivers, and the tree builder's root buffer below each leaf is merged into the leaf cell
-(specification 12.3 and 18.3, runs/18_clock_structure.rst). Every scan chain ends on a fixed core_clk register, so
-the crossing list no longer follows the layout. The tree's leaf passes split leaves that carry the builder's dummy
-loads, and the threshold rounds after routing swap the driver of any pin over 310 ps to a faster threshold.
+Release 1.3 mends four faults of release 1.2's RTL (specification 17.1.1, review findings 39 to 42):
+
+- A link CRC error in the flit after the first pass of a search walked a correctly aligned tap round the boundary
+  (8 CRC failures, a tap loss and a credit suspension for one error on the wire). While searching, a failure directly
+  after a pass now keeps the boundary (specification 3.2).
+- A credit overrun or over-return could be raised in the one cycle between the fall of tap fail pending and the
+  suspension at a tap loss. The events now stay off in that cycle (specification 7).
+- An alignment loss never got an event record, because the CRC failure of the same verdict took the cycle. Its record
+  is now formed one cycle later (specification 8, interface 4.3).
+- Core and APB resets that overlapped by a few ns in mode B switched core_clk to clk_a and back while RATE stayed 1.
+  The power-on term is now one apb_clk register that resets RATE and feeds both rate mux branches (specification 13.2).
+  The flow fixes that register beside the rate mux, so that the mux flops stay at the west edge.
+
+Each mend has a testbench run that fails on release 1.2's RTL and passes now (search_error, credit_gap,
+align_record, and the overlapped_resets case of resets), and the documents give seven behaviours at the ports that a
+reader could not find before (the event-record delays of interface 4.3 among them).
 
 What is closed:
 
 - Setup and hold in mode_a, mode_b and scan_shift at SS, TT and FF on one routed database, with 5% OCV: worst setup
-  +48.8 ps (mode_a, SS), worst hold +3.9 ps (FF), as listed in the table below.
-- core_clk insertion delay at SS and FF in both modes on the extraction: at most 343.4 ps in mode_a and 345.9 ps in
-  mode_b at SS (limit 350 ps; release 1.1: 403.2 and 430.2 ps), and skew at FF.
-- Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew (32.5 ps at worst, limit 60 ps), data slew
-  (296.9 ps at FF, 292.6 ps at SS, limit 320 ps), SLVT share, crossings, the benches, coverage and mutants, as the
-  sign-off command judges them. Its equivalence proof now decides all 15,735 registers, so the tool row of release 1.1
-  is closed.
+  +25.6 ps (mode_a, SS), worst hold +10.5 ps (FF), as listed in the table below.
+- Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew (33.4 ps at worst, limit 60 ps), data slew
+  (307.8 ps at SS, limit 320 ps), SLVT share, crossings (13 of 13, the power-on register included), the benches (12
+  runs), coverage (726 of 726 lines, 249 of 249 branches) and mutants (30 of 30, 20 of 20), as the sign-off command
+  judges them.
 
 What is open, each with its figure and cause in signoff/pending:
 
-- core_clk skew at SS on the extraction: 84.5 ps in mode_a and 87.3 ps in mode_b (limit 80 ps). The flops alone read
-  77.0 ps. The latest pin is a scan lockup latch, which acts on the falling edge, and the tree's falling edges arrive
-  later than its rising ones; the earliest is the one register of a gate copy that drives it without a cluster buffer
-  (review finding 34).
-- The core_clk phase at the rate mux output. On run 20's final netlist the steady low phase in mode A is 444.21 ps at
-  SS and 444.33 ps at FF against 444.4 ps, with no data error and no shorter phase at the switches (release 1.1:
-  443.21 ps). A sweep of port buffer and NAND3 cells on the extraction finds one choice within 0.04 ps at both
-  corners, which needs an RTL change and a new run (runs/20_release.rst).
-- The hand-off Liberty views are optimistic on the APB inputs. On run 19's views the view check, with the sampling of
-  commit 3ec7db4, finds the model's hold slack up to 16.29 ps above what the derates explain at SS, because global
-  placement leaves those port buffers up to 152 um from their pins and the model lumps that wire. Run 20 has the
-  same placement. Its make check-views (the sampling of e240002) passes without sampling an APB input, and its fault
-  target fails, since the 10 ps error it plants on scan_out[7] falls on a port that the check does not sample. The
-  stricter sampling, run on run 20's views in mode_a at SS alone, finds apb_sel 20.91 ps outside. Placing every port buffer beside its pin needs a new run; the
-  change is on branch port-buffers, judged at placement only.
+- The sign-off equivalence proof leaves the next states of the two CRC verdict registers undecided on run 21's
+  netlist (ABC at 50,000 conflicts), as on run 15's; it decided them on runs 19 and 20. This is a 'tool:' row of
+  signoff/pending, and make check-cones, which compares both cones of the final netlist with those after synthesis,
+  stands in and passes.
+- core_clk skew at SS on the extraction: 85.0 ps in mode_a and 87.8 ps in mode_b (limit 80 ps), and in mode_b the
+  latest pin reads 350.3 ps, 0.3 ps over the 350 ps insertion limit. The latest pin is the scan lockup latch
+  scan_lockup_6_1 on its falling edge, and the earliest the one register of a gate copy (review finding 34). The
+  registers alone, on the rising edge, read 262.5 to 341.0 ps with 78.5 ps of skew.
+- The core_clk phase at the rate mux output. On run 21's final netlist the steady low phase in mode A is 444.31 ps at
+  SS and 444.37 ps at FF against 444.4 ps, so make mode-switch-netlist fails by 0.09 and 0.03 ps, with no data error
+  and no shorter phase at the switches (release 1.2: 444.21 and 444.33 ps). The sweep of port buffer and NAND3 cells
+  on run 20's extraction found one choice within 0.04 ps at both corners, which needs an RTL change and a new run.
+- The hand-off Liberty views are optimistic on long port nets. The view check now compares every timed port and
+  fails on run 21's views with 188 mismatches, up to 19.46 ps outside the expected range (apb_rdata[17], setup at FF)
+  and 16.98 ps on the APB inputs (hold at SS), because global placement leaves those port buffers far from their pins
+  and the model lumps that wire. Its fault target passes: the check catches the moved LEF pin and the scan_out[7]
+  arcs made 10 ps early. Placing every port buffer beside its pin needs a new run (branch port-buffers, judged at
+  placement only).
 - Static IR drop on VSS is 12.9 mV, 1.84% of 0.7 V, which the sign-off command passes, but 0.3 mV over the 12.6 mV
   (2% of the SS supply of 0.63 V) that the specification designs the grid to.
-- Mutant 110 survives the bench, as before; signoff/pending gives the reason.
 - The DRC deck of the sign-off command draws 101 of the die's 504 windows in one run, and 203 windows with layout
   were never drawn over six seeds on run 15's layout (runs/15_drc_windows.txt).
 
 The RTL is frozen at commit b9c5c8f, with the later changes listed in the specification (17.1.1). The outline is
 fixed from the frozen netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um
 (46,440 um2), core 266.98 x 166.86 um, with the keep-out at the north-east corner. runs/runs.rst lists every run.
-Release 1.1 (commit 0ae77dd, run 17 on run 15's database) and release 1.0 (commit a3eda07, run 15) are described in
-their run records.
+Release 1.2 (commit a5c4bca, run 20), release 1.1 (commit 0ae77dd, run 17 on run 15's database) and release 1.0
+(commit a3eda07, run 15) are described in their run records.
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured results of run 20, the release 1.2 run.
+The targets of the specification are listed below against the measured results of run 21, the release 1.3 run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 20 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +48.8 ps mode_a, +61.6 ps mode_b, +2,005.1 ps scan_shift | 20 |
-| Hold, every mode at SS and FF | slack >= 0 | +3.9 ps at FF in mode_a and mode_b, +9.0 ps in scan_shift, +30.4 ps at SS | 20 |
-| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +240.9 / hold +134.4 ps at SS, +322.0 / +68.0 ps at FF; gate B +454.0 / +130.3 ps at SS, +533.2 / +66.3 ps at FF; equal in mode_a and mode_b | 20 |
-| core_clk insertion delay at SS, extracted | <= 350 ps | 258.9 to 343.4 ps (mode_a), 258.6 to 345.9 ps (mode_b); FF 241.0 and 242.7 ps | 20 |
-| core_clk skew at SS, extracted | <= 80 ps | 84.5 ps (mode_a), 87.3 ps (mode_b), a lockup latch latest; flops alone 77.0 ps; FF 60.3 and 62.3 ps | 20 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 153.3 to 176.6 ps, 23.3 ps | 20 |
-| Clock pin slew at TT | <= 60 ps | 32.5 ps worst of 15,750 clock pins | 20 |
-| Data slew | <= 320 ps | 296.9 ps worst (FF), 292.6 ps at SS | 20 |
-| SLVT share | <= 28% of cells | 4.1% of 65,965 | 20 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 53.9% (58.9% at the final database) | 20 |
-| Static IR drop | <= 2% per rail | VSS 1.84%, VDD 1.66% of 0.7 V (VSS 12.9 mV, specification's grid figure 12.6 mV) | 20 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 20 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 20 |
-| Cells | about 48,000 placed (ceiling 96,000) | 50,020 at synthesis; 65,965 standard cells as placed without fill and taps (11,548 um2) and 12 macros | 20 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.69/444.21 ps at SS and 444.57/444.33 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns | 20 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 19 of 20 | 20 |
-| Coverage | 90% of lines and branches | 720 of 720 lines, 247 of 247 branches | 20 |
-| Power at the workload | recorded | 111.8 mW at TT (clock network 16.5 mW, macros 81.3 mW from Liberty and the per-macro figures) | 20 |
+| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 21 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +25.6 ps mode_a, +65.0 ps mode_b, +1,980.2 ps scan_shift | 21 |
+| Hold, every mode at SS and FF | slack >= 0 | +10.5 ps at FF in every mode, +26.4 ps at SS | 21 |
+| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +239.0 / hold +132.5 ps at SS, +320.5 / +67.8 ps at FF; gate B +452.4 / +132.8 ps at SS, +530.6 / +67.7 ps at FF; equal in mode_a and mode_b | 21 |
+| core_clk insertion delay at SS, extracted | <= 350 ps | 262.5 to 347.5 ps (mode_a), 262.5 to 350.3 ps (mode_b), a lockup latch latest; FF 247.5 and 247.2 ps | 21 |
+| core_clk skew at SS, extracted | <= 80 ps | 85.0 ps (mode_a), 87.8 ps (mode_b); registers alone on the rising edge 78.5 ps; FF 65.1 ps in both modes | 21 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 150.1 to 164.0 ps, 13.9 ps | 21 |
+| Clock pin slew at TT | <= 60 ps | 33.4 ps worst of 15,752 clock pins | 21 |
+| Data slew | <= 320 ps | 307.8 ps worst (SS), 294.9 ps at FF | 21 |
+| SLVT share | <= 28% of cells | 4.1% of 66,086 | 21 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.95% (59.0% at the final database) | 21 |
+| Static IR drop | <= 2% per rail | VSS 1.84%, VDD 1.70% of 0.7 V (VSS 12.9 mV, specification's grid figure 12.6 mV) | 21 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 21 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 21 |
+| Equivalence of the final netlist | every register proved | 19,056 of 19,058 next states proved; the two CRC verdict cones undecided by the tool, equal by make check-cones | 21 |
+| Cells | about 48,000 placed (ceiling 96,000) | 50,150 at synthesis; 66,086 standard cells as placed without fill and taps (11,556 um2) and 12 macros | 21 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.59/444.31 ps at SS and 444.53/444.37 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns at SS | 21 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 21 |
+| Coverage | 90% of lines and branches | 726 of 726 lines, 249 of 249 branches | 21 |
+| Power at the workload | recorded | 111.6 mW at TT (clock network 16.4 mW, macros 81.3 mW from Liberty and the per-macro figures) | 21 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
@@ -115,13 +126,13 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command that CI runs: sign-off's lock, design, bench and mutants checks, the flow through placement with its constraint checks in every mode, `signoff run --early` on the placed database, and the floorplan check with its fault target |
-| `make bench` | The nine testbench runs on the RTL with Verilator |
+| `make bench` | The twelve testbench runs on the RTL with Verilator |
 | `make model` | The two Murphi models (outside CI) |
 | `make place` | Synthesis, scan replacement, floorplan, placement |
 | `make final` | Clock tree, repair, routing, fill, net renaming, the threshold-swap ECO rounds (VT_ECO_MODES, default mode_a then scan_shift), final database, parasitics and GDS |
 | `make final ECO_MODES="mode_a"` | The same with a routing ECO round per listed mode before the threshold rounds (default: none) |
 | `make views` | Hand-off views under build/views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, standalone SDC |
-| `make check-views`, `make check-views-fault` | The check that the views agree with each other and with the final database |
+| `make check-views`, `make check-views-fault` | The check that the views agree with each other and with the final database, on every timed port |
 | `make check-cones`, `make check-cones-fault` | The next-state cones of the CRC verdict registers, final netlist against synthesis |
 | `make reset-release`, `make reset-release-fault` | The reset release testbench behind the reset-pin exception |
 | `make pin-order` | Writes doc/pin_order.rst from the final database |
@@ -131,7 +142,7 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make mode-switch-credit` | The mode-switch bench with 30% credit pressure on RTL |
 | `make rate-mux-sweep` | The core_clk distortion at the rate mux for other cells at its port buffer and NAND3 stages, on the final database (a probe for the record) |
 | `make clock-stages` | The core_clk stages from the port to the latest register and the nets from the rate mux to the top buffers, with their layers, widths and extracted R and C, on the final database (a probe for the record) |
-| `make mode-switch-netlist` | The mode-switch bench on the final netlist with SS and FF delays (about two hours a corner) |
+| `make mode-switch-netlist` | The mode-switch bench on the final netlist with SS and FF delays (about an hour a corner on the machine of run 21) |
 
 CI runs `bash .ci/run`, which checks for the tools, links build/ to an empty scratch folder and runs `make ci`.
 
