@@ -26,7 +26,8 @@ west edge the flops stay beside the mux, and the tree stage reads 280.6 to 360.0
 359.5 ps in mode_b). A rebuild of release 1.2 (8c69c7b) to the tree stage on the same machine gave run 20's figures
 exactly (279.5 to 361.3 ps, 81.8 ps), so the machine is not the cause.
 
-CI (bash .ci/run in a fresh clone with an empty HOME) passed at b8e58c3 in 910 s, beside run 21 on the machine.
+CI (bash .ci/run in a fresh clone with an empty HOME) passed at b8e58c3 in 910 s, beside run 21 on the machine, and at
+b815636, with the records of this run, in 838 s.
 
 2. Flow up to detailed route
 ============================
