@@ -27,7 +27,8 @@ signoff/pending, and the sign-off command run again at 5ce582b on the same build
 (27 groups passed; open: equiv). Release 1.3 is therefore not signed off, and the tool row is the only open group.
 Two own checks fail: make clock-report (core_clk skew at SS, and mode_b insertion 0.3 ps over) and make check-views
 (188 mismatches on long port nets). check-views-fault failed under make signoff only because it then required a
-passing check-views; at 21669d1 it runs on the sessions' results and passes. CI passed at b8e58c3 in 910 s and at b815636 in 838 s.
+passing check-views; at 21669d1 it runs on the sessions' results and passes. CI passed at b8e58c3 in 910 s and at
+b815636 in 838 s.
 
 Release 1.3 mends four faults of release 1.2's RTL (specification 17.1.1, review findings 39 to 42):
 
