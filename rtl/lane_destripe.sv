@@ -58,13 +58,13 @@ module lane_destripe (
 
   // While locked, streak counts failures in a row, so the third is streak == 2
   // on a failing verdict. While searching, streak is 0 with no pass to count,
-  // 1 after a pass, and 2 after a failure that directly followed a pass. That
-  // failure keeps the boundary, because a CRC pass on a wrong boundary is
-  // practically impossible, so a link error after a pass costs one flit; the
-  // next failure in a row slips.
+  // 1 after a pass, and 2 or 3 after one or two failures in a row that
+  // followed a pass. A CRC pass on a wrong boundary is practically
+  // impossible, so after a pass the search rides through two failures in a
+  // row, as lock does, and a link error burst costs only its flits.
   assign failure          = verdict_valid && !verdict_pass;
   assign align_loss_event = failure && locked && streak[1];
-  assign slip             = failure && (locked ? streak[1] : !streak[0]);
+  assign slip             = failure && (locked ? streak[1] : streak[1] == streak[0]);
 
   // A slip decided in this cycle removes the beat presented in this cycle. With
   // no beat present it waits for the next one.
@@ -97,8 +97,11 @@ module lane_destripe (
       streak <= '0;
     end else if (verdict_valid) begin
       if (!locked) begin
-        locked <= verdict_pass && streak[0];
-        streak <= {!verdict_pass && streak[0], verdict_pass && !streak[0]};
+        locked <= verdict_pass && streak == 2'd1;
+        if (verdict_pass)
+          streak <= streak == 2'd1 ? 2'd0 : 2'd1;
+        else
+          streak <= streak == 2'd0 || streak == 2'd3 ? 2'd0 : streak + 2'd1;
       end else if (verdict_pass) begin
         streak <= '0;
       end else begin

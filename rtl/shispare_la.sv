@@ -154,15 +154,21 @@ module shispare_la #(
   // term that the rate mux synchronizes into clk_a and clk_b, so two resets
   // that overlap by any amount take the power-on in both places or in
   // neither. The rate register survives a reset of one domain alone.
+  // The term ends one apb_clk cycle after apb_rst, so apb_slave is held in
+  // reset until it ends, to avoid a RATE write that completes and is lost.
+  logic apb_slave_rst;
+
   always_ff @(posedge apb_clock) begin
     power_on_rst <= apb_rst & core_rst_apb;
   end
+
+  assign apb_slave_rst = apb_rst | power_on_rst;
 
   apb_slave #(
     .FILTER_ENTRIES (FILTER_ENTRIES)
   ) u_apb (
     .clk            (apb_clock),
-    .rst            (apb_rst),
+    .rst            (apb_slave_rst),
     .power_on_rst   (power_on_rst),
     .core_in_reset  (core_rst_apb),
     .paddr          (apb_addr),
