@@ -962,6 +962,116 @@ foreach mux {u_trace_clock_mux u_apb_clock_mux} {
 }
 
 # ------------------------------------------------------------------------------
+# Lone registers behind gates
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves a gate output with one register unbuffered, so that
+# register lands a stage early. In run 21 two such registers read 262.5 and
+# 268.5 ps at SS, against 283.3 ps for the next earliest. Each gets a buffer
+# of its own beside it.
+set lone_master [[ord::get_db] findMaster $::env(LONE_SINK_CELL)]
+set lone 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set sink [lindex $loads 0]
+  if {[[$sink getMTerm] getName] ne "CLK" || [string match BUF* [[[$sink getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $lone_master lone_sink_$lone]
+  set output [odb::dbNet_create $block lone_sink_$lone]
+  $output setSigType CLOCK
+  lassign [center_of [$sink getInst]] x y
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $sink disconnect
+  $sink connect $output
+  note "lone register [[$sink getInst] getName] behind [$inst getName] gets lone_sink_$lone"
+  incr lone
+}
+note "$lone lone registers behind gates buffered"
+
+# ------------------------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------------------------
+
+# A scan lockup latch takes the clock of the flop ahead of it in the chain and
+# acts on the falling edge, which reaches it about 20 ps after the rising
+# edge at SS. In run 21 two latches on one gated leaf read 347.5 ps, 6.5 ps
+# after the latest flop. A latch passes shift data alone, and in shift every
+# gate is open, so each latch moves to the leaf within LATCH_REACH_UM that
+# brings its falling edge nearest the ungated mean, where that is nearer than
+# its own. Leaves are judged by their flops near the latch.
+detailed_placement
+estimate_parasitics -placement
+set target [mean_arrival $plain]
+set flop_nets [dict create]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [center_of $inst] x y
+  dict lappend flop_nets [[[$inst findITerm CLK] getNet] getName] [list [get_full_name $pin] $x $y]
+}
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+set moved_latches 0
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set latch [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![string match DLL* [[$latch getMaster] getName]]} {
+    continue
+  }
+  set falling [expr {[get_property $pin arrival_max_fall] - $half_period}]
+  set offset  [expr {$falling - [get_property $pin arrival_max_rise]}]
+  set iterm [$latch findITerm CLK]
+  set from [[$iterm getNet] getName]
+  lassign [center_of $latch] latch_x latch_y
+  set best $from
+  set best_error [expr {abs($falling - $target)}]
+  dict for {net_name points} $flop_nets {
+    set near {}
+    foreach point $points {
+      lassign $point name x y
+      if {abs($x - $latch_x) + abs($y - $latch_y) <= $::env(LATCH_REACH_UM)} {
+        lappend near $name
+      }
+    }
+    if {![llength $near]} {
+      continue
+    }
+    set error [expr {abs([mean_arrival $near] + $offset - $target)}]
+    if {$error < $best_error} {
+      set best $net_name
+      set best_error $error
+    }
+  }
+  if {$best ne $from} {
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    incr moved_latches
+  }
+  note [format "lockup latch %s at %.1f ps (falling edge %.1f ps after rising) on %s, now %.1f ps from the ungated mean" \
+    [$latch getName] $falling $offset $best $best_error]
+}
+note "$moved_latches lockup latches moved"
+
+# ------------------------------------------------------------------------------
 # Slow clock pins
 # ------------------------------------------------------------------------------
 
