@@ -348,7 +348,9 @@ The event record is listed below. Values 2'b10 and 2'b11 of bits [63:62] are not
    * - [61:58]
      - Event code
    * - [57:50]
-     - The direction's expected sequence number, as held by its tracker in the cycle in which the record is formed
+     - The direction's expected sequence number, as held by its tracker in the cycle in which the record is formed.
+       The expected number changes 5 core cycles after the lane cycle in which beat 7 of the flit whose decision
+       changes it is at the lane pins.
    * - [49:0]
      - Zero
 
@@ -665,7 +667,8 @@ The fields of the core-domain registers are listed below.
      - Writing 1 reloads the up or down credit checker, once, before the access completes
    * - UP_SEQ, DOWN_SEQ
      - [7:0]
-     - Expected sequence number
+     - Expected sequence number. It changes 5 core cycles after the lane cycle in which beat 7 of the flit whose
+       decision changes it is at the lane pins.
    * - UP_SEQ, DOWN_SEQ
      - [15:8]
      - Oldest
