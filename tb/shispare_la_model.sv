@@ -801,9 +801,16 @@ package shispare_la_model_pkg;
         if (m.synced)
           m.tap_fail_pending = 1;
         if (!m.locked) begin
-          // A failure straight after a pass keeps the boundary, the next one in a row slips.
-          if (m.pass_run == 0)
+          // After a pass the search rides through two failures in a row, as lock does, and the
+          // third in a row slips. With no pass to count, every failure slips.
+          if (m.pass_run > 0) begin
+            m.fail_run = 1;
+          end else if (m.fail_run == 1) begin
+            m.fail_run = 2;
+          end else begin
             m.slip_pending = 1;
+            m.fail_run = 0;
+          end
         end else begin
           m.fail_run++;
           if (m.fail_run == 3) begin

@@ -177,11 +177,20 @@ module shispare_la_tb;
   // Reporting
   // ===========================================================================
 
+  // +max_errors=N prints more than the first 40 errors.
+  int error_print_limit = 40;
+
+  initial begin
+    int value;
+    if ($value$plusargs("max_errors=%d", value))
+      error_print_limit = value;
+  end
+
   function automatic void fail(string text);
     errors++;
     if (errors == 1)
       first_error = text;
-    if (errors <= 40)
+    if (errors <= error_print_limit)
       $display("ERROR %0t ns: %s", $realtime, text);
   endfunction
 
@@ -1787,6 +1796,64 @@ module shispare_la_tb;
     end
     check_alignment("burst");
 
+    // Extra beat while locked: lock returns within 5 flits from it.
+    for (int d = 0; d < 2; d++) begin
+      flit = new_flit(d);
+      lanes.push_flit(d, flit, 0, 3);
+      lanes.push_flit(d, flit, 3, 7);
+    end
+    lanes.even_up();
+    for (int k = 0; k < 8; k++) begin
+      lanes.push_flit(UP, new_flit(UP));
+      lanes.push_flit(DOWN, new_flit(DOWN));
+      if (k == 3) begin
+        settle();
+        expect_read(12'h104, 32'h3, "extra beat: STATUS 5 flits from it", 32'h3);
+      end
+    end
+    check_alignment("extra beat");
+
+    // A beat dropped or added while searching after the first pass also needs three failures before
+    // the first slip, so the bounds stay 11 and 5 flits.
+    core_reset_quiet();
+    for (int d = 0; d < 2; d++)
+      lanes.push_flit(d, new_flit(d));
+    flit = new_flit(UP);
+    lanes.push_flit(UP, flit, 0, 2);
+    lanes.push_flit(UP, flit, 4, 7);
+    flit = new_flit(DOWN);
+    lanes.push_flit(DOWN, flit, 0, 2);
+    lanes.push_beat(DOWN, flit[128*3 +: 128], 4'h7);
+    lanes.push_flit(DOWN, flit, 4, 7);
+    lanes.even_up();
+    for (int k = 0; k < 16; k++) begin
+      lanes.push_flit(UP, new_flit(UP));
+      lanes.push_flit(DOWN, new_flit(DOWN));
+      if (k == 10) begin
+        settle();
+        expect_read(12'h104, 32'h3, "dropped beat after a pass: STATUS 11 flits after it", 32'h3);
+      end
+    end
+    check_alignment("dropped beat after a pass");
+
+    core_reset_quiet();
+    for (int d = 0; d < 2; d++) begin
+      lanes.push_flit(d, new_flit(d));
+      flit = new_flit(d);
+      lanes.push_flit(d, flit, 0, 3);
+      lanes.push_flit(d, flit, 3, 7);
+    end
+    lanes.even_up();
+    for (int k = 0; k < 8; k++) begin
+      lanes.push_flit(UP, new_flit(UP));
+      lanes.push_flit(DOWN, new_flit(DOWN));
+      if (k == 3) begin
+        settle();
+        expect_read(12'h104, 32'h3, "extra beat after a pass: STATUS 5 flits from it", 32'h3);
+      end
+    end
+    check_alignment("extra beat after a pass");
+
     // A beat with some lanes invalid is dropped, so the same beat sent whole completes the flit.
     read_counters(counts_before);
     for (int pattern = 1; pattern < 15; pattern++) begin
@@ -1908,29 +1975,138 @@ module shispare_la_tb;
     end
   endtask
 
-  // Pass, then two failures in a row. The second slips, so the search walks the boundary round
-  // with 7 more failures and locks on the tenth flit after them.
+  // Pass, then two failures in a row: while searching after a pass, both keep the boundary, as
+  // they would while locked, and the next two passes lock. Pass, then three failures in a row: the
+  // third slips, so the search walks the boundary round with 7 more failures and locks on the
+  // tenth flit after them.
   task automatic case_second_failure();
     bit [31:0] counts_before[2][16];
     bit [31:0] counts_after[2][16];
     string     tag;
-    tag = "second failure after a pass";
+    tag = "two failures after a pass";
     restart_core();
     read_counters(counts_before);
     for (int d = 0; d < 2; d++) begin
       lanes.push_flit(d, idle_flit(d));
       lanes.push_flit(d, damaged(idle_flit(d)));
       lanes.push_flit(d, damaged(idle_flit(d)));
-      for (int k = 0; k < 10; k++)
-        lanes.push_flit(d, idle_flit(d));
+      lanes.push_flit(d, idle_flit(d));
+      lanes.push_flit(d, idle_flit(d));
     end
     lanes.push_gap(UP, 48);
     lanes.even_up();
     check_all(tag);
     read_counters(counts_after);
-    expect_read(12'h104, 32'h3, {tag, ": STATUS"}, 32'h3);
+    expect_read(12'h104, 32'h3, {tag, ": STATUS after two more passes"}, 32'h3);
+    for (int d = 0; d < 2; d++) begin
+      expect_change(tag, counts_before, counts_after, d, CNT_CRC, 2);
+      expect_change(tag, counts_before, counts_after, d, CNT_GOOD, 3);
+      expect_change(tag, counts_before, counts_after, d, CNT_ALIGN, 0);
+    end
+
+    tag = "third failure after a pass";
+    restart_core();
+    read_counters(counts_before);
+    for (int d = 0; d < 2; d++) begin
+      lanes.push_flit(d, idle_flit(d));
+      for (int k = 0; k < 3; k++)
+        lanes.push_flit(d, damaged(idle_flit(d)));
+      for (int k = 0; k < 9; k++)
+        lanes.push_flit(d, idle_flit(d));
+    end
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    settle();
+    expect_read(12'h104, 32'h0, {tag, ": STATUS 9 flits after the third failure"}, 32'h3);
     for (int d = 0; d < 2; d++)
-      expect_change(tag, counts_before, counts_after, d, CNT_CRC, 9);
+      lanes.push_flit(d, idle_flit(d));
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    check_all(tag);
+    read_counters(counts_after);
+    expect_read(12'h104, 32'h3, {tag, ": STATUS 10 flits after the third failure"}, 32'h3);
+    for (int d = 0; d < 2; d++) begin
+      expect_change(tag, counts_before, counts_after, d, CNT_CRC, 10);
+      expect_change(tag, counts_before, counts_after, d, CNT_ALIGN, 0);
+    end
+  endtask
+
+  // Both directions at once, with no idle flit: new flit s passes and the tracker adopts it, the
+  // aligner searching with one pass. New flits s+1 and s+2 are corrupted on the wire ahead of the
+  // tap and the receiver, so both fail at both. The link replays s+1 and s+2 and goes on with s+3,
+  // and each direction acks the other two flits behind, as its receiver saw them. The search rides
+  // through both failures, as lock would: two CRC failures, the replays are the first good copies
+  // and every later new flit is stored in order, with no tap loss and no credit suspension.
+  task automatic case_burst_after_pass();
+    bit [31:0] counts_before[2][16];
+    bit [31:0] counts_after[2][16];
+    string     tag;
+    bit [7:0]  first[2];
+    int        packets_before[2];
+    tag = "burst over the two flits after the first pass";
+    restart_core();
+    read_counters(counts_before);
+    for (int d = 0; d < 2; d++) begin
+      first[d] = next_seq[d];
+      packets_before[d] = model.side[d].packet_records.size();
+    end
+
+    // Slots 0 to 13 carry s, s+1 (bad), s+2 (bad), the replays of s+1 and s+2, then s+3 to s+11.
+    for (int slot = 0; slot < 14; slot++)
+      for (int d = 0; d < 2; d++) begin
+        int       other;
+        int       seen;
+        bit       ack_valid;
+        bit [7:0] ack_seq;
+        flit_t    flit;
+        other     = 1 - d;
+        seen      = slot - 2;
+        ack_valid = seen >= 0;
+        ack_seq   = (seen <= 2) ? first[other] : first[other] + 8'(seen - 2);
+        // The new flit is built before it is damaged, so that the stream is advanced once.
+        if (slot == 3 || slot == 4) begin
+          flit = replay_flit(d, first[d] + 8'(slot - 2), ack_valid, ack_seq);
+        end else begin
+          flit = new_flit(d, ack_valid, ack_seq);
+          if (slot == 1 || slot == 2)
+            flit = damaged(flit);
+        end
+        lanes.push_flit(d, flit);
+      end
+    lanes.push_gap(UP, 48);
+    lanes.even_up();
+    check_all(tag);
+    read_counters(counts_after);
+    for (int d = 0; d < 2; d++) begin
+      expect_change(tag, counts_before, counts_after, d, CNT_CRC, 2);
+      expect_change(tag, counts_before, counts_after, d, CNT_GOOD, 12);
+      expect_change(tag, counts_before, counts_after, d, CNT_TAP_LOSS, 0);
+      expect_change(tag, counts_before, counts_after, d, CNT_REPLAY, 2);
+      expect_change(tag, counts_before, counts_after, d, CNT_MISMATCH, 0);
+      expect_change(tag, counts_before, counts_after, d, CNT_SEQ, 0);
+      expect_change(tag, counts_before, counts_after, d, CNT_ALIGN, 0);
+      if (counts_after[d][CNT_PACKETS] == counts_before[d][CNT_PACKETS])
+        fail($sformatf("%s: no %s packet was extracted", tag, direction_name(d)));
+      if (model.side[d].packet_records.size() == packets_before[d])
+        fail($sformatf("%s: the model traced no %s packet", tag, direction_name(d)));
+      expect_read(seq_register(d), 32'(first[d] + 8'd12), {tag, " ", direction_name(d), " expected"}, 32'hFF);
+    end
+    expect_read(12'h104, 32'h0F, {tag, " STATUS"}, 32'hFF);
+
+    // Clean replays of s+1 and s+2 match the stored copies, and a changed one does not.
+    counts_before = counts_after;
+    for (int d = 0; d < 2; d++) begin
+      send(d, replay_flit(d, first[d] + 8'd1), 48);
+      send(d, replay_flit(d, first[d] + 8'd2), 48);
+      send(d, altered(replay_flit(d, first[d] + 8'd2)), 48);
+    end
+    check_all({tag, ", replays"});
+    read_counters(counts_after);
+    for (int d = 0; d < 2; d++) begin
+      expect_change({tag, ", replays"}, counts_before, counts_after, d, CNT_CRC, 0);
+      expect_change({tag, ", replays"}, counts_before, counts_after, d, CNT_REPLAY, 3);
+      expect_change({tag, ", replays"}, counts_before, counts_after, d, CNT_MISMATCH, 1);
+    end
   endtask
 
   // Lock must return within 9 flits of the first beat taken after reset, 11 after a beat dropped
@@ -2012,6 +2188,7 @@ module shispare_la_tb;
     start(32'h000A);
     for (int d = 0; d < 2; d++)
       case_error_after_pass(d);
+    case_burst_after_pass();
     case_pass_after_kept();
     case_second_failure();
     case_relock_bounds();
@@ -2550,13 +2727,22 @@ module shispare_la_tb;
   realtime overlap_phases[4] = '{0.6, 3.3, 6.1, 9.4};
   int      power_on_pairs;
   int      plain_pairs;
+  int      pair_rate_writes;
+  int      pair_rate_writes_lost;
 
   // One core reset pulse and one APB reset pulse of 120 ns, the second falling at the given phase
   // after an apb_clk edge and the first rising the overlap later. Traffic at the mode B rate runs
   // through both pulses, with a gap around the core release so that the first beat taken after it
-  // is beat 0 of a flit.
-  task automatic reset_pair(bit apb_first, realtime overlap, realtime phase);
+  // is beat 0 of a flit. A write edge above 0 repeats a pair that took the power-on, with a RATE = 1
+  // write whose setup phase is sampled at that apb_clk edge after the APB release.
+  task automatic reset_pair(bit apb_first, realtime overlap, realtime phase, output bit took_power_on,
+                            input int write_edge = 0);
     string     tag;
+    realtime   start_edge;
+    realtime   write_setup;
+    bit        write_error;
+    int        write_waits;
+    bit        write_kept;
     realtime   second_fall;
     realtime   core_rise;
     realtime   apb_rise;
@@ -2573,8 +2759,8 @@ module shispare_la_tb;
     longint    early[2][16];
     longint    late[2][16];
     int        errors_before;
-    tag = $sformatf("%s reset first, %0.1f ns overlap, apb_clk phase %0.1f ns", choose(apb_first, "APB", "core"),
-                    overlap, phase);
+    tag = $sformatf("%s reset first, %0.1f ns overlap, apb_clk phase %0.1f ns%s", choose(apb_first, "APB", "core"),
+                    overlap, phase, choose(write_edge > 0, $sformatf(", RATE write at edge %0d", write_edge), ""));
     errors_before = errors;
 
     // A power-on is taken exactly when one apb_clk edge samples both pins low, so the outcome is
@@ -2590,7 +2776,8 @@ module shispare_la_tb;
     pair_traffic_paused = 0;
     pair_traffic_on     = 1;
     @(posedge apb_clk);
-    second_fall = $realtime + 120.0 + phase;
+    start_edge  = $realtime;
+    second_fall = start_edge + 120.0 + phase;
     core_rise   = apb_first ? second_fall + 120.0 : second_fall + overlap;
     apb_rise    = apb_first ? second_fall + overlap : second_fall + 120.0;
     last_rise   = (core_rise > apb_rise) ? core_rise : apb_rise;
@@ -2661,7 +2848,15 @@ module shispare_la_tb;
       // RATE and RATE_STATUS from the APB release until 200 ns after the last release. The first
       // access waits for the slave to leave reset.
       begin
-        wait_until(apb_rise);
+        if (write_edge > 0) begin
+          // No release falls on an apb_clk edge. The request goes in 15 ns before the edge that
+          // samples the setup phase, because a transfer drives it 1 ns after the next edge.
+          write_setup = start_edge + 10.0 * ($floor((apb_rise - start_edge) / 10.0) + write_edge);
+          wait_until(write_setup - 15.0);
+          apb_access(1, 12'h004, 32'h1, value, write_error, write_waits);
+        end else begin
+          wait_until(apb_rise);
+        end
         while ($realtime < last_rise + 200.0) begin
           apb_access(0, 12'h008, 0, value, error, waits);
           if (!error && value[0])
@@ -2676,14 +2871,29 @@ module shispare_la_tb;
     settle();
 
     reg_read(12'h004, value);
-    taken = !value[0];
-    if (taken)
-      power_on_pairs++;
-    else
-      plain_pairs++;
-    if (predicted >= 0 && taken != predicted[0])
-      fail($sformatf("%s: power-on %s, expected %s", tag, choose(taken, "taken", "not taken"),
-                     choose(predicted[0], "taken", "not taken")));
+    write_kept = 0;
+    if (write_edge == 0) begin
+      taken = !value[0];
+      if (taken)
+        power_on_pairs++;
+      else
+        plain_pairs++;
+      if (predicted >= 0 && taken != predicted[0])
+        fail($sformatf("%s: power-on %s, expected %s", tag, choose(taken, "taken", "not taken"),
+                       choose(predicted[0], "taken", "not taken")));
+    end else begin
+      // The first run of this pair took the power-on, so RATE at 1 shows the write kept.
+      taken      = 1;
+      write_kept = value[0];
+      pair_rate_writes++;
+      if (write_error)
+        fail($sformatf("%s: PSLVERR on the RATE write after %0d wait states", tag, write_waits));
+      if (!write_kept) begin
+        pair_rate_writes_lost++;
+        fail($sformatf("%s: the RATE write completed after %0d wait states but RATE reads 0", tag, write_waits));
+      end
+    end
+    took_power_on = taken;
 
     if (!taken) begin
       // core_clk stayed on clk_b, and the core took every flit after its release in order.
@@ -2702,6 +2912,24 @@ module shispare_la_tb;
                            counter_names[k], counts[d][k], model.side[d].count[k] - late[d][k],
                            model.side[d].count[k] - early[d][k]));
       reg_write(12'h00C, 32'h1);
+    end else if (write_kept) begin
+      // Power-on taken and RATE written back to 1: core_clk returns to clk_b, so the core is restarted
+      // under mode B traffic.
+      reads = 0;
+      do begin
+        reg_read(12'h008, value);
+        reads++;
+      end while (value[1:0] != 2'b10 && reads < 40);
+      if (value[1:0] != 2'b10)
+        fail($sformatf("%s: RATE is 1 after the write but RATE_STATUS is 0x%0h", tag, value));
+      model.power_on();
+      model_write(12'h004, 32'h1);
+      core_reset_quiet();
+      reg_write(12'h00C, 32'h1);
+      lockstep_traffic(12, 1, 0);
+      settle();
+      check_state({tag, ", mode B"});
+      check_counters({tag, ", mode B"});
     end else begin
       // Power-on taken: core_clk runs from clk_a, so the core is restarted under mode A traffic.
       reads = 0;
@@ -2725,8 +2953,13 @@ module shispare_la_tb;
              errors - errors_before);
   endtask
 
-  // Overlaps of 1 to 20 ns in both orders of the pins, at four phases of apb_clk
+  // Overlaps of 1 to 20 ns in both orders of the pins, at four phases of apb_clk, then every pair
+  // that took the power-on again with a RATE write in one of the first 4 apb_clk cycles after the
+  // APB release. In APB-first pairs that release ends the power-on term, which can outlast it by
+  // one apb_clk cycle.
   task automatic overlapped_resets();
+    bit took_power_on[2][10][4];
+    int write_edge;
     settle();
     expect_read(12'h004, 32'h1, "RATE before the reset pairs");
     reg_write(12'h100, 32'h0);
@@ -2740,8 +2973,23 @@ module shispare_la_tb;
     for (int order = 0; order < 2; order++)
       foreach (overlaps[i])
         foreach (overlap_phases[j])
-          reset_pair(order[0], overlaps[i], overlap_phases[j]);
+          reset_pair(order[0], overlaps[i], overlap_phases[j], took_power_on[order][i][j]);
     $display("reset pairs: %0d took the power-on, %0d did not", power_on_pairs, plain_pairs);
+
+    // RATE writes, the setup edge stepping through 1 to 4 in each order
+    pair_rate_writes      = 0;
+    pair_rate_writes_lost = 0;
+    for (int order = 0; order < 2; order++) begin
+      bit unused;
+      write_edge = 1;
+      foreach (overlaps[i])
+        foreach (overlap_phases[j])
+          if (took_power_on[order][i][j]) begin
+            reset_pair(order[0], overlaps[i], overlap_phases[j], unused, write_edge);
+            write_edge = write_edge % 4 + 1;
+          end
+    end
+    $display("FIGURE reset_pair_rate_writes %0d lost %0d", pair_rate_writes, pair_rate_writes_lost);
     check_all("reset pairs");
   endtask
 
@@ -2888,6 +3136,109 @@ module shispare_la_tb;
       @(posedge apb_clk);
     check_state("apb");
     check_counters("apb");
+    power_on_writes();
+  endtask
+
+  // Both reset pins low together for 150 ns with every clock running, then released together, APB
+  // first or core first, and a RATE = 1 write whose setup phase is sampled at apb_clk edge 1 to 6
+  // after the first release (3.6 ns after it, then every 10 ns). power_on_rst is registered from
+  // apb_rst and the core reset as seen in apb_clk, so it ends one apb_clk cycle after apb_rst, and
+  // some of these writes fall in that cycle. A write that completes must be kept: RATE reads 1 and
+  // RATE_STATUS reaches 0x2 after the branch hold (specification, section 12.3). An access that
+  // cannot be performed yet waits with apb_ready low (section 13.3).
+  localparam int POWER_ON_EDGES = 6;
+
+  realtime apb_first_leads[6]  = '{5.0, 10.0, 15.0, 20.0, 25.0, 30.0};
+  realtime core_first_leads[3] = '{5.0, 15.0, 30.0};
+  int      power_on_write_count;
+  int      power_on_writes_lost;
+
+  task automatic power_on_write(int order, realtime lead, int edge_number, output int waits);
+    string     tag;
+    realtime   fall;
+    realtime   release_time;
+    bit [31:0] value;
+    bit        error;
+    int        reads;
+    tag = $sformatf("power-on write, %s, setup at apb_clk edge %0d", choose(order == 0, "pins released together",
+                    $sformatf("%s released %0.1f ns first", choose(order == 1, "apb_rst_n", "core_rst_n"), lead)),
+                    edge_number);
+
+    // The pins fall 6.4 ns after an apb_clk edge, so that the first release comes 3.6 ns before one.
+    @(posedge apb_clk);
+    #6.4;
+    fall = $realtime;
+    release_time = fall + 150.0;
+    core_rst_n = 0;
+    apb_rst_n  = 0;
+    model.power_on();
+    fork
+      begin
+        wait_until(release_time);
+        if (order == 2)
+          core_rst_n = 1;
+        else
+          apb_rst_n = 1;
+        if (order != 0)
+          wait_until(release_time + lead);
+        if (order == 2)
+          apb_rst_n = 1;
+        else
+          core_rst_n = 1;
+      end
+      begin
+        // The transfer drives its setup phase 1 ns after the edge that follows the request.
+        wait_until(release_time + 3.6 + 10.0 * (edge_number - 2) - 5.0);
+        apb_access(1, 12'h004, 32'h1, value, error, waits);
+      end
+    join
+    power_on_write_count++;
+    if (error)
+      fail($sformatf("%s: PSLVERR after %0d wait states", tag, waits));
+    model_write(12'h004, 32'h1);
+
+    // RATE and RATE_STATUS once both pins are released
+    wait_until(release_time + lead + 1.0);
+    reg_read(12'h004, value);
+    if (value != 32'h1) begin
+      power_on_writes_lost++;
+      fail($sformatf("%s: the write completed after %0d wait states but RATE reads 0x%0h", tag, waits, value));
+    end
+    reads = 0;
+    do begin
+      reg_read(12'h008, value);
+      reads++;
+    end while (value[1:0] != 2'b10 && reads < 40);
+    if (value[1:0] != 2'b10)
+      fail($sformatf("%s: RATE_STATUS is 0x%0h after %0d reads, not 0x2", tag, value, reads));
+  endtask
+
+  task automatic power_on_writes();
+    string text;
+    int    waits;
+    power_on_write_count = 0;
+    power_on_writes_lost = 0;
+    wait_lanes();
+    for (int order = 0; order < 3; order++) begin
+      int leads;
+      leads = (order == 0) ? 1 : (order == 1) ? 6 : 3;
+      for (int i = 0; i < leads; i++) begin
+        realtime lead;
+        lead = (order == 0) ? 0.0 : (order == 1) ? apb_first_leads[i] : core_first_leads[i];
+        text = "";
+        for (int edge_number = 1; edge_number <= POWER_ON_EDGES; edge_number++) begin
+          power_on_write(order, lead, edge_number, waits);
+          text = {text, $sformatf(" %0d", waits)};
+        end
+        $display("FIGURE power_on_write_waits %s lead_ns %0.1f edges_1_to_%0d%s",
+                 choose(order == 0, "together", choose(order == 1, "apb_first", "core_first")), lead, POWER_ON_EDGES,
+                 text);
+      end
+    end
+    $display("FIGURE power_on_writes %0d lost %0d", power_on_write_count, power_on_writes_lost);
+    settle();
+    check_state("power-on writes");
+    check_counters("power-on writes");
   endtask
 
   // ---------------------------------------------------------------------------
