@@ -12,15 +12,15 @@ Findings 22 to 26 are counterexamples from the Murphi models of the replay proto
 of them is also a testbench case. Findings 27 to 31 come from a review of the clock structure of sections 12.3 and 18.3
 before its flow change, and findings 32 to 38 from a review of the fourth structure (commit 635aeea) before its first
 full run. Findings 39 to 42 are faults of release 1.2 that were found at the ports of the design and traced to its RTL,
-which commit 419b10d mends. Findings 27, 28 and 31 were read with OpenSTA at SS in mode_a on placement estimates, on a
-trial tree that the new tree step (top levels by the flow, leaves by the tree builder) built on a placed database of
-commit abb0da8, which still had the NAND2 and NAND3 rate mux. Findings 29 and 30 were computed by OpenSTA from the kit
-Liberty alone, with the new rate mux cells. The fixes of findings 1 to 26 and 39 to 42 are part of the Shispare-LA
-specification, and the runs named in the last column are those of its section 19. Sections 12.3 and 18.3 of the
-specification were revised after findings 27 to 31 (commit e3fe376), and the last column gives run 15's figures where a
-finding is still open. Findings 32 to 38 were read with OpenSTA on the tree-stage database of that structure (placement
-estimates, before hold repair), with the SDC's 5% OCV derates unless marked nominal; the last column gives run 19's
-figures.
+which commit 419b10d mends. Commit a11cd99 completes the fixes of findings 39 and 42. Findings 27, 28 and 31 were read
+with OpenSTA at SS in mode_a on placement estimates, on a trial tree that the new tree step (top levels by the flow,
+leaves by the tree builder) built on a placed database of commit abb0da8, which still had the NAND2 and NAND3 rate mux.
+Findings 29 and 30 were computed by OpenSTA from the kit Liberty alone, with the new rate mux cells. The fixes of
+findings 1 to 26 and 39 to 42 are part of the Shispare-LA specification, and the runs named in the last column are those
+of its section 19. Sections 12.3 and 18.3 of the specification were revised after findings 27 to 31 (commit e3fe376),
+and the last column gives run 15's figures where a finding is still open. Findings 32 to 38 were read with OpenSTA on
+the tree-stage database of that structure (placement estimates, before hold repair), with the SDC's 5% OCV derates
+unless marked nominal; the last column gives run 19's figures.
 
 The findings are listed below.
 
@@ -171,8 +171,8 @@ The findings are listed below.
      - A burst that corrupted two adjacent flits made a locked tap slip, which cost up to 11 flits of lost alignment
        for an error that the link repairs by replay.
      - Medium
-     - A locked aligner tolerates two failures and slips on the third. While searching, a failure slips one beat
-       unless it directly follows a pass, which keeps the boundary (finding 39).
+     - A locked aligner tolerates two failures in a row and slips on the third, and so does a searching aligner after
+       a pass. With no pass since reset or the last slip, every failure slips one beat (finding 39).
      - +test=alignment
    * - 21
      - The power-on term could leave both rate mux branches enabled when one PLL clock saw it and the other did not.
@@ -346,8 +346,10 @@ The findings are listed below.
        one error on the wire, a tap loss when the ack of the lost flit arrived, both credit checkers suspended until
        reloaded, and the packets of those flits never extracted or traced.
      - High
-     - While searching, a failure directly after a pass keeps the boundary and clears the pass count, and the next
-       failure in a row slips (specification, section 3.2). The relock bounds of section 3.3 still hold.
+     - After a pass, a searching aligner keeps the boundary through two failures in a row and slips on the third, as
+       a locked one does. A pass after those failures counts as the first of the two that lock, and with no pass since
+       reset or the last slip every failure slips (specification, section 3.2). The relock bounds of section 3.3 still
+       hold.
      - +test=search_error, +test=alignment
    * - 40
      - A tap loss clears tap fail pending and sets the suspension at one edge, but the checker saw the suspension one
@@ -375,5 +377,7 @@ The findings are listed below.
      - High
      - The power-on term is one apb_clk register, set while the APB reset and the core reset as seen in apb_clk are
        both asserted. It resets RATE, and the rate mux synchronizes it into clk_a and clk_b, so two overlapping resets
-       take the power-on in both places or in neither (specification, section 13.2).
-     - +test=resets (its overlapped_resets case)
+       take the power-on in both places or in neither (specification, section 13.2). The register can end one apb_clk
+       cycle after the APB reset, and apb_slave is held in reset while it is set, so an access in that cycle waits
+       with apb_ready low and is completed after it (specification, section 10).
+     - +test=resets (its overlapped_resets case), +test=apb (its power-on writes)

@@ -488,7 +488,8 @@ reset pin is held low for at least 100 ns, at power-on and at any other time. Th
    * - apb_rst_n
      - South
      - apb_clk, core_clk
-     - An APB access that begins during the reset waits with apb_ready low and completes once the reset ends
+     - An APB access that begins during the reset waits with apb_ready low and completes once the reset ends. After
+       a power-on it also waits through the one apb_clk cycle by which the power-on term can outlast the APB reset.
 
 At power-on, core_rst_n and apb_rst_n are held low together for at least 100 ns with clk_a, clk_b and apb_clk running.
 The power-on term is one apb_clk register, set once apb_clk has sampled both resets asserted, 3 or 4 apb_clk edges

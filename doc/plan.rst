@@ -171,31 +171,33 @@ searching state after reset and moves as listed below.
      - CRC failure
      - CRC pass
    * - Searching
-     - Slip by one beat if the verdict before was not a pass. A failure directly after a pass keeps the boundary and
-       clears the pass count, and the next failure in a row slips.
-     - After the second pass in a row, locked
+     - Slip by one beat if no pass has been seen since reset or the last slip. After a pass, the first and second
+       failures in a row keep the boundary and the third slips by one beat.
+     - After the second pass in a row, locked. A pass that follows a failure counts as the first.
    * - Locked
      - After the third failure in a row, align_loss event, slip by one beat and go to searching
      - The failure count is cleared
 
 A slip discards the next beat taken, the one that would have been beat 0 of the next flit, so every later boundary
 falls one beat later. The verdict of a flit arrives in the same cycle as the first beat of the next flit or earlier,
-so a slip always removes exactly one beat at a flit boundary. A burst that corrupts two adjacent flits keeps lock.
-While searching, a pass shows that the boundary is right, because a misaligned flit practically never passes its CRC.
-A link error in the flit after a pass therefore costs that flit alone.
+so a slip always removes exactly one beat at a flit boundary. A pass shows that the boundary is right, because a
+misaligned flit practically never passes its CRC. After a pass the searching aligner therefore rides through two
+failures in a row as the locked one does, and a burst that corrupts two adjacent flits costs only those two flits,
+whether the aligner is locked or searching after a pass. Lock still needs two passes in a row.
 
 3.3 Relock bounds
 -----------------
 
 Flits are counted here in groups of 8 beats taken, with no link errors, and a misaligned flit is assumed to fail its
-CRC. A pass is then seen only on the right boundary, so while the boundary is wrong no failure follows a pass and
-every failure slips one beat. After reset the boundary can be off by 0 to 7 beats, so at most 7 failures bring it into
+CRC. A pass is then seen only on the right boundary, so from reset no pass is seen while the boundary is wrong and
+every failure slips one beat. The boundary can be off by 0 to 7 beats after reset, so at most 7 failures bring it into
 place and two passes lock it, which bounds the search at 9 flits from the first beat taken.
 
-A beat dropped while locked (for example by a lane error) leaves the boundary one beat late. Slips only move it later,
-so 7 slips are needed. The first three failures lose lock and make the first slip, six more failures make the rest and
-two passes lock, which gives at most 3 + 6 + 2 = 11 flits. An extra beat while locked needs one slip, so lock returns
-within 3 + 2 = 5 flits. The alignment testbench run checks the bounds of 9 and 11 flits.
+A beat dropped while locked (for example by a lane error), or while searching after a pass, leaves the boundary one
+beat late. Slips only move it later, so 7 slips are needed. In both states the first slip comes with the third failure
+in a row. No pass is seen after it until the boundary is right, so each of six more failures slips, and two passes
+lock. This gives at most 3 + 6 + 2 = 11 flits. An extra beat in either state needs one slip, so lock returns within
+3 + 2 = 5 flits. The alignment and search_error testbench runs check the bounds of 9, 11 and 5 flits.
 
 4. Flit CRC and hold buffer
 ===========================
@@ -498,9 +500,12 @@ APB side synchronizes the acknowledge in 2 flops, completes the APB access and d
 then drops the acknowledge. A new core access starts only after the handshake has returned to idle.
 
 A core-register access completes within 12 apb_clk cycles after its setup phase, including the wait for the previous
-handshake to return to idle. The core side of the bridge is reset by a core or APB reset, and the APB side by an APB
-or core reset, each seen in its own clock. Access rules and the register map are given in the interface
-specification, sections 5 and 6.
+handshake to return to idle. Access rules and the register map are given in the interface specification, sections 5
+and 6.
+
+apb_slave is reset by the APB reset and also held in reset while the power-on term of section 13.2 is set, to avoid a
+RATE write that completes while the term still holds RATE at 0. The core side of the bridge is reset by a core or APB
+reset, and the APB side by an APB or core reset, each seen in its own clock.
 
 11. Event counters
 ==================
@@ -713,11 +718,11 @@ uses it and drives synchronous resets there. The nine reset_sync instances (two 
 -------------
 
 The power-on term is one register on apb_clk, set while the APB reset and the core reset, both as seen in apb_clk,
-are asserted. It resets RATE to 0 (mode A), and the rate mux synchronizes it into clk_a and clk_b, where it selects
-clk_a in both branches. The clk_b branch turns off, and the clk_a branch turns on once it has seen the clk_b enable
-low through its synchronizer. core_clk therefore runs from clk_a during power-on, and the core logic is reset
-synchronously. Because RATE and both branches take the same register, two reset pulses that overlap by any amount
-either both take the power-on or neither does.
+are asserted, and it ends one apb_clk cycle after the first of the two resets ends. It resets RATE to 0 (mode A),
+and the rate mux synchronizes it into clk_a and clk_b, where it selects clk_a in both branches. The clk_b branch turns
+off, and the clk_a branch turns on once it has seen the clk_b enable low through its synchronizer. core_clk therefore
+runs from clk_a during power-on, and the core logic is reset synchronously. Because RATE and both branches take the
+same register, two reset pulses that overlap by any amount either both take the power-on or neither does.
 
 Each branch holds its clk_a select for 63 of its own cycles after its synchronizer releases (56 ns on clk_a, 84 ns on
 clk_b). This outlasts the cycles that RATE, already 0, takes to reach the branch through its synchronizer, so neither
@@ -784,12 +789,13 @@ is in reset the port accepts no transfer. The effect of each reset alone is list
      - Not involved
      - Counts cleared, snapshots follow the Gray counters
 
-The first access after a reset is handled as follows. An APB access that begins while apb_slave is in reset waits with
-apb_ready low and is completed once the reset has ended. An access that the master holds across an APB reset is
-performed after the reset, and a write of it that reached the core before the reset takes effect again. A
-core-register access whose setup phase falls within 3 apb_clk cycles after core_rst_n rises may end with PSLVERR, and
-later ones complete normally. After trace_rst_n rises, valid stays low until the FIFO holds a record written after both
-sides left reset.
+The first access after a reset is handled as follows. An APB access that begins while apb_slave is in reset
+(section 10) waits with apb_ready low and is completed once the reset has ended. This includes an access whose setup
+phase falls in the last cycle of a power-on term that outlasts the APB reset. An access that the master holds across
+an APB reset is performed after the reset, and a write of it that reached the core before the reset takes effect
+again. A core-register access whose setup phase falls within 3 apb_clk cycles after core_rst_n rises may end with
+PSLVERR, and later ones complete normally. After trace_rst_n rises, valid stays low until the FIFO holds a record
+written after both sides left reset.
 
 14. Crossings and exceptions
 ============================
@@ -1242,6 +1248,17 @@ RTL changes made after the freeze are listed below with their reasons.
        clk_b (section 13.2)
      - In mode B, core and APB resets that overlapped by 2.5 ns switched core_clk to clk_a for 60 edges while RATE
        stayed 1, because the mux formed its own term from the pins and RATE missed the overlap
+   * - a11cd99
+     - While searching after a pass, the aligner keeps the boundary through two failures in a row and slips on the
+       third, as when locked. With no pass since reset or the last slip every failure slips (section 3.2).
+     - A link error burst over the two flits after the first pass of a search slipped a correct boundary: 9 CRC
+       failures and a tap loss per direction for two errors on the wire, both credit checkers suspended until
+       reloaded, and the packets of the following flits never extracted
+   * - a11cd99
+     - apb_slave is also held in reset by the power-on term, which can outlast the APB reset by one apb_clk cycle
+       (section 10)
+     - A RATE write completed in the first apb_clk cycle after the APB reset of a power-on was lost: RATE read 0 and
+       RATE_STATUS stayed 0x1
 
 17.2 Zones
 ----------
@@ -1430,7 +1447,7 @@ the rate mux.
 The core_clk tree has a fixed structure, so that every register sees the same number of stages. The rate mux sends
 core_clk into the trunk, a BUFx24 beside the join that drives about 100 um of wire to the root BUFx24 at the centre of
 the core_clk registers. Ungated registers are taken in groups of at most 200, and the registers of each clock gate in
-groups of at most 64, each group at most 40 um across. An ungated group gets a BUFx24 leaf driver at its centre. Each
+groups of at most 48, each group at most 40 um across. An ungated group gets a BUFx24 leaf driver at its centre. Each
 clock gate is copied by location, one ICGx5 copy for each group of its registers, with the same enable and SE pins,
 so that a gated group has the same stages as an ungated one and its gate stands where a leaf driver would. Two levels
 of BUFx24 nodes, of at most 6 and 4 loads, and four top buffers on the root join the leaves. The flow builds these
@@ -1442,8 +1459,14 @@ split between the stages at their two ends, which lowers their RC delay and the 
 The tree builder then builds the short trees below each leaf driver and gate copy. It starts each of them with a root
 buffer beside the leaf cell. Where that root drives only cluster buffers, the flow moves its loads to the leaf net and
 removes it, so that the leaf cell drives the clusters itself and one stage falls away. A root that drives registers
-directly is kept, or its group would come early. The trunk, the root net and the top buffers' nets carry a
-non-default rule of double width and spacing. The trunk and tree buffers are SLVT.
+directly is kept, or its group would come early. A gate copy with a single register gets a BUFx4f beside it for
+the same reason. The trunk, the root net and the top buffers' nets carry a non-default rule of double width and
+spacing. The trunk and tree buffers are SLVT.
+
+A scan lockup latch acts on the falling edge, which reaches it 22 to 28 ps after the rising edge on the same leaf at
+SS. Each latch is therefore hung on the leaf within 80 um that brings its falling edge nearest the mean arrival of the
+ungated registers. The latch passes shift data alone, and every gate is open in shift, so a gated or ungated leaf
+serves equally.
 
 The stage budget at SS is listed below. The rate mux passes the same two NAND3 stages from clk_a and from clk_b
 (section 12.3), so the budget holds in mode_a and mode_b alike. It adds up to 350 ps on the extracted database, and
@@ -1576,22 +1599,30 @@ Its runs are listed below by their +test name.
    * - trace
      - Filters, ready held high, toggling and random, records dropped, two selected packets per beat
    * - alignment
-     - Release from reset at each of the 8 beat offsets, a dropped beat, two adjacent corrupted flits
+     - Release from reset at each of the 8 beat offsets, a dropped beat, two adjacent corrupted flits, an extra beat,
+       and a beat dropped or added while searching after a pass, with relock within 9, 11 and 5 flits
    * - resets
      - Each reset alone in mid-traffic in mode B, and an access at every port in the first cycle after it ends.
        Then core and APB reset pulses that overlap by 1 to 20 ns, in both orders and at four apb_clk phases, with
        mode B traffic running through them. After each pair either RATE reads 0 and core_clk runs from clk_a, or
-       RATE reads 1, RATE_STATUS never shows the clk_a branch and every flit after the core release is taken in order
+       RATE reads 1, RATE_STATUS never shows the clk_a branch and every flit after the core release is taken in order.
+       Each of the 40 pairs that take the power-on is then repeated with a RATE write whose setup phase falls at one of
+       the first 4 apb_clk edges after the APB release, every edge in each pin order, and every write is kept
    * - apb
-     - Every register, access errors, core accesses during core reset, counters and COUNTER_CLEAR
+     - Every register, access errors, core accesses during core reset, counters and COUNTER_CLEAR. Then 60 power-ons,
+       each followed by a RATE write whose setup phase falls at one of the first 6 apb_clk edges after the first pin
+       release, with the pins released together, APB first by 5 to 30 ns and core first by 5 to 30 ns. Every write
+       that completes is kept, and RATE_STATUS reaches 0x2
    * - rate
      - Power-on, then A to B to A with 20 flits each way in each mode, and RATE and RATE_STATUS read after each
        switch
    * - search_error
      - A link CRC error in the flit after the first pass of the search, in each direction. It costs one CRC failure,
-       the replay is stored as the first good copy, and no tap loss or credit suspension follows. Also a pass after
-       a kept failure, two failures in a row after a pass, and relock within 9 flits from reset, 11 after a dropped
-       beat and 5 after an extra beat
+       the replay is stored as the first good copy, and no tap loss or credit suspension follows. Then a burst over
+       the two flits after the first pass in both directions at once, which costs two CRC failures per direction,
+       with both replays stored as first good copies and every later flit in order. Also a pass after a kept
+       failure, two and three failures in a row after a pass, and relock within 9 flits from reset, 11 after a
+       dropped beat and 5 after an extra beat
    * - credit_gap
      - Tap losses in each direction with a data packet or a credit return on a VC whose limit is 0, its first
        payload dword draining from 12 cycles before to 3 cycles after beat 0 of the ack flit, with no credit event at
