@@ -2989,7 +2989,8 @@ module shispare_la_tb;
             write_edge = write_edge % 4 + 1;
           end
     end
-    $display("FIGURE reset_pair_rate_writes %0d lost %0d", pair_rate_writes, pair_rate_writes_lost);
+    $display("reset pairs with a RATE write: %0d, writes lost %0d", pair_rate_writes, pair_rate_writes_lost);
+    $display("FIGURE reset_pair_rate_writes_lost %0d", pair_rate_writes_lost);
     check_all("reset pairs");
   endtask
 
@@ -3230,12 +3231,13 @@ module shispare_la_tb;
           power_on_write(order, lead, edge_number, waits);
           text = {text, $sformatf(" %0d", waits)};
         end
-        $display("FIGURE power_on_write_waits %s lead_ns %0.1f edges_1_to_%0d%s",
+        $display("power-on write wait states: %s lead_ns %0.1f edges_1_to_%0d%s",
                  choose(order == 0, "together", choose(order == 1, "apb_first", "core_first")), lead, POWER_ON_EDGES,
                  text);
       end
     end
-    $display("FIGURE power_on_writes %0d lost %0d", power_on_write_count, power_on_writes_lost);
+    $display("power-on writes: %0d, lost %0d", power_on_write_count, power_on_writes_lost);
+    $display("FIGURE power_on_writes_lost %0d", power_on_writes_lost);
     settle();
     check_state("power-on writes");
     check_counters("power-on writes");
