@@ -302,11 +302,13 @@ The findings are listed below.
        has one stage fewer than the rest. The register reads 302.1 ps against a mean of 359.1 ps at SS and sets the
        84.4 ps skew.
      - Medium
-     - Not fixed in this structure: every gate copy would need at least one cluster buffer (finding 28 is the same
-       fault for gate groups split by count)
+     - A gate copy with one register gets a BUFx4f beside it, and each lockup latch hangs on the leaf that brings its
+       falling edge nearest the ungated mean (specification, section 18.3)
      - make clock-report on run 19: skew 80.4 ps at the tree stage, 76.1 ps at global route and 71.5 ps (mode_a) and 75.3 ps (mode_b) on the extraction, so the early group no longer breaks the limit, but it is still early.
        make clock-report on run 20: the same register is the earliest (258.9 ps at SS), and with a lockup latch on its
-       falling edge as the latest pin the skew is 84.5 ps (mode_a) and 87.3 ps (mode_b), over the limit
+       falling edge as the latest pin the skew is 84.5 ps (mode_a) and 87.3 ps (mode_b), over the limit. Run 22: no
+       gate copy drives a single register, the earliest register is on an ungated leaf (282.0 ps), the lockup latches
+       read 323.3 to 336.9 ps, and the skew is 68.1 ps in both modes
    * - 35
      - The SRAM clock pins hang on a tap below a leaf, so they come late rather than early. At FF before hold repair
        access_data[25] into u_checkpoint.u_ram/wd_in[25] misses its 50 ps hold by 37.5 ps and the FIFO raddr_in

@@ -12,25 +12,26 @@ hard block, shispare_la, on ASAP7, with 12 SRAM macros and its own power grid up
 given in Shispare-LA interface, called the interface specification here, and the rules behind it in Shispare-LA
 specification, called the specification.
 
-Limits quoted here are those of the specification. Measured figures come from run 21, the release run of release 1.3,
-unless a table or paragraph names another source. Release 1.3 has the design and flow of commit 25eb060. Run 21 built
-the slice with make final views timing-final at commit 25eb060 from an empty build folder, and make signoff
-SIGNOFF_FLAGS=--record at commit f6da223 ran the sign-off command and the own checks on that build. The layout of
-release 1.3 is new, and no figure of the final database of an earlier release holds for it.
+Limits quoted here are those of the specification. Measured figures come from run 22, the release run of release 1.4,
+unless a table or paragraph names another source. Release 1.4 has the RTL of commit a11cd99 and the flow of commit
+07b3345. Run 22 built the slice with make final views timing-final at commit 07b3345, after synthesis, scan
+replacement, floorplan and placement had run at a11cd99 in the same build folder. 07b3345 changes the tree stage
+alone, so the content stamps kept the earlier stages. make signoff SIGNOFF_FLAGS=--record then ran the sign-off
+command and the own checks on that build. The layout of release 1.4 is new, and no figure of the final database of an
+earlier release holds for it.
 
-The sign-off command was run again on run 21's build at commit 5ce582b and ended in SIGNOFF OPEN, so the slice is not
-signed off. It passed 27 groups, and the one open group is the equivalence proof, which leaves the next states of the
-two CRC verdict registers (u_down.u_crc.verdict_pass and u_up.u_crc.verdict_pass) undecided and proves the other
-19,056 of 19,058 registers and every output, clock, reset and macro input. signoff/pending lists it as a fault of the
-tool, and make check-cones of run 21, which passed, stands in for it by comparing both cones of the final netlist with
-those after synthesis. Every other figure of that run equals the one of make signoff at f6da223 on the same build. The
-worst register clock pin slew is 33.4 ps at TT against 60 ps, and the worst data pin slew is 307.8 ps at SS against
-320 ps. Not every target of the specification is met. make clock-report of run 21 fails on core_clk skew at SS in both
-modes and on insertion delay in mode_b (section 3.2), the core_clk low phase on the final netlist is short of its
-limit (section 3.3), and make check-views of run 21 fails on the view models (section 8). The targets that are still
+The sign-off command ended in SIGNOFF OPEN on run 22, so the slice is not signed off. It passed 27 groups, and the one
+open group is the equivalence proof, which leaves the next states of the two CRC verdict registers
+(u_down.u_crc.verdict_pass and u_up.u_crc.verdict_pass) undecided and proves the other 19,053 of 19,055 registers and
+every output, clock, reset and macro input. signoff/pending lists it as a fault of the tool, and make check-cones of
+run 22, which passed, stands in for it by comparing both cones of the final netlist with those after synthesis. The
+worst register clock pin slew is 47.7 ps at TT against 60 ps (scan_lockup_0_1), and the worst data pin slew is 302.7
+ps at SS against 320 ps. Not every target of the specification is met. make clock-report of run 22 fails on core_clk
+insertion delay in mode_a at SS, by 0.1 ps (section 3.2), the core_clk low phase on the final netlist is short of its
+limit (section 3.3), and make check-views of run 22 fails on the view models (section 8). The targets that are still
 missed are listed in section 9.
 
-The outline of the slice is listed below from the final database of run 21 (build/flow/final.odb) and its LEF view, in
+The outline of the slice is listed below from the final database of run 22 (build/flow/final.odb) and its LEF view, in
 die coordinates, which are those of the LEF view, with the origin at the south-west corner.
 
 .. list-table::
@@ -95,7 +96,7 @@ the east edge at y 56.220 um, 57.3 um below the keep-out.
 2.3 Supply pins and bumps
 -------------------------
 
-The supply pins of the slice are M9 straps, listed below from the LEF view of run 21 (build/views/shispare_la.lef).
+The supply pins of the slice are M9 straps, listed below from the LEF view of run 22 (build/views/shispare_la.lef).
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,7 @@ The grid is fed from bumps at a 50 um pitch for each rail with 16 um pads, VSS o
 and y, and the array centred on the die. Every pad covers an M9 strap of its own net 6.25 um from its centre, east of
 the centre for VDD and west of it for VSS. Sign-off feeds each bump as points 2 um apart along that strap under the
 pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). Its 190 VDD and 126 VSS points
-all lie on the centre lines of the M9 straps of run 21's LEF view. make check-bumps of run 21 passed, with the file
+all lie on the centre lines of the M9 straps of run 22's LEF view. make check-bumps of run 22 passed, with the file
 generated again from the floorplan equal to the committed one. The bump centres are listed below.
 
 .. list-table::
@@ -184,9 +185,9 @@ has been checked at chip level, neither DRC across a shared edge nor IR drop wit
 ---------------
 
 The clock ports are listed below. The uncertainty is the allowance with which the slice was timed, and the jitter of
-each clock must fit inside it. The capacitance is that of the SS Liberty views of run 21, which lump the port net and
+each clock must fit inside it. The capacitance is that of the SS Liberty views of run 22, which lump the port net and
 the pins on it into one pin capacitance and give the same figure in mode_a, mode_b and scan_shift. The port buffer of
-clk_a and clk_b is read from the final netlist of run 21.
+clk_a and clk_b is read from the final netlist of run 22.
 
 .. list-table::
    :header-rows: 1
@@ -209,25 +210,25 @@ clk_a and clk_b is read from the final netlist of run 21.
      - PHY PLL B
      - 750 MHz (1,333.3 ps)
      - 40 / 8 ps
-     - BUFx2_ASAP7_75t_SL, 0.82 fF
+     - BUFx2_ASAP7_75t_SL, 0.80 fF
    * - trace_clk
      - East
      - Capture fabric
      - 1.0 GHz
      - 30 / 8 ps
-     - 0.86 fF
+     - 0.84 fF
    * - apb_clk
      - South
      - Control fabric
      - 100 MHz
      - 100 / 8 ps
-     - 0.72 fF
+     - 0.75 fF
    * - scan_clk
      - South
      - Tester
      - 200 MHz, scan_shift only
      - 100 / 8 ps
-     - 1.70 fF
+     - 1.75 fF
 
 clk_a and clk_b are asynchronous to each other, and trace_clk and apb_clk are asynchronous to both and to each other.
 core_clk is formed inside the slice by the rate mux from clk_a in mode A and from clk_b in mode B. Both PLL clocks
@@ -238,7 +239,7 @@ changes its enable only on its own clock.
 -------------------
 
 Insertion delay is counted from the clock port to the register clock pins, with nominal cell delays and the extracted
-parasitics of the final database. The figures at SS are listed below from make clock-report of run 21. The limits are
+parasitics of the final database. The figures at SS are listed below from make clock-report of run 22. The limits are
 350 ps of insertion delay and 80 ps of skew on core_clk in both modes and on trace_clk.
 
 .. list-table::
@@ -256,59 +257,59 @@ parasitics of the final database. The figures at SS are listed below from make c
    * - clk_a
      - core_clk
      - mode_a
-     - 13,351
-     - 262.5
-     - 315.7
-     - 347.5
-     - 85.0
+     - 13,352
+     - 282.0
+     - 317.0
+     - 350.1
+     - 68.1
    * - clk_b
      - core_clk
      - mode_b
-     - 13,351
-     - 262.5
-     - 315.6
-     - 350.3
-     - 87.8
+     - 13,352
+     - 281.9
+     - 316.9
+     - 350.0
+     - 68.1
    * - clk_a
      - clk_a
      - mode_a
      - 13
-     - 67.4
-     - 68.0
-     - 69.5
-     - 2.1
+     - 65.5
+     - 66.5
+     - 67.8
+     - 2.2
    * - clk_b
      - clk_b
      - mode_a
      - 13
-     - 67.5
-     - 68.5
-     - 70.6
-     - 3.1
+     - 65.4
+     - 66.7
+     - 67.7
+     - 2.3
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 150.1
-     - 154.7
-     - 164.0
-     - 13.9
+     - 150.4
+     - 156.6
+     - 166.3
+     - 15.9
    * - apb_clk
      - apb_clk
      - mode_a
      - 1,916
-     - 270.3
-     - 291.6
-     - 330.4
-     - 60.1
+     - 247.9
+     - 287.4
+     - 342.2
+     - 94.4
    * - scan_clk
      - scan_clk
      - scan_shift
-     - 15,726
-     - 315.8
-     - 429.6
-     - 488.0
-     - 172.2
+     - 15,727
+     - 287.2
+     - 430.2
+     - 500.1
+     - 212.9
 
 The same report at FF is listed below.
 
@@ -327,64 +328,64 @@ The same report at FF is listed below.
    * - clk_a
      - core_clk
      - mode_a
-     - 13,351
-     - 182.4
-     - 221.0
-     - 247.5
-     - 65.1
+     - 13,352
+     - 194.9
+     - 224.1
+     - 250.6
+     - 55.7
    * - clk_b
      - core_clk
      - mode_b
-     - 13,351
-     - 182.2
-     - 220.8
-     - 247.2
-     - 65.1
+     - 13,352
+     - 194.7
+     - 223.9
+     - 250.4
+     - 55.7
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 87.6
-     - 92.3
-     - 95.5
-     - 7.9
+     - 87.7
+     - 94.3
+     - 103.4
+     - 15.7
    * - apb_clk
      - apb_clk
      - mode_a
      - 1,916
-     - 168.6
-     - 187.0
-     - 226.2
-     - 57.6
+     - 155.0
+     - 185.3
+     - 239.5
+     - 84.5
    * - scan_clk
      - scan_clk
      - scan_shift
-     - 15,726
-     - 197.9
-     - 289.9
-     - 336.4
-     - 138.5
+     - 15,727
+     - 177.8
+     - 291.7
+     - 330.2
+     - 152.5
 
 The 13 registers on clk_a and on clk_b are the flops of that branch of the rate mux, with its power-on synchronizer
-and hold counter. At TT, core_clk reads 209.9 to 280.4 ps with 70.5 ps of skew in mode_a.
+and hold counter. At TT, core_clk reads 224.8 to 284.7 ps with 59.8 ps of skew in mode_a.
 
 The rate mux has a NAND3x2_ASAP7_75t_SL branch gate for each of clk_a, clk_b and scan_clk, with the clock on pin C,
 and a NAND3x2_ASAP7_75t_SL join of the three gate outputs (specification, section 12.3). The enable of each PLL branch
 drives pins A and B of its gate through a BUFx4f_ASAP7_75t_SL placed beside the gate. test_mode opens the scan_clk
 gate and holds both PLL gates off, so no test clock mux lies on either PLL branch, and clk_b passes the same two
-stages as clk_a. The rate mux output is reached 56.3 ps after the clk_a port at SS (56.2 ps after clk_b in mode_b),
-through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 143.3 ps
-after the clk_a port. The ten macro clock pins on core_clk are clocked at 304.2 to 331.3 ps at SS and are left out of
+stages as clk_a. The rate mux output is reached 56.2 ps after the clk_a port at SS (56.1 ps after clk_b in mode_b),
+through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 144.8 ps
+after the clk_a port. The ten macro clock pins on core_clk are clocked at 302.9 to 352.7 ps at SS and are left out of
 the skew figure.
 
-core_clk meets both limits at FF in both modes. At SS the skew is 85.0 ps in mode_a and 87.8 ps in mode_b, and in
-mode_b the latest clock pin is reached at 350.3 ps, 0.3 ps over the insertion limit, so make clock-report of run 21
-fails (section 9). The latest clock pin in both modes is the lockup latch scan_lockup_6_1 (DLLx1_ASAP7_75t_R) on a
-gated leaf of the down replay tracker's capture registers, which the report times on its falling edge less half a
-period. The earliest is u_up.u_tracker.u_channel.g_capture[3].captured[110], the only register on its gate copy. On
-their rising edges the core_clk registers read 262.5 to 341.0 ps with 78.5 ps of skew in both modes at SS (make
-clock-stages of run 21 on the same database). A chip clock tree must be balanced from these figures and not from the
-Liberty view (section 8).
+core_clk meets both limits at FF in both modes and at SS in mode_b, where the latest clock pin is reached at 350.0 ps.
+At SS the skew is 68.1 ps in both modes, but in mode_a the latest clock pin is reached at 350.1 ps, 0.1 ps over the
+insertion limit, so make clock-report of run 22 fails (section 9). The latest pins are the registers of one gate copy,
+u_down.u_tracker.u_channel.g_capture[2].u_read_gate.u_cell_copy121, 31 registers at 346.6 to 350.1 ps (make
+clock-stages of run 22). That copy is placed about 23 um east of its cluster buffers and 41 um from the node buffer
+that drives it, so its input and output wires are longer than those of the other copies. The earliest pins are those of the ungated leaf core_clk_leaf_18 (282.0 ps). The scan lockup
+latches, which the report times on their falling edge less half a period, read 323.3 to 336.9 ps. A chip clock tree
+must be balanced from these figures and not from the Liberty view (section 8).
 
 3.3 Rate mux duty cycle
 -----------------------
@@ -392,8 +393,8 @@ Liberty view (section 8).
 Every core_clk edge passes one rising and one falling transition in the rate mux, where the clk_a branch gate and the
 join are the same cell so that their rise-fall differences offset. No core_clk high or low phase at the rate mux
 output may be shorter than half a clk_a period (444.4 ps). The phases of steady mode A are listed below from make
-mode-switch on the RTL and make mode-switch-netlist on the final netlist of run 21, with delays and ideal 50% PLL
-clocks. The netlist simulations ran on a copy of run 21's final netlist and extraction.
+mode-switch on the RTL and make mode-switch-netlist on the final netlist of run 22, with delays and ideal 50% PLL
+clocks. The netlist simulations ran on a copy of run 22's final netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -408,22 +409,22 @@ clocks. The netlist simulations ran on a copy of run 21's final netlist and extr
      - 444.45
      - 0
    * - SS
-     - 444.59
-     - 444.31
-     - +0.14
+     - 444.63
+     - 444.27
+     - +0.18
    * - FF
-     - 444.53
-     - 444.37
-     - +0.08
+     - 444.56
+     - 444.34
+     - +0.11
 
-The low phase is 0.09 ps short of the limit at SS and 0.03 ps short at FF, in every cycle of steady mode A, so make
-mode-switch-netlist of run 21 fails at both corners. Power-on and the two switches add no shorter phase at either
-corner, and every data check passes. In mode B the phases are 669.58 and 663.72 ps at SS and 667.99 and 665.31 ps at
+The low phase is 0.13 ps short of the limit at SS and 0.06 ps short at FF, in every cycle of steady mode A, so make
+mode-switch-netlist of run 22 fails at both corners. Power-on and the two switches add no shorter phase at either
+corner, and every data check passes. In mode B the phases are 669.51 and 663.79 ps at SS and 667.93 and 665.37 ps at
 FF, far above the limit.
 
 A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
 already missed with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
-pulse width check passed with 379.6 ps of slack in mode_a at SS in run 21.
+pulse width check passed with 371.0 ps of slack in mode_a at SS in run 22.
 
 3.4 Rate change
 ---------------
@@ -438,7 +439,7 @@ The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS
 #. Start the traffic at the new lane rate.
 
 During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch of
-run 21 on the RTL and by make mode-switch-netlist on the final netlist of run 21 are listed below.
+run 22 on the RTL and by make mode-switch-netlist on the final netlist of run 22 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +452,7 @@ run 21 on the RTL and by make mode-switch-netlist on the final netlist of run 21
    * - A to B
      - 61.0 ns
      - 3.41 ns
-     - 3.853 ns and 3.409 ns
+     - 3.853 ns and 3.853 ns
    * - B to A
      - 61.0 ns
      - 2.66 ns
@@ -497,7 +498,7 @@ after the pins fall. It resets RATE to mode A and selects clk_a in both branches
 from clk_a within 50 ns of the fall while the core is reset. Two resets that overlap by any amount take the power-on
 in RATE and both branches, or in none of them. After the release each branch keeps the clk_a selection for 63 of its
 own cycles (56 ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation (make
-four-state at commit ad30373) holds all three pins low together for 100 ns with every clock running and releases them
+four-state of run 22) holds all three pins low together for 100 ns with every clock running and releases them
 together. core_clk first rises from a known 0 at 31.7 ns, and no control output is unknown after the release.
 
 A reset of one domain alone never stops or switches core_clk, and the rate survives it. Its effect at every port and
@@ -506,8 +507,8 @@ crossing is given in the specification, section 13.3.
 5. Port budgets
 ===============
 
-The port budgets as the slice was timed in run 21 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
-functional.sdc and scan_shift.sdc of commit 25eb060. Each external delay counts from the clock arrival at a
+The port budgets as the slice was timed in run 22 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
+functional.sdc and scan_shift.sdc of commit 07b3345. Each external delay counts from the clock arrival at a
 reference register, which is the register of the slice nearest the mean clock arrival of all registers on that clock.
 Every minimum delay is 0. Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The time left
 inside the slice is that of the specification, section 18.5.
@@ -553,7 +554,7 @@ inside the slice is that of the specification, section 18.5.
      - 2,760 ps
 
 The budgets assume that the chip delivers the clock edge to the register outside at the same time as the slice's
-reference register sees it. The mean register arrivals of run 21, read by sign-off with the extracted parasitics, are
+reference register sees it. The mean register arrivals of run 22, read by sign-off with the extracted parasitics, are
 listed below together with the port register farthest from the mean at SS. They are means over the port registers
 alone, so they differ from the means over every register in section 3.2.
 
@@ -569,40 +570,40 @@ alone, so they differ from the means over every register in section 3.2.
      - Farthest port register at SS
    * - core_clk
      - mode_a
-     - 306.0
-     - 246.2
-     - 215.1
-     - 12.3 ps from the mean
+     - 307.6
+     - 248.8
+     - 218.3
+     - 12.5 ps from the mean
    * - core_clk
      - mode_b
-     - 305.9
-     - 246.0
-     - 214.9
-     - 12.3 ps from the mean
+     - 307.4
+     - 248.6
+     - 218.1
+     - 12.5 ps from the mean
    * - trace_clk
      - mode_a, mode_b
-     - 150.3
-     - 111.3
-     - 90.1
-     - 4.3 ps from the mean
+     - 152.1
+     - 113.1
+     - 92.0
+     - 7.7 ps from the mean
    * - apb_clk
      - mode_a, mode_b
-     - 285.4
-     - 219.5
-     - 183.3
-     - 28.8 ps from the mean
+     - 281.1
+     - 216.9
+     - 181.6
+     - 39.3 ps from the mean
    * - scan_clk
      - scan_shift
-     - 418.2
-     - 330.3
-     - 283.0
-     - 94.3 ps from the mean
+     - 419.0
+     - 332.0
+     - 285.0
+     - 114.3 ps from the mean
 
-The boundary SDC views of run 21 (section 8) resolve every budget against the clock port. Each adds the clock arrival
+The boundary SDC views of run 22 (section 8) resolve every budget against the clock port. Each adds the clock arrival
 at the reference register to an input delay and takes it from an output delay, the late arrival for a maximum delay
 and the early arrival for a minimum delay, read with the extracted parasitics and the 5% derate. The arrivals so added
 are listed below from those files. They are the arrivals at one register with the derate, not the means above. The
-lane input delay of 356.0 ps in mode_a thus reads 687.0 ps (max) and 281.0 ps (min) against clk_a in
+lane input delay of 356.0 ps in mode_a thus reads 688.6 ps (max) and 282.6 ps (min) against clk_a in
 shispare_la_SS_mode_a.sdc.
 
 .. list-table::
@@ -618,41 +619,42 @@ shispare_la_SS_mode_a.sdc.
    * - core_clk
      - mode_a
      - clk_a
-     - 331.0 / 281.0
-     - 266.2 / 226.2
-     - 231.7 / 198.6
+     - 332.6 / 282.6
+     - 268.9 / 228.7
+     - 235.6 / 201.1
    * - core_clk
      - mode_b
      - clk_b
-     - 330.9 / 280.8
-     - 266.1 / 226.0
-     - 231.5 / 198.4
+     - 333.1 / 281.6
+     - 268.7 / 228.5
+     - 235.3 / 200.8
    * - trace_clk
      - mode_a, mode_b
      - trace_clk
-     - 162.4 / 138.2
-     - 120.1 / 102.6
-     - 96.9 / 83.4
+     - 164.4 / 139.8
+     - 122.0 / 104.2
+     - 99.0 / 85.0
    * - apb_clk
      - mode_a, mode_b
      - apb_clk
-     - 306.8 / 263.9
-     - 235.9 / 203.1
-     - 196.9 / 169.8
+     - 301.4 / 260.9
+     - 232.4 / 201.3
+     - 194.4 / 168.8
    * - scan_clk
      - scan_shift
      - scan_clk
-     - 437.9 / 375.7
-     - 345.1 / 297.0
-     - 294.8 / 255.2
+     - 441.8 / 379.1
+     - 348.7 / 300.0
+     - 298.4 / 257.4
 
-The port slack of run 21 is listed below. The sign-off figures are those of the sign-off report. The flat figures
-are those of the flow's final timing, which times the final database with its extracted parasitics (flow/timing.tcl,
+The port slack of run 22 is listed below. The sign-off figures are those of the sign-off report. The flat figures are
+those of the flow's final timing, which times the final database with its extracted parasitics (flow/timing.tcl,
 reports in build/flow/final_timing/reports) and lists the five worst paths of each clock group, or, where a port is
 not among them, those of the flat session of make check-views on the same database. The model figures come from the
 model session of make check-views, which reads the SS Liberty view of the mode, its boundary SDC and the kit's INVBUF
-library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (25.6 ps, in sign-off and
-in the flat timing), and the worst port path starts at trace_down_ready.
+library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (51.4 ps, in sign-off and
+in the flat timing, from u_down.u_credit.return_count[0] to u_down.u_credit.available[42]), and the worst port path
+starts at trace_down_ready.
 
 .. list-table::
    :header-rows: 1
@@ -666,45 +668,45 @@ in the flat timing), and the worst port path starts at trace_down_ready.
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 65.0
-     - Sign-off in mode_b and flat timing in both modes, trace_down_ready to the trace_down_data[50] output
-       register
+     - 87.4
+     - Sign-off in mode_b and flat timing in both modes, trace_down_ready to the u_down_fifo.prefetch_data[62]
+       prefetch register
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 79.2
-     - SS model of release 1.3
+     - 106.2
+     - SS model of release 1.4
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 95.2
+     - 103.6
      - Flat session of make check-views
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 115.8
-     - SS model of release 1.3
+     - 126.1
+     - SS model of release 1.4
    * - trace_up_*, trace_down_* data and valid, out
      - Setup
      - mode_a, mode_b, SS
-     - 234.4
-     - Sign-off, at trace_down_data[50]
+     - 220.2
+     - Sign-off, at trace_down_data[51]
    * - trace_up_*, trace_down_* data and valid, out
      - Hold
      - mode_a, mode_b, FF
-     - 54.4
-     - Sign-off, at trace_up_data[28]
+     - 52.6
+     - Sign-off, at trace_up_data[31]
    * - up_lane_*, down_lane_*, in
      - Hold
      - mode_a, mode_b, FF
-     - 17.2
-     - Flat session of make check-views, at down_lane_data[110]
+     - 14.0
+     - Flat session of make check-views, at up_lane_data[12]
 
-The trace ready budget of 500 ps leaves 65.0 ps in run 21, on the path from trace_down_ready to the trace_down_data[50]
-output register. The model reads 14.3 ps more on trace_down_ready and 20.6 ps more on trace_up_ready, because its
-check arcs take no derate (section 8), so the flat and sign-off figures are the ones to budget with. The lane inputs
-leave 17.2 ps of hold slack at FF with the minimum input delay of 0, so lane data from the chip must not change before
-the clock edge reaches the reference register.
+The trace ready budget of 500 ps leaves 87.4 ps in run 22, on the path from trace_down_ready to the
+u_down_fifo.prefetch_data[62] prefetch register. The model reads 18.8 ps more on trace_down_ready and 22.5 ps more on
+trace_up_ready, because its check arcs take no derate (section 8), so the flat and sign-off figures are the ones to
+budget with. The lane inputs leave 14.0 ps of hold slack at FF with the minimum input delay of 0, so lane data from
+the chip must not change before the clock edge reaches the reference register.
 
 The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
 maximum delay of 888.9 ps to their synchronizers, with no hold check. In mode_a and mode_b the constraints hold
@@ -717,8 +719,8 @@ outside scan_shift.
 The IR drop limit is a static drop of 2% per rail. The slice is one level fed directly from its bumps and takes the
 whole 2%, which at the SS supply of 0.63 V is 12.6 mV per rail (specification, section 17.5). Because the drops of the
 levels add, the drop of the package, the bumps and any chip grid above the bump points is not inside this budget. The
-drop measured by sign-off in run 21 is listed below. It is static, with the TT power of the workload run in mode_a
-(111.6 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
+drop measured by sign-off in run 22 is listed below. It is static, with the TT power of the workload run in mode_a
+(111.8 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
 
 .. list-table::
    :header-rows: 1
@@ -730,20 +732,20 @@ drop measured by sign-off in run 21 is listed below. It is static, with the TT p
      - Of 0.63 V
      - Worst point (um)
    * - VDD
-     - 11.88
-     - 1.697%
-     - 1.886%
-     - clkbuf_4_7__f_core_clk_leaf_61_net (BUFx16f_ASAP7_75t_SL), 1.62 um west of the keep-out, (200.772, 125.550)
+     - 10.74
+     - 1.534%
+     - 1.705%
+     - core_clk_leaf_59 (BUFx24_ASAP7_75t_SL), 1.03 um west of the keep-out, (201.366, 125.010)
    * - VSS
-     - 12.88
-     - 1.841%
-     - 2.045%
+     - 12.96
+     - 1.851%
+     - 2.057%
      - u_down_fifo.u_storage.u_ram, (252.904, 57.600)
 
-Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.88 mV,
-which is more than the 12.6 mV that the specification designs to at the SS supply (2.045% of 0.63 V) and leaves no
-share of the drop to the chip. The power of run 21's workload at TT is 111.6 mW a slice, 81.3 mW of it in the SRAM
-macros and 16.4 mW in the clock network. Both the power and the drop are estimates, because the macro power rests on
+Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.96 mV,
+which is more than the 12.6 mV that the specification designs to at the SS supply (2.057% of 0.63 V) and leaves no
+share of the drop to the chip. The power of run 22's workload at TT is 111.8 mW a slice, 81.3 mW of it in the SRAM
+macros and 16.5 mW in the clock network. Both the power and the drop are estimates, because the macro power rests on
 the macros' Liberty views and on the per-macro figures of the specification, section 17.5 (4 mW for each
 fakeram_256x128, 1.5 mW for each 128x64 macro), and because the activity comes from a simulation without cell delays,
 which leaves out glitch power.
@@ -786,7 +788,7 @@ and LVS treats them as black boxes. The chip must merge the macro layouts and ch
 ========
 
 make views builds the hand-off views into build/views from the final database and its extraction, and make signoff
-builds them as well. The views of release 1.3 are those of run 21, and they are listed below with CORNER one of SS, TT
+builds them as well. The views of release 1.4 are those of run 22, and they are listed below with CORNER one of SS, TT
 and FF and MODE one of mode_a, mode_b and scan_shift. README.txt in the same folder states how each view was written.
 
 .. list-table::
@@ -834,16 +836,16 @@ BUFx2_ASAP7_75t_R port driver.
 
 make check-views compares the slack of every timed port from each Liberty view with its boundary SDC, in an OpenSTA
 session that reads nothing else, against the flat slice with the design SDC and the same parasitics, in each mode at
-SS and FF. It allows 5 ps beyond the difference that the way the model is built explains. It also checks that the
-LEF, the Liberty views and the netlist have the same ports and that the LEF pins equal those of the final database,
-and these checks pass. make check-views of run 21 fails with 188 mismatches, all on the APB ports and on the trace
-ports of the down direction. The model's slack lies up to 19.46 ps outside its expected range (apb_rdata[17], setup
-at FF) and up to 16.98 ps on the APB inputs (apb_addr[7], hold at SS). These port nets are long, because global
-placement draws their port buffers towards the loads and away from the pins, and the model lumps that wire into the
-pin (section 9).
+SS and FF. It allows 5 ps beyond the difference that the way the model is built explains. It also checks that the LEF,
+the Liberty views and the netlist have the same ports and that the LEF pins equal those of the final database, and
+these checks pass. make check-views of run 22 fails with 174 mismatches, all on the APB ports and on the trace ports
+of the down direction. The model's slack lies up to 19.70 ps outside its expected range on the APB inputs (apb_write,
+hold at SS) and up to 10.66 ps on the down trace outputs (trace_down_data[36], setup at FF). These port nets are long,
+because global placement draws their port buffers towards the loads and away from the pins, and the model lumps that
+wire into the pin (section 9).
 
-In the Liberty views of run 21 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
-against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 59.7 ps to 338.1
+In the Liberty views of run 22 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
+against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 57.9 ps to 349.9
 ps for a rising edge at SS. scan_in and scan_en carry arcs only in the scan_shift views, and there the functional
 inputs carry none, because every scan flop loads SI during a shift. scan_out carries clock-to-output arcs in the
 mode_a and mode_b views as well, against clk_a and clk_b, because every chain ends on a core_clk register. The
@@ -852,7 +854,7 @@ no cell of the slice reads them.
 
 The models carry nominal delays, and the boundary SDC applies the 5% derate again, which covers the clock-to-output
 arcs. The setup and hold arcs take no derate, so they leave out 5% of the slice's own data delay and capture clock
-insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 14.3 to 20.6 ps
+insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 18.8 to 22.5 ps
 more setup slack than the flat timing (section 5). Each port net is held as one lumped pin capacitance, so on a long,
 resistive port net the model's slack reads high (section 9). A clock-to-output arc holds the latest arrival only,
 so output hold read from a model is optimistic by the early-late spread of the path. The reset ports keep a maximum
@@ -864,7 +866,7 @@ figures of section 3.2.
 9. Open items
 =============
 
-The items still open at release 1.3 (run 21) are listed below, each with the run that measured it. The targets among
+The items still open at release 1.4 (run 22) are listed below, each with the run that measured it. The targets among
 them stand in signoff/pending.
 
 .. list-table::
@@ -874,38 +876,38 @@ them stand in signoff/pending.
    * - Item
      - Measured
      - Target
-   * - core_clk skew and insertion delay at SS
-     - Run 21, make clock-report: 85.0 ps of skew in mode_a and 87.8 ps in mode_b, with the latest clock pin on the
-       lockup latch scan_lockup_6_1 timed on its falling edge. In mode_b that pin is reached at 350.3 ps, 0.3 ps over
-       the insertion limit (347.5 ps in mode_a). Over the rising edges of the registers the skew is 78.5 ps in both
-       modes (make clock-stages). FF passes with 247.5 and 247.2 ps and 65.1 ps of skew. Moving the late lockup
-       latches to earlier leaves, or giving every single-register gate copy a cluster buffer, needs a new run.
-     - 80 ps of skew, 350 ps of insertion delay
+   * - core_clk insertion delay at SS
+     - Run 22, make clock-report: in mode_a the latest clock pin is reached at 350.1 ps, 0.1 ps over the limit, on
+       the registers of the gate copy u_down.u_tracker.u_channel.g_capture[2].u_read_gate.u_cell_copy121, which is
+       placed about 23 um east of its cluster buffers. mode_b reads 350.0 ps. The skew is 68.1 ps in both modes, and
+       FF passes with 250.6 and 250.4 ps and 55.7 ps of skew. Moving that gate copy to its clusters needs a change
+       of the tree stage or a placement ECO on the routed database.
+     - 350 ps of insertion delay
    * - core_clk phases at the rate mux output, final netlist
-     - Run 21, make mode-switch-netlist: low phase 444.31 ps at SS and 444.37 ps at FF in steady mode A, in every
+     - Run 22, make mode-switch-netlist: low phase 444.27 ps at SS and 444.34 ps at FF in steady mode A, in every
        cycle, with no data error. Power-on and the switches add no shorter phase. A cell sweep on run 20's extraction
        found one choice within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a NAND3x2_ASAP7_75t_R gate
        ahead of the NAND3x2_ASAP7_75t_SL join. The gate is an RTL cell, so that choice needs an RTL change and a new
        run.
      - 444.4 ps
    * - View models on long port nets
-     - Run 21: make check-views compares every timed port and fails with 188 mismatches. The model's slack lies up to
-       19.46 ps outside its expected range (apb_rdata[17], setup at FF) and up to 16.98 ps on the APB inputs
-       (apb_addr[7], hold at SS). Global placement draws the port buffers of the APB ports and of the down trace
-       ports towards their loads, and the model lumps that wire into the pin. Placing every port buffer beside its
-       pin needs a new run.
+     - Run 22: make check-views compares every timed port and fails with 174 mismatches. The model's slack lies up to
+       19.70 ps outside its expected range on the APB inputs (apb_write, hold at SS) and up to 10.66 ps on the down
+       trace outputs (trace_down_data[36], setup at FF). Global placement draws the port buffers of the APB ports and
+       of the down trace ports towards their loads, and the model lumps that wire into the pin. Placing every port
+       buffer beside its pin needs a new run.
      - Within 5 ps of the difference that the model explains
    * - Equivalence proof of the CRC verdict registers
-     - Run 21: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
-       u_up.u_crc.verdict_pass undecided and proves the other 19,056 of 19,058 registers. It stands in signoff/pending
+     - Run 22: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
+       u_up.u_crc.verdict_pass undecided and proves the other 19,053 of 19,055 registers. It stands in signoff/pending
        as a fault of the tool. make check-cones finds both cones of the final netlist equal to those after synthesis
-       (1,557 and 1,550 logic cells, no difference).
+       (1,570 and 1,554 logic cells, no difference).
      - Every register proved
    * - IR drop share
-     - Run 21: 12.88 mV on VSS, 1.841% of 0.7 V and 2.045% of 0.63 V. The grid is designed to 12.6 mV.
+     - Run 22: 12.96 mV on VSS, 1.851% of 0.7 V and 2.057% of 0.63 V. The grid is designed to 12.6 mV.
      - The chip's share of the drop above the bumps
    * - DRC
-     - Run 21: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
+     - Run 22: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
        blocks break too
      - Every window
    * - Scan capture
@@ -915,9 +917,8 @@ them stand in signoff/pending.
 10. Pin order
 =============
 
-The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order). The
-tables were generated again from the final database of run 21 and came out identical to those below, and every pin
-centre in them equals that of the LEF view of run 21. The groups and their order are those of the specification,
-section 17.3, spread over the fixed outline. The tables are not edited by hand.
+The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order). make
+pin-order on run 22's final database writes the tables unchanged. The groups and their order are those of the specification, section 17.3, spread over the fixed outline. The
+tables are not edited by hand.
 
 .. include:: pin_order.rst

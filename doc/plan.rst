@@ -1464,7 +1464,7 @@ the same reason. The trunk, the root net and the top buffers' nets carry a non-d
 spacing. The trunk and tree buffers are SLVT.
 
 A scan lockup latch acts on the falling edge, which reaches it 22 to 28 ps after the rising edge on the same leaf at
-SS. Each latch is therefore hung on the leaf within 80 um that brings its falling edge nearest the mean arrival of the
+SS (run 22's tree stage). Each latch is therefore hung on the leaf within 80 um that brings its falling edge nearest the mean arrival of the
 ungated registers. The latch passes shift data alone, and every gate is open in shift, so a gated or ungated leaf
 serves equally.
 
