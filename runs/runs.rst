@@ -195,3 +195,13 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 66,086 standard cells
+   * - 22
+     - make final views timing-final at 07b3345 (RTL mends of a11cd99, gate groups of 48, lockup latches moved), then
+       make signoff at 08aa915 and the sign-off command at 1025aa5 on the same build: release 1.4
+       (runs/22_release.rst)
+     - 51.4
+     - 0
+     - 9.1
+     - 0
+     - 0
+     - 66,144 standard cells
