@@ -436,6 +436,29 @@ check-cones-fault: eco
 # Clock stages
 # ------------------------------------------------------------------------------
 
+# The core_clk arrival at every register clock pin at SS in mode_a and mode_b,
+# one line a pin, on the tree-stage database (placement estimates) or, with
+# CLOCK_ARRIVALS_DB=final, on the final database with its extraction. A probe
+# for the record, not a check.
+CLOCK_ARRIVALS_DIR := $(BUILD)/clock_arrivals
+CLOCK_ARRIVALS_DB  ?= cts
+
+.PHONY: clock-arrivals
+clock-arrivals:
+	@test -e $(FLOW_BUILD)/$(CLOCK_ARRIVALS_DB).odb || { echo "clock-arrivals: $(FLOW_BUILD)/$(CLOCK_ARRIVALS_DB).odb does not exist"; exit 1; }
+	@mkdir -p $(CLOCK_ARRIVALS_DIR)
+	@for mode in mode_a mode_b; do \
+	  spef=; if [ "$(CLOCK_ARRIVALS_DB)" = final ]; then spef=$(FLOW_BUILD)/final.spef; fi; \
+	  env MODE=$$mode CORNER=SS CLOCK_DB=$(FLOW_BUILD)/$(CLOCK_ARRIVALS_DB).odb CLOCK_SPEF=$$spef \
+	    ARRIVALS_OUT=$(CLOCK_ARRIVALS_DIR)/$(CLOCK_ARRIVALS_DB)_$$mode.txt $(OPENROAD_ONE) scripts/clock_arrivals.tcl \
+	    > $(CLOCK_ARRIVALS_DIR)/$(CLOCK_ARRIVALS_DB)_$$mode.log 2>&1 || { tail -5 $(CLOCK_ARRIVALS_DIR)/$(CLOCK_ARRIVALS_DB)_$$mode.log; exit 1; }; \
+	  awk -v mode=$$mode '$$3 !~ /^fakeram/ && $$3 !~ /^DLL/ { if (n++ == 0 || $$1 < low) low = $$1; if ($$1 > high) high = $$1 } \
+	    $$3 ~ /^DLL/ { if ($$1 > latch) latch = $$1 } \
+	    END { if (!n) { print "clock-arrivals: no register in " mode; exit 1 } \
+	          printf "clock-arrivals: %s SS, flops %.1f to %.1f ps, skew %.1f ps, latest lockup latch %.1f ps\n", mode, low, high, high - low, latch }' \
+	    $(CLOCK_ARRIVALS_DIR)/$(CLOCK_ARRIVALS_DB)_$$mode.txt || exit 1; \
+	done
+
 # The core_clk path from the port to the latest register and the nets from
 # the rate mux to the top buffers, stage by stage, on the final database with
 # its extraction at SS in each functional mode, with the extracted R and C of

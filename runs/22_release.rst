@@ -23,8 +23,10 @@ empty HOME) passed at 08aa915 in 879 s and at the release commit 1025aa5 in 1,28
 =============
 
 The first tree of a11cd99's placement, built by the flow of release 1.3, read core_clk later than run 21's tree. The
-figures below are nominal arrivals at SS in mode_a on placement estimates, read from the tree-stage database with the
-same script for each trial (flops on their rising edge, lockup latches on their falling edge less half a period).
+figures below are nominal arrivals at SS in mode_a on placement estimates, read from each trial's tree-stage database
+with the commands that scripts/clock_arrivals.tcl now holds (flops on their rising edge, lockup latches on their
+falling edge less half a period). The script was committed after the run. make clock-arrivals on run 22's build
+gives the last row again, and with CLOCK_ARRIVALS_DB=final the extracted figures of section 6.
 
 .. list-table::
    :header-rows: 1

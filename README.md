@@ -142,6 +142,7 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make scan-sim`, `make clock-report`, `make layout-report`, `make mode-switch`, `make four-state`, `make check-bumps` | The project's own checks, each with a `-fault` target that shows it failing on a broken input |
 | `make mode-switch-credit` | The mode-switch bench with 30% credit pressure on RTL |
 | `make rate-mux-sweep` | The core_clk distortion at the rate mux for other cells at its port buffer and NAND3 stages, on the final database (a probe for the record) |
+| `make clock-arrivals` | The core_clk arrival at every register clock pin at SS in both modes, on the tree-stage database or (CLOCK_ARRIVALS_DB=final) the final one (a probe for the record) |
 | `make clock-stages` | The core_clk stages from the port to the latest register and the nets from the rate mux to the top buffers, with their layers, widths and extracted R and C, on the final database (a probe for the record) |
 | `make mode-switch-netlist` | The mode-switch bench on the final netlist with SS and FF delays (70 minutes with both corners side by side on the machine of run 22) |
 
