@@ -17,7 +17,8 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 ## Release 1.4
 
 Release 1.4 is commit 1025aa5. Its RTL is that of commit a11cd99 and its flow that of commit 07b3345; the
-commits after 07b3345 change the testbench, documents, records and the own rows of signoff/pending only. Its figures
+commits after 07b3345 change the testbench, documents, records and the own rows of signoff/pending, and 37ac8f6 adds
+the clock-arrivals probe, which no flow stage or check uses. Its figures
 come from run 22 ([runs/22_release.rst](runs/22_release.rst)): `make final views timing-final` at 07b3345 built
 everything to GDS and the hand-off views, `make signoff SIGNOFF_FLAGS=--record` at 08aa915 on the same build ran the
 sign-off command and the own checks, and the sign-off command run again at 1025aa5 on the same build folder (`signoff run --record`, 1,727 s)
