@@ -16,17 +16,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Release 1.4
 
-Release 1.4 is commit 1025aa5. Its RTL is that of commit a11cd99 and its flow that of commit 07b3345; the
-commits after 07b3345 change the testbench, documents, records and the own rows of signoff/pending, and 37ac8f6 adds
-the clock-arrivals probe, which no flow stage or check uses. Its figures
-come from run 22 ([runs/22_release.rst](runs/22_release.rst)): `make final views timing-final` at 07b3345 built
-everything to GDS and the hand-off views, `make signoff SIGNOFF_FLAGS=--record` at 08aa915 on the same build ran the
-sign-off command and the own checks, and the sign-off command run again at 1025aa5 on the same build folder (`signoff run --record`, 1,727 s)
-ended in **SIGNOFF OPEN** (27 groups passed; open: equiv). Release 1.4 is therefore not signed off, and the
-equivalence tool row is the only open group. Three own checks fail: make clock-report (core_clk insertion in mode_a
-at SS, 0.1 ps over), make check-views (174 mismatches on long port nets) and make mode-switch-netlist (no data error,
-but the steady mode A low phase is 0.13 ps at SS and 0.06 ps at FF short of 444.4 ps). CI passed at 08aa915 in
-879 s and at 1025aa5 in 1,284 s, beside the sign-off run.
+Release 1.4 is commit 1025aa5. Its RTL is that of commit a11cd99 and its flow that of commit 07b3345; the commits
+after 07b3345 change the testbench, documents, records and the own rows of signoff/pending, and 37ac8f6 adds the
+clock-arrivals probe, which no flow stage or check uses. Its figures come from run 22
+([runs/22_release.rst](runs/22_release.rst)): `make final views timing-final` at 07b3345 built everything to GDS and
+the hand-off views, `make signoff SIGNOFF_FLAGS=--record` at 08aa915 on the same build ran the sign-off command and
+the own checks, and the sign-off command run again at 1025aa5 on the same build folder (`signoff run --record`,
+1,727 s) ended in **SIGNOFF OPEN** (27 groups passed; open: equiv). Release 1.4 is therefore not signed off, and the
+equivalence tool row is the only open group. Three own checks fail: make clock-report (core_clk insertion in mode_a at
+SS, 0.1 ps over), make check-views (174 mismatches on long port nets) and make mode-switch-netlist (no data error, but
+the steady mode A low phase is 0.13 ps at SS and 0.06 ps at FF short of 444.4 ps). CI passed at 08aa915 in 879 s and
+at 1025aa5 in 1,284 s, beside the sign-off run.
 
 Release 1.4 mends two faults of release 1.3's RTL (specification 17.1.1, review findings 39 and 42):
 
