@@ -301,6 +301,66 @@ proc bisect {points size span} {
     [bisect [lrange $sorted $half end] $size $span]]
 }
 
+# The boxes of the macros, {x_min y_min x_max y_max} in um.
+proc macro_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+# Splits points {item x y} where a macro stands between them: while the box
+# around a part overlaps a macro, the part is cut at the widest gap between
+# its points along either axis. Returns the parts. In run 22 the latest
+# core_clk group, 33 registers of one gate copy, stood on both sides of a
+# tracker bank SRAM (x 194.4 to 226.5 um, the macro 199.5 to 216.2 um): the
+# copy stood at the macro's east edge, 23 um across it from half of its
+# cluster buffers and 41 um from its level driver on the west side.
+proc split_at_macros {points boxes} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  set across 0
+  foreach box $boxes {
+    lassign $box box_x_min box_y_min box_x_max box_y_max
+    if {$box_x_min < $x_max && $box_x_max > $x_min && $box_y_min < $y_max && $box_y_max > $y_min} {
+      set across 1
+      break
+    }
+  }
+  if {!$across} {
+    return [list $points]
+  }
+  set best_gap -1.0
+  foreach index {1 2} {
+    set sorted [lsort -real -index $index $points]
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+      if {$gap > $best_gap} {
+        set best_gap $gap
+        set best_cut [list $sorted $i]
+      }
+    }
+  }
+  lassign $best_cut sorted cut
+  return [concat [split_at_macros [lrange $sorted 0 [expr {$cut - 1}]] $boxes] \
+    [split_at_macros [lrange $sorted $cut end] $boxes]]
+}
+
 proc centroid {points} {
   set x_sum 0.0
   set y_sum 0.0
@@ -366,10 +426,12 @@ if {$::env(CORE_TREE) in {own copies}} {
   set free_count [llength $leaf_points]
 
   # Each clock gate is copied by location, one copy for each group of its
-  # registers, standing where a leaf driver would. The copies share the
-  # gate's ENA and SE nets, so the function and the scan path are unchanged,
-  # and gated registers see as many stages as ungated ones.
+  # registers, standing where a leaf driver would. A group never spans a
+  # macro (split_at_macros), so a copy can stand at its clusters. The copies
+  # share the gate's ENA and SE nets, so the function and the scan path are
+  # unchanged, and gated registers see as many stages as ungated ones.
   set copy_count 0
+  set boxes [macro_boxes]
   foreach iterm $gate_pins {
     set gate  [$iterm getInst]
     set gated [[$gate findITerm GCLK] getNet]
@@ -381,7 +443,11 @@ if {$::env(CORE_TREE) in {own copies}} {
     }
     $gate swapMaster $gate_master
     set cell $gate
-    foreach group [bisect $points $::env(TREE_GATE_SIZE) $span] {
+    set groups {}
+    foreach part [split_at_macros $points $boxes] {
+      lappend groups {*}[bisect $part $::env(TREE_GATE_SIZE) $span]
+    }
+    foreach group $groups {
       lassign [centroid $group] x y
       if {$cell eq ""} {
         set cell   [odb::dbInst_create $block $gate_master "[$gate getName]_copy$copy_count"]
@@ -602,6 +668,84 @@ foreach net [$block getNets] {
 }
 note "$split leaf nets with sinks over $reach um from their buffer split, $copies leaf buffer copies"
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Gate copies at their clusters
+# ------------------------------------------------------------------------------
+
+# Each clock gate and gate copy was placed at the centre of its registers,
+# before the builder made its clusters and the far leaves above were split,
+# and legalization can push it off that spot. Each gate on the register tree
+# now moves to the centre of the input pins that its output drives: its
+# cluster buffers, leaf copies or registers. That spot is mostly taken by
+# registers, so the gate is put there on the nearest row, FIRM for one
+# legalization, and the cells in its way move aside. In a trial on run 22's
+# placement a gate moved so but legalized as PLACED went back to the nearest
+# gap, 7.6 um off.
+
+# Puts inst with its origin on the row site nearest to x y (dbu), in the
+# row's orientation.
+proc place_on_row {inst x y} {
+  set width [[$inst getBBox] getDX]
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box   [$row getBBox]
+    set pitch [[$row getSite] getWidth]
+    if {[$box dx] < $width} {
+      continue
+    }
+    set row_x [expr {[$box xMin] + round(double($x - [$box xMin]) / $pitch) * $pitch}]
+    set row_x [expr {min(max($row_x, [$box xMin]), [$box xMin] + ([$box dx] - $width) / $pitch * $pitch)}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $row
+      set best_x $row_x
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "place_on_row: no row for [$inst getName]"
+  }
+  $inst setOrient [$best getOrient]
+  $inst setLocation $best_x [[$best getBBox] yMin]
+}
+
+set centred 0
+set moved_um 0.0
+set firm {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {$clock_net eq "NULL" || $gated_net eq "NULL" || ![string match core_clk_level* [$clock_net getName]]} {
+    continue
+  }
+  set points {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [pin_point $iterm]
+    }
+  }
+  if {![llength $points]} {
+    continue
+  }
+  lassign [centroid $points] x y
+  lassign [center_of $inst] old_x old_y
+  set box [$inst getBBox]
+  place_on_row $inst [expr {[ord::microns_to_dbu $x] - [$box getDX] / 2}] [expr {[ord::microns_to_dbu $y] - [$box getDY] / 2}]
+  $inst setPlacementStatus FIRM
+  lappend firm $inst
+  set moved_um [expr {$moved_um + abs($x - $old_x) + abs($y - $old_y)}]
+  incr centred
+}
+note [format "%d clock gates moved to the centre of their loads, %.1f um on average" $centred \
+  [expr {$centred ? $moved_um / $centred : 0.0}]]
+detailed_placement
+foreach inst $firm {
+  $inst setPlacementStatus PLACED
+}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
