@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/platform.tcl
+source flow/route_access.tcl
 read_platform_liberty {SS FF}
 
 set build $::env(FLOW_BUILD)
@@ -12,6 +13,16 @@ set_thread_count 8
 set_platform_rc
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 allow_hold_cells
+
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+# The SPEF is read before the SDC, whose port budgets take as reference the
+# register nearest the mean clock arrival at that moment: read after it, as
+# in run 23's first pass, the round picked that register on arrivals without
+# wires and read the hold of two lane inputs at FF as +7.2 and +8.5 ps where
+# make timing-final read -1.6 and -0.2 ps.
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_IN).spef
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 if {$mode eq "scan_shift"} {
@@ -20,11 +31,6 @@ if {$mode eq "scan_shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 set block [ord::get_db_block]
-
-# The kit has one set of extraction rules, so one SPEF serves both corners.
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(ECO_IN).spef
-}
 set prefix $build/reports/eco_$mode
 report_worst_slack -max -digits 1 >  $prefix.before.txt
 report_worst_slack -min -digits 1 >> $prefix.before.txt
@@ -222,32 +228,6 @@ global_route -end_incremental
 # net that the round did not touch. The router's log is captured, and each such
 # pin's cell has the wires of all its signal nets destroyed; the nets of a
 # wider ring of cells around the new ones are routed again too. Twice at most.
-proc pins_without_access {text} {
-  set block [ord::get_db_block]
-  set found {}
-  foreach {whole pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set split [string last / $pin]
-    set name  [string range $pin 0 [expr {$split - 1}]]
-    set inst  [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance for pin $pin"
-    }
-    set pin_name [string range $pin [expr {$split + 1}] end]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$net getSigType] ne "CLOCK" || [[$iterm getMTerm] getName] eq $pin_name} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
-}
 
 set attempt 0
 set done [dict merge $touched $neighbours]

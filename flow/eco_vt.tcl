@@ -18,15 +18,17 @@ set build $::env(FLOW_BUILD)
 set mode  $::env(ECO_MODE)
 read_db $::env(ECO_IN).odb
 set_platform_rc
+# The SPEF comes before the SDC, so that the port budgets take their reference
+# register from the extracted clock arrivals (eco.tcl gives the run).
+foreach corner {SS FF} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 if {$mode eq "scan_shift"} {
   hold_shift_on_scan_flops
 } else {
   unset_case_analysis [get_ports scan_en]
-}
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(ECO_SPEF)
 }
 set block [ord::get_db_block]
 set db    [ord::get_db]
