@@ -12,7 +12,8 @@ Findings 22 to 26 are counterexamples from the Murphi models of the replay proto
 of them is also a testbench case. Findings 27 to 31 come from a review of the clock structure of sections 12.3 and 18.3
 before its flow change, and findings 32 to 38 from a review of the fourth structure (commit 635aeea) before its first
 full run. Findings 39 to 42 are faults of release 1.2 that were found at the ports of the design and traced to its RTL,
-which commit 419b10d mends. Commit a11cd99 completes the fixes of findings 39 and 42. Findings 27, 28 and 31 were read
+which commit 419b10d mends. Commit a11cd99 completes the fixes of findings 39 and 42. Findings 43 to 45 are faults of
+the flow found on the layouts of runs 22 and 23 (runs/23_gate_clusters.rst). Findings 27, 28 and 31 were read
 with OpenSTA at SS in mode_a on placement estimates, on a trial tree that the new tree step (top levels by the flow,
 leaves by the tree builder) built on a placed database of commit abb0da8, which still had the NAND2 and NAND3 rate mux.
 Findings 29 and 30 were computed by OpenSTA from the kit Liberty alone, with the new rate mux cells. The fixes of
@@ -383,3 +384,29 @@ The findings are listed below.
        cycle after the APB reset, and apb_slave is held in reset while it is set, so an access in that cycle waits
        with apb_ready low and is completed after it (specification, section 10).
      - +test=resets (its overlapped_resets case), +test=apb (its power-on writes)
+   * - 43
+     - A clock gate's register group could stand on both sides of a macro, so its copy stood at the macro's edge and
+       drove half of its clusters across it. In run 22 the copy
+       u_down.u_tracker.u_channel.g_capture[2].u_read_gate.u_cell_copy121 had registers on both sides of a tracker
+       bank SRAM, 23 um from two of its cluster buffers and 41 um from its driver, and its registers set the core_clk
+       insertion delay in mode_a at SS (350.1 ps, limit 350 ps).
+     - Medium
+     - A gated group whose box overlaps a macro is cut at the widest gap between its registers, and after the tree
+       builder every gate moves to the centre of the pins it drives (specification, section 18.3, commit c545205)
+     - make clock-report on run 23: 278.8 to 342.0 ps in mode_a and 278.2 to 342.2 ps in mode_b at SS, every gate
+       within 2.1 um of the centre of its loads
+   * - 44
+     - A scan lockup latch may move to any leaf that has registers within 80 um of it, whatever the wire from that
+       leaf's driver. In run 23 scan_lockup_2_1, at the south edge, hung on a leaf whose BUFx16f stands 80 um north,
+       and its clock pin read 71.2 ps at TT against 60 ps, which fails sign-off.
+     - High
+     - Open. The move must bound the wire from the leaf's driver to the latch or check the slew it gives.
+     - Sign-off of run 23, clocks: 71.192 ps at scan_lockup_2_1/CLK, 1 of 15,753 pins over
+   * - 45
+     - The ECO rounds read the SDC before the extraction, so the port budgets took their reference register from
+       arrivals without wires. On the first routed pass of run 23 the threshold round read two up-lane inputs at
+       +7.2 and +8.5 ps of hold at FF, where make timing-final read -1.6 and -0.2 ps, and left them.
+     - High
+     - The ECO rounds read the extraction first, and a hold round swaps a buffer on a path under its margin for the
+       hold buffer of the same width (commit 87e109f)
+     - make timing-final on run 23: hold +6.1 ps (mode_a) and +5.9 ps (mode_b) at FF after 24 swaps

@@ -1447,8 +1447,9 @@ the rate mux.
 The core_clk tree has a fixed structure, so that every register sees the same number of stages. The rate mux sends
 core_clk into the trunk, a BUFx24 beside the join that drives about 100 um of wire to the root BUFx24 at the centre of
 the core_clk registers. Ungated registers are taken in groups of at most 200, and the registers of each clock gate in
-groups of at most 48, each group at most 40 um across. An ungated group gets a BUFx24 leaf driver at its centre. Each
-clock gate is copied by location, one ICGx5 copy for each group of its registers, with the same enable and SE pins,
+groups of at most 48, each group at most 40 um across. A clock gate's group whose box overlaps a macro is first cut at
+the widest gap between its registers, so that no gated group stands on both sides of a macro. An ungated group gets a
+BUFx24 leaf driver at its centre. Each clock gate is copied by location, one ICGx5 copy for each group of its registers, with the same enable and SE pins,
 so that a gated group has the same stages as an ungated one and its gate stands where a leaf driver would. Two levels
 of BUFx24 nodes, of at most 6 and 4 loads, and four top buffers on the root join the leaves. The flow builds these
 levels from the leaves up, each buffer at the centre of its loads, and then moves each top and node buffer, top level
@@ -1459,8 +1460,10 @@ split between the stages at their two ends, which lowers their RC delay and the 
 The tree builder then builds the short trees below each leaf driver and gate copy. It starts each of them with a root
 buffer beside the leaf cell. Where that root drives only cluster buffers, the flow moves its loads to the leaf net and
 removes it, so that the leaf cell drives the clusters itself and one stage falls away. A root that drives registers
-directly is kept, or its group would come early. A gate copy with a single register gets a BUFx4f beside it for
-the same reason. The trunk, the root net and the top buffers' nets carry a non-default rule of double width and
+directly is kept, or its group would come early. Each clock gate and gate copy then moves to the centre of the pins
+that it drives (cluster buffers, leaf buffer copies or registers), and the cells in its way move aside, so that the
+gate stands at its clusters. A gate copy with a single register gets a BUFx4f beside it for the same reason as a
+kept root. The trunk, the root net and the top buffers' nets carry a non-default rule of double width and
 spacing. The trunk and tree buffers are SLVT.
 
 A scan lockup latch acts on the falling edge, which reaches it 22 to 28 ps after the rising edge on the same leaf at
