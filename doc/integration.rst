@@ -12,26 +12,32 @@ hard block, shispare_la, on ASAP7, with 12 SRAM macros and its own power grid up
 given in Shispare-LA interface, called the interface specification here, and the rules behind it in Shispare-LA
 specification, called the specification.
 
-Limits quoted here are those of the specification. Measured figures come from run 22, the release run of release 1.4,
-unless a table or paragraph names another source. Release 1.4 has the RTL of commit a11cd99 and the flow of commit
-07b3345. Run 22 built the slice with make final views timing-final at commit 07b3345, after synthesis, scan
-replacement, floorplan and placement had run at a11cd99 in the same build folder. 07b3345 changes the tree stage
-alone, so the content stamps kept the earlier stages. make signoff SIGNOFF_FLAGS=--record then ran the sign-off
-command and the own checks on that build. The layout of release 1.4 is new, and no figure of the final database of an
-earlier release holds for it.
+Limits quoted here are those of the specification. Measured figures come from run 23, the latest run of the flow,
+unless a table or paragraph names another source. Run 23 is not a release, because it fails sign-off, and release 1.4
+(run 22) stays the latest release. Run 23 has the RTL of commit a11cd99, unchanged from release 1.4, and the flow of
+commit 87e109f. Run 23 built the slice with make final views timing-final at commit 87e109f, in a
+build folder that started as a copy of run 22's, so the content stamps kept the synthesis, scan replacement, floorplan
+and placement of run 22. The clock tree was built again by the tree stage of commit c545205. Where the box of a clock
+gate's register group overlaps a macro, the group is cut at the widest gap between its registers, and every clock gate
+and gate copy is placed at the centre of the pins that it drives. The whole slice was then routed again. A hold round
+after routing (flow/eco_swap.tcl, commit 87e109f) swaps cells for others of the same width, and it replaced 24
+BUFx4_ASAP7_75t_L input buffers of the up lanes with HB4xp67_ASAP7_75t_L. The sign-off command (signoff run
+signoff/shispare_la.toml --record) and the own checks then ran at 87e109f on that build. The clock tree and the
+routing of run 23 are new, and no figure of the final database of an earlier run holds for it.
 
-The sign-off command ended in SIGNOFF OPEN on run 22, so the slice is not signed off. It passed 27 groups, and the one
-open group is the equivalence proof, which leaves the next states of the two CRC verdict registers
-(u_down.u_crc.verdict_pass and u_up.u_crc.verdict_pass) undecided and proves the other 19,053 of 19,055 registers and
-every output, clock, reset and macro input. signoff/pending lists it as a fault of the tool, and make check-cones of
-run 22, which passed, stands in for it by comparing both cones of the final netlist with those after synthesis. The
-worst register clock pin slew is 47.7 ps at TT against 60 ps (scan_lockup_0_1), and the worst data pin slew is 302.7
-ps at SS against 320 ps. Not every target of the specification is met. make clock-report of run 22 fails on core_clk
-insertion delay in mode_a at SS, by 0.1 ps (section 3.2), the core_clk low phase on the final netlist is short of its
-limit (section 3.3), and make check-views of run 22 fails on the view models (section 8). The targets that are still
-missed are listed in section 9.
+The sign-off command ended in SIGNOFF FAIL on run 23, so the slice is not signed off. It passed 26 groups, failed the
+clock group and left the equivalence proof open. The clock group fails on one register clock pin, that of the scan
+lockup latch scan_lockup_2_1, whose slew is 71.2 ps at TT against 60 ps in every mode (section 9). The next worst
+clock pin slew is 48.7 ps (scan_lockup_3_1). The equivalence proof leaves the next states of the two CRC verdict
+registers (u_down.u_crc.verdict_pass and u_up.u_crc.verdict_pass) undecided and proves the other 19,057 of 19,059
+registers and every output, clock, reset and macro input. signoff/pending lists it as a fault of the tool, and make
+check-cones of run 23, which passed, stands in for it by comparing both cones of the final netlist with those after
+synthesis. The worst data pin slew is 304.3 ps at SS against 320 ps. core_clk now meets its insertion delay and skew
+limits in both modes at SS and FF (section 3.2). Not every target of the specification is met. The lockup latch slew
+is over its limit, the core_clk low phase on the final netlist is short of its limit (section 3.3), and make
+check-views of run 23 fails on the view models (section 8). The targets that are still missed are listed in section 9.
 
-The outline of the slice is listed below from the final database of run 22 (build/flow/final.odb) and its LEF view, in
+The outline of the slice is listed below from the final database of run 23 (build/flow/final.odb) and its LEF view, in
 die coordinates, which are those of the LEF view, with the origin at the south-west corner.
 
 .. list-table::
@@ -96,7 +102,7 @@ the east edge at y 56.220 um, 57.3 um below the keep-out.
 2.3 Supply pins and bumps
 -------------------------
 
-The supply pins of the slice are M9 straps, listed below from the LEF view of run 22 (build/views/shispare_la.lef).
+The supply pins of the slice are M9 straps, listed below from the LEF view of run 23 (build/views/shispare_la.lef).
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +125,7 @@ The grid is fed from bumps at a 50 um pitch for each rail with 16 um pads, VSS o
 and y, and the array centred on the die. Every pad covers an M9 strap of its own net 6.25 um from its centre, east of
 the centre for VDD and west of it for VSS. Sign-off feeds each bump as points 2 um apart along that strap under the
 pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). Its 190 VDD and 126 VSS points
-all lie on the centre lines of the M9 straps of run 22's LEF view. make check-bumps of run 22 passed, with the file
+all lie on the centre lines of the M9 straps of run 23's LEF view. make check-bumps of run 23 passed, with the file
 generated again from the floorplan equal to the committed one. The bump centres are listed below.
 
 .. list-table::
@@ -185,9 +191,9 @@ has been checked at chip level, neither DRC across a shared edge nor IR drop wit
 ---------------
 
 The clock ports are listed below. The uncertainty is the allowance with which the slice was timed, and the jitter of
-each clock must fit inside it. The capacitance is that of the SS Liberty views of run 22, which lump the port net and
+each clock must fit inside it. The capacitance is that of the SS Liberty views of run 23, which lump the port net and
 the pins on it into one pin capacitance and give the same figure in mode_a, mode_b and scan_shift. The port buffer of
-clk_a and clk_b is read from the final netlist of run 22.
+clk_a and clk_b is read from the final netlist of run 23.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +222,7 @@ clk_a and clk_b is read from the final netlist of run 22.
      - Capture fabric
      - 1.0 GHz
      - 30 / 8 ps
-     - 0.84 fF
+     - 0.83 fF
    * - apb_clk
      - South
      - Control fabric
@@ -228,7 +234,7 @@ clk_a and clk_b is read from the final netlist of run 22.
      - Tester
      - 200 MHz, scan_shift only
      - 100 / 8 ps
-     - 1.75 fF
+     - 1.34 fF
 
 clk_a and clk_b are asynchronous to each other, and trace_clk and apb_clk are asynchronous to both and to each other.
 core_clk is formed inside the slice by the rate mux from clk_a in mode A and from clk_b in mode B. Both PLL clocks
@@ -239,7 +245,7 @@ changes its enable only on its own clock.
 -------------------
 
 Insertion delay is counted from the clock port to the register clock pins, with nominal cell delays and the extracted
-parasitics of the final database. The figures at SS are listed below from make clock-report of run 22. The limits are
+parasitics of the final database. The figures at SS are listed below from make clock-report of run 23. The limits are
 350 ps of insertion delay and 80 ps of skew on core_clk in both modes and on trace_clk.
 
 .. list-table::
@@ -258,58 +264,58 @@ parasitics of the final database. The figures at SS are listed below from make c
      - core_clk
      - mode_a
      - 13,352
-     - 282.0
-     - 317.0
-     - 350.1
-     - 68.1
+     - 278.8
+     - 314.2
+     - 342.0
+     - 63.2
    * - clk_b
      - core_clk
      - mode_b
      - 13,352
-     - 281.9
-     - 316.9
-     - 350.0
-     - 68.1
+     - 278.2
+     - 313.6
+     - 342.2
+     - 63.9
    * - clk_a
      - clk_a
      - mode_a
      - 13
-     - 65.5
-     - 66.5
-     - 67.8
+     - 66.0
+     - 66.8
+     - 68.2
      - 2.2
    * - clk_b
      - clk_b
      - mode_a
      - 13
-     - 65.4
-     - 66.7
-     - 67.7
-     - 2.3
+     - 64.9
+     - 66.3
+     - 67.1
+     - 2.2
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 150.4
-     - 156.6
-     - 166.3
-     - 15.9
+     - 148.8
+     - 156.1
+     - 165.6
+     - 16.7
    * - apb_clk
      - apb_clk
      - mode_a
      - 1,916
-     - 247.9
-     - 287.4
-     - 342.2
-     - 94.4
+     - 256.4
+     - 290.6
+     - 363.7
+     - 107.2
    * - scan_clk
      - scan_clk
      - scan_shift
      - 15,727
-     - 287.2
-     - 430.2
-     - 500.1
-     - 212.9
+     - 291.4
+     - 429.1
+     - 484.5
+     - 193.1
 
 The same report at FF is listed below.
 
@@ -329,63 +335,65 @@ The same report at FF is listed below.
      - core_clk
      - mode_a
      - 13,352
-     - 194.9
-     - 224.1
-     - 250.6
-     - 55.7
+     - 191.6
+     - 221.8
+     - 246.7
+     - 55.1
    * - clk_b
      - core_clk
      - mode_b
      - 13,352
-     - 194.7
-     - 223.9
-     - 250.4
-     - 55.7
+     - 191.1
+     - 221.3
+     - 246.3
+     - 55.1
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 87.7
-     - 94.3
-     - 103.4
-     - 15.7
+     - 86.3
+     - 93.9
+     - 102.1
+     - 15.8
    * - apb_clk
      - apb_clk
      - mode_a
      - 1,916
-     - 155.0
-     - 185.3
-     - 239.5
-     - 84.5
+     - 162.3
+     - 187.1
+     - 258.4
+     - 96.2
    * - scan_clk
      - scan_clk
      - scan_shift
      - 15,727
-     - 177.8
-     - 291.7
-     - 330.2
-     - 152.5
+     - 183.6
+     - 292.4
+     - 337.4
+     - 153.8
 
 The 13 registers on clk_a and on clk_b are the flops of that branch of the rate mux, with its power-on synchronizer
-and hold counter. At TT, core_clk reads 224.8 to 284.7 ps with 59.8 ps of skew in mode_a.
+and hold counter. At TT, core_clk reads 221.9 to 279.3 ps with 57.4 ps of skew in mode_a.
 
 The rate mux has a NAND3x2_ASAP7_75t_SL branch gate for each of clk_a, clk_b and scan_clk, with the clock on pin C,
 and a NAND3x2_ASAP7_75t_SL join of the three gate outputs (specification, section 12.3). The enable of each PLL branch
 drives pins A and B of its gate through a BUFx4f_ASAP7_75t_SL placed beside the gate. test_mode opens the scan_clk
 gate and holds both PLL gates off, so no test clock mux lies on either PLL branch, and clk_b passes the same two
-stages as clk_a. The rate mux output is reached 56.2 ps after the clk_a port at SS (56.1 ps after clk_b in mode_b),
-through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 144.8 ps
-after the clk_a port. The ten macro clock pins on core_clk are clocked at 302.9 to 352.7 ps at SS and are left out of
+stages as clk_a. The rate mux output is reached 56.5 ps after the clk_a port at SS (55.9 ps after clk_b in mode_b),
+through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 144.2 ps
+after the clk_a port. The ten macro clock pins on core_clk are clocked at 299.7 to 349.0 ps at SS and are left out of
 the skew figure.
 
-core_clk meets both limits at FF in both modes and at SS in mode_b, where the latest clock pin is reached at 350.0 ps.
-At SS the skew is 68.1 ps in both modes, but in mode_a the latest clock pin is reached at 350.1 ps, 0.1 ps over the
-insertion limit, so make clock-report of run 22 fails (section 9). The latest pins are the registers of one gate copy,
-u_down.u_tracker.u_channel.g_capture[2].u_read_gate.u_cell_copy121, 31 registers at 346.6 to 350.1 ps (make
-clock-stages of run 22). That copy is placed about 23 um east of its cluster buffers and 41 um from the node buffer
-that drives it, so its input and output wires are longer than those of the other copies. The earliest pins are those of the ungated leaf core_clk_leaf_18 (282.0 ps). The scan lockup
-latches, which the report times on their falling edge less half a period, read 323.3 to 336.9 ps. A chip clock tree
-must be balanced from these figures and not from the Liberty view (section 8).
+core_clk meets both limits in both modes at SS and FF, and make clock-report of run 23 passes. The core_clk arrival at
+every register clock pin of the final database (make clock-arrivals) places the latest flops of mode_a on the ungated
+leaf core_clk_leaf_50 (342.0 ps, u_up.u_credit.g_vc[1].second_consume and its neighbours) and the earliest on the
+ungated leaf core_clk_leaf_18 (278.8 ps). The latest register behind a clock gate is reached at 330.4 ps, on the gate
+copy u_down.u_tracker.u_channel.g_capture[0].u_read_gate.u_cell_copy124, and every clock gate stands within 2.1 um of
+the centre of its loads. The scan lockup latches, which the report times on their falling edge less half a period,
+read 316.6 to 340.2 ps in mode_a. The latest of them, scan_lockup_2_1, is reached at 342.2 ps in mode_b and sets the
+maximum of that mode. It is placed at (62.9, 3.0) um, about 80 um south of the leaf buffer at (61.3, 83.2) um that
+clocks it and the other five registers of its leaf, so its clock pin slew is over the limit (section 9). A chip clock
+tree must be balanced from these figures and not from the Liberty view (section 8).
 
 3.3 Rate mux duty cycle
 -----------------------
@@ -393,8 +401,8 @@ must be balanced from these figures and not from the Liberty view (section 8).
 Every core_clk edge passes one rising and one falling transition in the rate mux, where the clk_a branch gate and the
 join are the same cell so that their rise-fall differences offset. No core_clk high or low phase at the rate mux
 output may be shorter than half a clk_a period (444.4 ps). The phases of steady mode A are listed below from make
-mode-switch on the RTL and make mode-switch-netlist on the final netlist of run 22, with delays and ideal 50% PLL
-clocks. The netlist simulations ran on a copy of run 22's final netlist and extraction.
+mode-switch on the RTL and make mode-switch-netlist on the final netlist of run 23, with delays and ideal 50% PLL
+clocks. The netlist simulations ran on a copy of run 23's final netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -409,22 +417,22 @@ clocks. The netlist simulations ran on a copy of run 22's final netlist and extr
      - 444.45
      - 0
    * - SS
-     - 444.63
-     - 444.27
-     - +0.18
+     - 444.68
+     - 444.22
+     - +0.23
    * - FF
      - 444.56
      - 444.34
      - +0.11
 
-The low phase is 0.13 ps short of the limit at SS and 0.06 ps short at FF, in every cycle of steady mode A, so make
-mode-switch-netlist of run 22 fails at both corners. Power-on and the two switches add no shorter phase at either
-corner, and every data check passes. In mode B the phases are 669.51 and 663.79 ps at SS and 667.93 and 665.37 ps at
+The low phase is 0.18 ps short of the limit at SS and 0.06 ps short at FF, in every cycle of steady mode A, so make
+mode-switch-netlist of run 23 fails at both corners. Power-on and the two switches add no shorter phase at either
+corner, and every data check passes. In mode B the phases are 669.47 and 663.83 ps at SS and 667.86 and 665.44 ps at
 FF, far above the limit.
 
 A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
 already missed with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
-pulse width check passed with 371.0 ps of slack in mode_a at SS in run 22.
+pulse width check passed with 348.7 ps of slack in mode_a at SS in run 23.
 
 3.4 Rate change
 ---------------
@@ -439,7 +447,7 @@ The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS
 #. Start the traffic at the new lane rate.
 
 During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch of
-run 22 on the RTL and by make mode-switch-netlist on the final netlist of run 22 are listed below.
+run 23 on the RTL and by make mode-switch-netlist on the final netlist of run 23 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +506,7 @@ after the pins fall. It resets RATE to mode A and selects clk_a in both branches
 from clk_a within 50 ns of the fall while the core is reset. Two resets that overlap by any amount take the power-on
 in RATE and both branches, or in none of them. After the release each branch keeps the clk_a selection for 63 of its
 own cycles (56 ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation (make
-four-state of run 22) holds all three pins low together for 100 ns with every clock running and releases them
+four-state of run 23) holds all three pins low together for 100 ns with every clock running and releases them
 together. core_clk first rises from a known 0 at 31.7 ns, and no control output is unknown after the release.
 
 A reset of one domain alone never stops or switches core_clk, and the rate survives it. Its effect at every port and
@@ -507,8 +515,8 @@ crossing is given in the specification, section 13.3.
 5. Port budgets
 ===============
 
-The port budgets as the slice was timed in run 22 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
-functional.sdc and scan_shift.sdc of commit 07b3345. Each external delay counts from the clock arrival at a
+The port budgets as the slice was timed in run 23 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
+functional.sdc and scan_shift.sdc of commit 87e109f. Each external delay counts from the clock arrival at a
 reference register, which is the register of the slice nearest the mean clock arrival of all registers on that clock.
 Every minimum delay is 0. Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The time left
 inside the slice is that of the specification, section 18.5.
@@ -554,7 +562,7 @@ inside the slice is that of the specification, section 18.5.
      - 2,760 ps
 
 The budgets assume that the chip delivers the clock edge to the register outside at the same time as the slice's
-reference register sees it. The mean register arrivals of run 22, read by sign-off with the extracted parasitics, are
+reference register sees it. The mean register arrivals of run 23, read by sign-off with the extracted parasitics, are
 listed below together with the port register farthest from the mean at SS. They are means over the port registers
 alone, so they differ from the means over every register in section 3.2.
 
@@ -570,40 +578,40 @@ alone, so they differ from the means over every register in section 3.2.
      - Farthest port register at SS
    * - core_clk
      - mode_a
-     - 307.6
-     - 248.8
-     - 218.3
-     - 12.5 ps from the mean
+     - 304.8
+     - 246.4
+     - 216.1
+     - 19.0 ps from the mean
    * - core_clk
      - mode_b
-     - 307.4
-     - 248.6
-     - 218.1
-     - 12.5 ps from the mean
+     - 304.1
+     - 245.8
+     - 215.6
+     - 19.0 ps from the mean
    * - trace_clk
      - mode_a, mode_b
-     - 152.1
-     - 113.1
-     - 92.0
-     - 7.7 ps from the mean
+     - 151.5
+     - 112.7
+     - 91.6
+     - 6.9 ps from the mean
    * - apb_clk
      - mode_a, mode_b
-     - 281.1
-     - 216.9
-     - 181.6
-     - 39.3 ps from the mean
+     - 284.4
+     - 219.0
+     - 183.4
+     - 55.5 ps from the mean
    * - scan_clk
      - scan_shift
-     - 419.0
-     - 332.0
-     - 285.0
-     - 114.3 ps from the mean
+     - 418.0
+     - 332.1
+     - 285.7
+     - 114.5 ps from the mean
 
-The boundary SDC views of run 22 (section 8) resolve every budget against the clock port. Each adds the clock arrival
+The boundary SDC views of run 23 (section 8) resolve every budget against the clock port. Each adds the clock arrival
 at the reference register to an input delay and takes it from an output delay, the late arrival for a maximum delay
 and the early arrival for a minimum delay, read with the extracted parasitics and the 5% derate. The arrivals so added
 are listed below from those files. They are the arrivals at one register with the derate, not the means above. The
-lane input delay of 356.0 ps in mode_a thus reads 688.6 ps (max) and 282.6 ps (min) against clk_a in
+lane input delay of 356.0 ps in mode_a thus reads 686.3 ps (max) and 279.4 ps (min) against clk_a in
 shispare_la_SS_mode_a.sdc.
 
 .. list-table::
@@ -619,40 +627,40 @@ shispare_la_SS_mode_a.sdc.
    * - core_clk
      - mode_a
      - clk_a
-     - 332.6 / 282.6
-     - 268.9 / 228.7
-     - 235.6 / 201.1
+     - 330.3 / 279.4
+     - 266.5 / 226.4
+     - 233.0 / 199.2
    * - core_clk
      - mode_b
      - clk_b
-     - 333.1 / 281.6
-     - 268.7 / 228.5
-     - 235.3 / 200.8
+     - 329.8 / 278.4
+     - 265.9 / 225.8
+     - 232.6 / 198.6
    * - trace_clk
      - mode_a, mode_b
      - trace_clk
-     - 164.4 / 139.8
-     - 122.0 / 104.2
-     - 99.0 / 85.0
+     - 164.0 / 139.1
+     - 121.6 / 103.8
+     - 98.6 / 84.7
    * - apb_clk
      - mode_a, mode_b
      - apb_clk
-     - 301.4 / 260.9
-     - 232.4 / 201.3
-     - 194.4 / 168.8
+     - 305.1 / 263.7
+     - 234.8 / 203.3
+     - 196.4 / 170.4
    * - scan_clk
      - scan_shift
      - scan_clk
-     - 441.8 / 379.1
-     - 348.7 / 300.0
-     - 298.4 / 257.4
+     - 440.1 / 378.3
+     - 348.2 / 299.8
+     - 298.5 / 257.7
 
-The port slack of run 22 is listed below. The sign-off figures are those of the sign-off report. The flat figures are
+The port slack of run 23 is listed below. The sign-off figures are those of the sign-off report. The flat figures are
 those of the flow's final timing, which times the final database with its extracted parasitics (flow/timing.tcl,
 reports in build/flow/final_timing/reports) and lists the five worst paths of each clock group, or, where a port is
 not among them, those of the flat session of make check-views on the same database. The model figures come from the
 model session of make check-views, which reads the SS Liberty view of the mode, its boundary SDC and the kit's INVBUF
-library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (51.4 ps, in sign-off and
+library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (47.5 ps, in sign-off and
 in the flat timing, from u_down.u_credit.return_count[0] to u_down.u_credit.available[42]), and the worst port path
 starts at trace_down_ready.
 
@@ -668,44 +676,44 @@ starts at trace_down_ready.
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 87.4
-     - Sign-off in mode_b and flat timing in both modes, trace_down_ready to the u_down_fifo.prefetch_data[62]
+     - 84.0
+     - Sign-off in mode_b and flat timing in both modes, trace_down_ready to the u_down_fifo.prefetch_data[60]
        prefetch register
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 106.2
-     - SS model of release 1.4
+     - 102.9
+     - SS model of run 23
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 103.6
+     - 109.6
      - Flat session of make check-views
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 126.1
-     - SS model of release 1.4
+     - 131.9
+     - SS model of run 23
    * - trace_up_*, trace_down_* data and valid, out
      - Setup
      - mode_a, mode_b, SS
-     - 220.2
-     - Sign-off, at trace_down_data[51]
+     - 219.7
+     - Sign-off, at trace_down_data[60]
    * - trace_up_*, trace_down_* data and valid, out
      - Hold
      - mode_a, mode_b, FF
-     - 52.6
+     - 52.5
      - Sign-off, at trace_up_data[31]
    * - up_lane_*, down_lane_*, in
      - Hold
      - mode_a, mode_b, FF
-     - 14.0
-     - Flat session of make check-views, at up_lane_data[12]
+     - 5.9
+     - Sign-off and flat timing in mode_b, at up_lane_data[78] (6.1 ps in mode_a)
 
-The trace ready budget of 500 ps leaves 87.4 ps in run 22, on the path from trace_down_ready to the
-u_down_fifo.prefetch_data[62] prefetch register. The model reads 18.8 ps more on trace_down_ready and 22.5 ps more on
+The trace ready budget of 500 ps leaves 84.0 ps in run 23, on the path from trace_down_ready to the
+u_down_fifo.prefetch_data[60] prefetch register. The model reads 18.9 ps more on trace_down_ready and 22.3 ps more on
 trace_up_ready, because its check arcs take no derate (section 8), so the flat and sign-off figures are the ones to
-budget with. The lane inputs leave 14.0 ps of hold slack at FF with the minimum input delay of 0, so lane data from
+budget with. The lane inputs leave 5.9 ps of hold slack at FF with the minimum input delay of 0, so lane data from
 the chip must not change before the clock edge reaches the reference register.
 
 The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
@@ -719,8 +727,8 @@ outside scan_shift.
 The IR drop limit is a static drop of 2% per rail. The slice is one level fed directly from its bumps and takes the
 whole 2%, which at the SS supply of 0.63 V is 12.6 mV per rail (specification, section 17.5). Because the drops of the
 levels add, the drop of the package, the bumps and any chip grid above the bump points is not inside this budget. The
-drop measured by sign-off in run 22 is listed below. It is static, with the TT power of the workload run in mode_a
-(111.8 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
+drop measured by sign-off in run 23 is listed below. It is static, with the TT power of the workload run in mode_a
+(111.7 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
 
 .. list-table::
    :header-rows: 1
@@ -732,20 +740,20 @@ drop measured by sign-off in run 22 is listed below. It is static, with the TT p
      - Of 0.63 V
      - Worst point (um)
    * - VDD
-     - 10.74
-     - 1.534%
-     - 1.705%
+     - 10.75
+     - 1.536%
+     - 1.707%
      - core_clk_leaf_59 (BUFx24_ASAP7_75t_SL), 1.03 um west of the keep-out, (201.366, 125.010)
    * - VSS
-     - 12.96
+     - 12.95
      - 1.851%
-     - 2.057%
+     - 2.056%
      - u_down_fifo.u_storage.u_ram, (252.904, 57.600)
 
-Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.96 mV,
-which is more than the 12.6 mV that the specification designs to at the SS supply (2.057% of 0.63 V) and leaves no
-share of the drop to the chip. The power of run 22's workload at TT is 111.8 mW a slice, 81.3 mW of it in the SRAM
-macros and 16.5 mW in the clock network. Both the power and the drop are estimates, because the macro power rests on
+Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.95 mV,
+which is more than the 12.6 mV that the specification designs to at the SS supply (2.056% of 0.63 V) and leaves no
+share of the drop to the chip. The power of run 23's workload at TT is 111.7 mW a slice, 81.3 mW of it in the SRAM
+macros and 16.4 mW in the clock network. Both the power and the drop are estimates, because the macro power rests on
 the macros' Liberty views and on the per-macro figures of the specification, section 17.5 (4 mW for each
 fakeram_256x128, 1.5 mW for each 128x64 macro), and because the activity comes from a simulation without cell delays,
 which leaves out glitch power.
@@ -788,7 +796,7 @@ and LVS treats them as black boxes. The chip must merge the macro layouts and ch
 ========
 
 make views builds the hand-off views into build/views from the final database and its extraction, and make signoff
-builds them as well. The views of release 1.4 are those of run 22, and they are listed below with CORNER one of SS, TT
+builds them as well. The views are those of run 23, and they are listed below with CORNER one of SS, TT
 and FF and MODE one of mode_a, mode_b and scan_shift. README.txt in the same folder states how each view was written.
 
 .. list-table::
@@ -838,14 +846,14 @@ make check-views compares the slack of every timed port from each Liberty view w
 session that reads nothing else, against the flat slice with the design SDC and the same parasitics, in each mode at
 SS and FF. It allows 5 ps beyond the difference that the way the model is built explains. It also checks that the LEF,
 the Liberty views and the netlist have the same ports and that the LEF pins equal those of the final database, and
-these checks pass. make check-views of run 22 fails with 174 mismatches, all on the APB ports and on the trace ports
-of the down direction. The model's slack lies up to 19.70 ps outside its expected range on the APB inputs (apb_write,
-hold at SS) and up to 10.66 ps on the down trace outputs (trace_down_data[36], setup at FF). These port nets are long,
-because global placement draws their port buffers towards the loads and away from the pins, and the model lumps that
-wire into the pin (section 9).
+these checks pass. make check-views of run 23 fails with 169 mismatches, all on the APB ports and on the trace ports
+of the down direction. The model's slack lies up to 18.63 ps outside its expected range on the APB inputs
+(apb_addr[9], hold at SS) and up to 10.91 ps on the down trace outputs (trace_down_data[30], setup at FF). These port
+nets are long, because global placement draws their port buffers towards the loads and away from the pins, and the
+model lumps that wire into the pin (section 9).
 
-In the Liberty views of run 22 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
-against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 57.9 ps to 349.9
+In the Liberty views of run 23 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
+against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 58.4 ps to 346.1
 ps for a rising edge at SS. scan_in and scan_en carry arcs only in the scan_shift views, and there the functional
 inputs carry none, because every scan flop loads SI during a shift. scan_out carries clock-to-output arcs in the
 mode_a and mode_b views as well, against clk_a and clk_b, because every chain ends on a core_clk register. The
@@ -854,7 +862,7 @@ no cell of the slice reads them.
 
 The models carry nominal delays, and the boundary SDC applies the 5% derate again, which covers the clock-to-output
 arcs. The setup and hold arcs take no derate, so they leave out 5% of the slice's own data delay and capture clock
-insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 18.8 to 22.5 ps
+insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 18.9 to 22.3 ps
 more setup slack than the flat timing (section 5). Each port net is held as one lumped pin capacitance, so on a long,
 resistive port net the model's slack reads high (section 9). A clock-to-output arc holds the latest arrival only,
 so output hold read from a model is optimistic by the early-late spread of the path. The reset ports keep a maximum
@@ -866,7 +874,7 @@ figures of section 3.2.
 9. Open items
 =============
 
-The items still open at release 1.4 (run 22) are listed below, each with the run that measured it. The targets among
+The items still open on run 23 are listed below, each with the run that measured it. The targets among
 them stand in signoff/pending.
 
 .. list-table::
@@ -876,38 +884,38 @@ them stand in signoff/pending.
    * - Item
      - Measured
      - Target
-   * - core_clk insertion delay at SS
-     - Run 22, make clock-report: in mode_a the latest clock pin is reached at 350.1 ps, 0.1 ps over the limit, on
-       the registers of the gate copy u_down.u_tracker.u_channel.g_capture[2].u_read_gate.u_cell_copy121, which is
-       placed about 23 um east of its cluster buffers. mode_b reads 350.0 ps. The skew is 68.1 ps in both modes, and
-       FF passes with 250.6 and 250.4 ps and 55.7 ps of skew. Moving that gate copy to its clusters needs a change
-       of the tree stage or a placement ECO on the routed database.
-     - 350 ps of insertion delay
+   * - Clock pin slew of scan_lockup_2_1
+     - Run 23, sign-off: 71.2 ps at TT in every mode, the only clock pin of 15,753 over the limit. The latch is
+       clocked from the leaf of the gate copy u_up.u_tracker.g_beat_stage[0].u_beat_gate.u_cell_copy46, whose buffer
+       and other five registers lie near y 83 um, about 80 um north of the latch. The next worst clock pin reads
+       48.7 ps (scan_lockup_3_1). Moving the latch to a leaf near it needs a change of the tree stage and a new route,
+       or a routing ECO.
+     - 60 ps at TT
    * - core_clk phases at the rate mux output, final netlist
-     - Run 22, make mode-switch-netlist: low phase 444.27 ps at SS and 444.34 ps at FF in steady mode A, in every
+     - Run 23, make mode-switch-netlist: low phase 444.22 ps at SS and 444.34 ps at FF in steady mode A, in every
        cycle, with no data error. Power-on and the switches add no shorter phase. A cell sweep on run 20's extraction
        found one choice within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a NAND3x2_ASAP7_75t_R gate
        ahead of the NAND3x2_ASAP7_75t_SL join. The gate is an RTL cell, so that choice needs an RTL change and a new
        run.
      - 444.4 ps
    * - View models on long port nets
-     - Run 22: make check-views compares every timed port and fails with 174 mismatches. The model's slack lies up to
-       19.70 ps outside its expected range on the APB inputs (apb_write, hold at SS) and up to 10.66 ps on the down
-       trace outputs (trace_down_data[36], setup at FF). Global placement draws the port buffers of the APB ports and
+     - Run 23: make check-views compares every timed port and fails with 169 mismatches. The model's slack lies up to
+       18.63 ps outside its expected range on the APB inputs (apb_addr[9], hold at SS) and up to 10.91 ps on the down
+       trace outputs (trace_down_data[30], setup at FF). Global placement draws the port buffers of the APB ports and
        of the down trace ports towards their loads, and the model lumps that wire into the pin. Placing every port
        buffer beside its pin needs a new run.
      - Within 5 ps of the difference that the model explains
    * - Equivalence proof of the CRC verdict registers
-     - Run 22: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
-       u_up.u_crc.verdict_pass undecided and proves the other 19,053 of 19,055 registers. It stands in signoff/pending
+     - Run 23: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
+       u_up.u_crc.verdict_pass undecided and proves the other 19,057 of 19,059 registers. It stands in signoff/pending
        as a fault of the tool. make check-cones finds both cones of the final netlist equal to those after synthesis
        (1,570 and 1,554 logic cells, no difference).
      - Every register proved
    * - IR drop share
-     - Run 22: 12.96 mV on VSS, 1.851% of 0.7 V and 2.057% of 0.63 V. The grid is designed to 12.6 mV.
+     - Run 23: 12.95 mV on VSS, 1.851% of 0.7 V and 2.056% of 0.63 V. The grid is designed to 12.6 mV.
      - The chip's share of the drop above the bumps
    * - DRC
-     - Run 22: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
+     - Run 23: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
        blocks break too
      - Every window
    * - Scan capture
@@ -918,7 +926,7 @@ them stand in signoff/pending.
 =============
 
 The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order). make
-pin-order on run 22's final database writes the tables unchanged. The groups and their order are those of the specification, section 17.3, spread over the fixed outline. The
-tables are not edited by hand.
+pin-order on run 23's final database writes the tables unchanged. The groups and their order are those of the
+specification, section 17.3, spread over the fixed outline. The tables are not edited by hand.
 
 .. include:: pin_order.rst

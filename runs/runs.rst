@@ -205,3 +205,13 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 66,144 standard cells
+   * - 23
+     - make final views timing-final at 87e109f on run 22's placement (gate groups cut at macros, gates at their
+       clusters, hold swap round), then the sign-off command and the own checks at 87e109f: SIGNOFF FAIL on one
+       clock pin slew, not a release (runs/23_gate_clusters.rst)
+     - 47.5
+     - 0
+     - 6.1
+     - 0
+     - 0
+     - 65,986 standard cells

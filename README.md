@@ -7,76 +7,68 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 22, release 1.4: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/22_routed.png)
+![Routed layout of run 23: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/23_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the plan review with every later finding is in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the pin orders, are in
 [doc/integration.rst](doc/integration.rst).
 
-## Release 1.4
+## Current state: run 23 (flow of 87e109f), not a release
 
-Release 1.4 is commit 1025aa5. Its RTL is that of commit a11cd99 and its flow that of commit 07b3345; the commits
-after 07b3345 change the testbench, documents, records and the own rows of signoff/pending, and 37ac8f6 adds the
-clock-arrivals probe, which no flow stage or check uses. Its figures come from run 22
-([runs/22_release.rst](runs/22_release.rst)): `make final views timing-final` at 07b3345 built everything to GDS and
-the hand-off views, `make signoff SIGNOFF_FLAGS=--record` at 08aa915 on the same build ran the sign-off command and
-the own checks, and the sign-off command run again at 1025aa5 on the same build folder (`signoff run --record`,
-1,727 s) ended in **SIGNOFF OPEN** (27 groups passed; open: equiv). Release 1.4 is therefore not signed off, and the
-equivalence tool row is the only open group. Three own checks fail: make clock-report (core_clk insertion in mode_a at
-SS, 0.1 ps over), make check-views (174 mismatches on long port nets) and make mode-switch-netlist (no data error, but
-the steady mode A low phase is 0.13 ps at SS and 0.06 ps at FF short of 444.4 ps). CI passed at 08aa915 in 879 s and
-at 1025aa5 in 1,284 s, beside the sign-off run.
+The flow at commit 87e109f, with the RTL of commit a11cd99, built run 23 ([runs/23_gate_clusters.rst](runs/23_gate_clusters.rst)):
+`make final views timing-final` from run 22's placement, then the sign-off command (`signoff run
+signoff/shispare_la.toml --record`, 1,851 s) and the own checks at 87e109f on the same build. The sign-off command
+ended in **SIGNOFF FAIL**: 26 groups passed, equiv is open on its 'tool:' row, and clocks failed on one clock pin
+slew (71.2 ps at TT against 60 ps, at the lockup latch scan_lockup_2_1). Run 23 is therefore not signed off and is
+not a release. Release 1.4 (commit 1025aa5, run 22, [runs/22_release.rst](runs/22_release.rst)) stays the latest
+release. Of the own checks, make check-views and make mode-switch-netlist fail, as on release 1.4, and every other one
+passes, make clock-report included. CI passed at 796b0c7 in 825 s.
 
-Release 1.4 mends two faults of release 1.3's RTL (specification 17.1.1, review findings 39 and 42):
+Run 23 mends the core_clk insertion delay, which release 1.4 missed in mode_a by 0.1 ps. The latest registers of
+run 22 hung on a gate copy whose registers stood on both sides of a tracker bank SRAM, so the copy stood at the
+macro's edge, 23 um across it from half of its cluster buffers. The tree stage (c545205, specification 18.3) now
+cuts a gated group at the widest gap between its registers where its box overlaps a macro, and after the tree
+builder moves each clock gate and gate copy to the centre of the pins it drives. On run 23 every gate stands within
+2.1 um of that centre (run 22: up to 31.2 um) and its farthest load within 16.4 um (run 22: 51.8 um). make
+clock-report passes in every mode and corner: core_clk at SS reads 278.8 to 342.0 ps in mode_a and 278.2 to 342.2 ps
+in mode_b, with 63.2 and 63.9 ps of skew (run 22: up to 350.1 and 350.0 ps, 68.1 ps). The latest gated register
+reads 330.4 ps.
 
-- A link error burst over the two flits after the first pass of a search still walked a correct boundary round
-  (9 CRC failures, a tap loss and a credit suspension per direction for two errors on the wire). After a pass, a
-  searching aligner now rides through two failures in a row and slips on the third, as a locked one does
-  (specification 3.2). The relock bounds stay 9, 11 and 5 flits (specification 3.3).
-- A RATE write completed in the first apb_clk cycles after a power-on was lost, because the power-on register outlasts
-  the APB reset by one apb_clk cycle and has priority over the write. apb_slave is now held in reset while that
-  register is set, so such an access waits with apb_ready low (specification 10 and 13.2). No other register written
-  from a port has a reset that ends after its port's.
+The new tree lowered the mean core_clk arrival, and the first routed pass missed hold at FF on two up-lane inputs
+(-1.6 and -0.2 ps). The ECO rounds now read the extraction before the SDC, so that they time the port budgets as make
+timing-final does, and a hold round swaps a buffer on such a path for the hold buffer of the same width (87e109f,
+flow/eco_swap.tcl). It made 24 swaps on the up-lane input buffers, and hold at FF is now +6.1 ps (mode_a) and
++5.9 ps (mode_b).
 
-Each mend has testbench cases that fail on release 1.3's RTL and pass now: the burst in search_error (174 error lines
-on release 1.3's RTL), three relock steps in alignment, 60 power-on RATE writes in apb (21 lost on release 1.3's RTL)
-and 40 in the overlapped_resets case of resets (15 lost). Interface 4.3 now also gives the cycle in which the
-expected sequence number changes after a flit decision.
+The tree stage also moves each scan lockup latch to the leaf within 80 um of its registers that brings its falling
+edge nearest the ungated mean (07b3345). On run 23 that hung scan_lockup_2_1 on a leaf whose driver stands 80 um
+away, and its clock pin reads 71.2 ps at TT, which fails sign-off. Bounding the wire of that move, or a routing ECO
+that moves the latch to a near leaf, needs another run.
 
-The clock tree changes with the release (07b3345, specification 18.3). Gate copies take groups of at most 48
-registers, each lockup latch hangs on the leaf that brings its falling edge nearest the ungated mean, and a gate copy
-with a single register gets a buffer of its own. core_clk skew at SS falls from 85.0 and 87.8 ps (run 21) to 68.1 ps
-in both modes, under the 80 ps limit and run 20's 84.5 and 87.3 ps. The insertion delay is 350.0 ps in mode_b, which
-meets the limit, and 350.1 ps in mode_a, 0.1 ps over it.
-
-What is closed:
+What run 23 closes:
 
 - Setup and hold in mode_a, mode_b and scan_shift at SS, TT and FF on one routed database, with 5% OCV: worst setup
-  +51.4 ps (mode_a, SS), worst hold +9.1 ps (FF), as listed in the table below.
-- core_clk skew at SS and FF in both modes, and trace_clk insertion and skew.
-- Routing, DRC on the sampled windows, LVS, the power grid, clock pin slew (47.7 ps at worst, limit 60 ps), data slew
-  (302.7 ps at SS, limit 320 ps), SLVT share, crossings (13 of 13), the benches (12 runs), coverage (728 of 728 lines,
-  255 of 255 branches) and mutants (30 of 30, 20 of 20), as the sign-off command judges them.
+  +47.5 ps (mode_a, SS), worst hold +5.9 ps (mode_b, FF), as listed in the table below.
+- core_clk insertion delay and skew at SS and FF in both modes, and trace_clk insertion and skew (make clock-report).
+- Routing, DRC on the sampled windows, LVS, the power grid, IR drop, crossings (13 of 13), the benches, coverage and
+  mutants, as the sign-off command judges them.
 
 What is open, each with its figure and cause in signoff/pending:
 
-- The sign-off equivalence proof leaves the next states of the two CRC verdict registers undecided on run 22's
-  netlist (ABC at 50,000 conflicts), as on runs 15 and 21; it decided them on runs 19 and 20. This is a 'tool:' row of
-  signoff/pending, and make check-cones, which compares both cones of the final netlist with those after synthesis,
-  stands in and passes.
-- core_clk insertion at SS in mode_a: the latest pin reads 350.1 ps, 0.1 ps over the 350 ps limit. The latest pins
-  are the registers of one gate copy that stands about 23 um from its cluster buffers and 41 um from its node driver.
-  Placing each gate copy at its clusters needs a new run.
-- The core_clk phase at the rate mux output. On run 22's final netlist the steady low phase in mode A is 444.27 ps at
-  SS and 444.34 ps at FF against 444.4 ps, so make mode-switch-netlist fails by 0.13 and 0.06 ps, with no data error
-  and no shorter phase at the switches (release 1.3: 444.31 and 444.37 ps). The sweep of port buffer and NAND3 cells
-  on run 20's extraction found one choice within 0.04 ps at both corners, which needs an RTL change and a new run.
-- The hand-off Liberty views are optimistic on long port nets. The view check compares every timed port and fails on
-  run 22's views with 174 mismatches, up to 19.70 ps outside the expected range (apb_write, hold at SS) and 10.57 ps
-  on the trace outputs in scan_shift, because global placement leaves those port buffers far from their pins and the
-  model lumps that wire. Its fault target passes. Placing every port buffer beside its pin needs a new run (branch
-  port-buffers, judged at placement only).
+- The clock pin slew of the lockup latch scan_lockup_2_1, 71.2 ps at TT against 60 ps, which fails sign-off.
+- The sign-off equivalence proof leaves the next states of the two CRC verdict registers undecided (19,057 of 19,059
+  registers proved), as on runs 15, 21 and 22. This is a 'tool:' row of signoff/pending, and make check-cones, which
+  compares both cones of the final netlist with those after synthesis, stands in and passes.
+- The core_clk phase at the rate mux output. On run 23's final netlist the steady low phase in mode A is 444.22 ps at
+  SS and 444.34 ps at FF against 444.4 ps, so make mode-switch-netlist fails by 0.18 and 0.06 ps, with no data error
+  and no shorter phase at the switches (release 1.4: 444.27 and 444.34 ps, release 1.2: 444.21 and 444.33 ps). The
+  sweep of port buffer and NAND3 cells on run 20's extraction found one choice within 0.04 ps at both corners, which
+  needs an RTL change and a new run.
+- The hand-off Liberty views are optimistic on long port nets. make check-views fails on run 23's views with 169
+  mismatches, up to 18.63 ps outside the expected range (apb_addr[9], hold at SS) and 10.86 ps on the trace outputs in
+  scan_shift, because global placement leaves those port buffers far from their pins and the model lumps that wire.
+  Its fault target passes. Placing every port buffer beside its pin needs a new run (branch port-buffers).
 - Static IR drop on VSS is 13.0 mV, 1.85% of 0.7 V, which the sign-off command passes, but 0.4 mV over the 12.6 mV
   (2% of the SS supply of 0.63 V) that the specification designs the grid to.
 - The DRC deck of the sign-off command draws 101 of the die's 504 windows in one run, and 203 windows with layout
@@ -85,35 +77,37 @@ What is open, each with its figure and cause in signoff/pending:
 The RTL is frozen at commit b9c5c8f, with the later changes listed in the specification (17.1.1). The outline is
 fixed from the frozen netlist at 54% utilization of the core less the keep-out: die 271.30 x 171.18 um
 (46,440 um2), core 266.98 x 166.86 um, with the keep-out at the north-east corner. runs/runs.rst lists every run.
-Release 1.3 (commit 5ce582b, run 21), release 1.2 (commit a5c4bca, run 20), release 1.1 (commit 0ae77dd, run 17 on
-run 15's database) and release 1.0 (commit a3eda07, run 15) are described in their run records.
+Release 1.4 (commit 1025aa5, run 22), release 1.3 (commit 5ce582b, run 21), release 1.2 (commit a5c4bca, run 20),
+release 1.1 (commit 0ae77dd, run 17 on run 15's database) and release 1.0 (commit a3eda07, run 15) are described in
+their run records.
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured results of run 22, the release 1.4 run.
+The targets of the specification are listed below against the measured results of run 23 (flow of 87e109f), which is
+not a release: it fails the clock pin slew at one lockup latch.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 22 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +51.4 ps mode_a, +87.4 ps mode_b, +1,970.5 ps scan_shift | 22 |
-| Hold, every mode at SS and FF | slack >= 0 | +9.1 ps at FF in every mode, +30.1 ps at SS | 22 |
-| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +245.9 / hold +125.9 ps at SS, +325.1 / +64.2 ps at FF; gate B +456.1 / +129.2 ps at SS, +534.4 / +65.1 ps at FF; equal in mode_a and mode_b | 22 |
-| core_clk insertion delay at SS, extracted | <= 350 ps | 282.0 to 350.1 ps (mode_a, 0.1 ps over), 281.9 to 350.0 ps (mode_b); FF 250.6 and 250.4 ps | 22 |
-| core_clk skew at SS, extracted | <= 80 ps | 68.1 ps in both modes; FF 55.7 ps | 22 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 150.4 to 166.3 ps, 15.9 ps | 22 |
-| Clock pin slew at TT | <= 60 ps | 47.7 ps worst of 15,753 clock pins (scan_lockup_0_1) | 22 |
-| Data slew | <= 320 ps | 302.7 ps worst (SS), 256.6 ps at FF | 22 |
-| SLVT share | <= 28% of cells | 4.1% of 66,144 | 22 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 53.94% (59.0% at the final database) | 22 |
-| Static IR drop | <= 2% per rail | VSS 1.85%, VDD 1.53% of 0.7 V (VSS 13.0 mV, specification's grid figure 12.6 mV) | 22 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 22 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 22 |
-| Equivalence of the final netlist | every register proved | 19,053 of 19,055 next states proved; the two CRC verdict cones undecided by the tool, equal by make check-cones | 22 |
-| Cells | about 48,000 placed (ceiling 96,000) | 50,190 at synthesis; 66,144 standard cells as placed without fill and taps (11,570 um2) and 12 macros | 22 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.63/444.27 ps at SS and 444.56/444.34 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns at SS | 22 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 22 |
-| Coverage | 90% of lines and branches | 728 of 728 lines, 255 of 255 branches | 22 |
-| Power at the workload | recorded | 111.8 mW at TT (clock network 16.5 mW, macros 81.3 mW from Liberty and the per-macro figures) | 22 |
+| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 23 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +47.5 ps mode_a, +84.0 ps mode_b, +1,975.2 ps scan_shift | 23 |
+| Hold, every mode at SS and FF | slack >= 0 | +6.1 ps mode_a, +5.9 ps mode_b and +9.2 ps scan_shift at FF, +25.6 ps at SS | 23 |
+| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +242.8 / hold +129.6 ps at SS, +323.6 / +66.0 ps at FF; gate B +456.3 / +129.3 ps at SS, +534.9 / +65.0 ps at FF; equal in mode_a and mode_b | 23 |
+| core_clk insertion delay at SS, extracted | <= 350 ps | 278.8 to 342.0 ps (mode_a), 278.2 to 342.2 ps (mode_b); FF 246.7 and 246.3 ps | 23 |
+| core_clk skew at SS, extracted | <= 80 ps | 63.2 ps (mode_a), 63.9 ps (mode_b); FF 55.1 ps | 23 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 148.8 to 165.6 ps, 16.7 ps | 23 |
+| Clock pin slew at TT | <= 60 ps | **fails**: 71.2 ps at scan_lockup_2_1, 1 of 15,753 clock pins over | 23 |
+| Data slew | <= 320 ps | 304.3 ps worst (SS), 276.6 ps at FF | 23 |
+| SLVT share | <= 28% of cells | 3.9% of 65,986 | 23 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.94% (58.9% at the final database) | 23 |
+| Static IR drop | <= 2% per rail | VSS 1.85%, VDD 1.54% of 0.7 V (VSS 13.0 mV, specification's grid figure 12.6 mV) | 23 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 23 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 23 |
+| Equivalence of the final netlist | every register proved | 19,057 of 19,059 next states proved; the two CRC verdict cones undecided by the tool, equal by make check-cones | 23 |
+| Cells | about 48,000 placed (ceiling 96,000) | 50,190 at synthesis; 65,986 standard cells as placed without fill and taps (11,537 um2) and 12 macros | 23 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.68/444.22 ps at SS and 444.56/444.34 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns at SS | 23 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 23 |
+| Coverage | 90% of lines and branches | 728 of 728 lines, 255 of 255 branches | 23 |
+| Power at the workload | recorded | 111.7 mW at TT (clock network 16.4 mW, macros 81.3 mW from Liberty and the per-macro figures) | 23 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
@@ -131,8 +125,8 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make bench` | The twelve testbench runs on the RTL with Verilator |
 | `make model` | The two Murphi models (outside CI) |
 | `make place` | Synthesis, scan replacement, floorplan, placement |
-| `make final` | Clock tree, repair, routing, fill, net renaming, the threshold-swap ECO rounds (VT_ECO_MODES, default mode_a then scan_shift), final database, parasitics and GDS |
-| `make final ECO_MODES="mode_a"` | The same with a routing ECO round per listed mode before the threshold rounds (default: none) |
+| `make final` | Clock tree, repair, routing, fill, net renaming, the hold round by same-width swaps (SWAP_ECO_MODES, default mode_a), the threshold-swap ECO rounds (VT_ECO_MODES, default mode_a then scan_shift), final database, parasitics and GDS |
+| `make final ECO_MODES="mode_a"` | The same with a routing ECO round per listed mode before the swap and threshold rounds (default: none) |
 | `make views` | Hand-off views under build/views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, standalone SDC |
 | `make check-views`, `make check-views-fault` | The check that the views agree with each other and with the final database, on every timed port |
 | `make check-cones`, `make check-cones-fault` | The next-state cones of the CRC verdict registers, final netlist against synthesis |
