@@ -1467,9 +1467,12 @@ kept root. The trunk, the root net and the top buffers' nets carry a non-default
 spacing. The trunk and tree buffers are SLVT.
 
 A scan lockup latch acts on the falling edge, which reaches it 22 to 28 ps after the rising edge on the same leaf at
-SS (run 22's tree stage). Each latch is therefore hung on the leaf within 80 um that brings its falling edge nearest the mean arrival of the
-ungated registers. The latch passes shift data alone, and every gate is open in shift, so a gated or ungated leaf
-serves equally.
+SS (run 22's tree stage). Each latch is therefore hung on the leaf that brings its falling edge nearest the mean
+arrival of the ungated registers, among the leaves with registers within 80 um of the latch and a driver within
+50 um of it. The latch passes shift data alone, and every gate is open in shift, so a gated or ungated leaf serves
+equally. The driver bound keeps the latch's clock pin slew inside 60 ps at TT. An 80 um wire from a BUFx16f read
+71.2 ps there (run 23), and the wire's part of the slew grows with the square of its length, so 50 um leaves about
+two fifths of it.
 
 The stage budget at SS is listed below. The rate mux passes the same two NAND3 stages from clk_a and from clk_b
 (section 12.3), so the budget holds in mode_a and mode_b alike. It adds up to 350 ps on the extracted database, and

@@ -1162,6 +1162,11 @@ note "$lone lone registers behind gates buffered"
 # gate is open, so each latch moves to the leaf within LATCH_REACH_UM that
 # brings its falling edge nearest the ungated mean, where that is nearer than
 # its own. Leaves are judged by their flops near the latch.
+#
+# The leaf's driver must also stand within LATCH_WIRE_UM of the latch. In run
+# 23 a latch took a leaf whose registers came within reach but whose BUFx16f
+# stood 80 um away, and that wire gave its clock pin 71.2 ps of slew at TT
+# (limit 60 ps). The placement estimate had read it below CLOCK_SLEW_RELAY_PS.
 detailed_placement
 estimate_parasitics -placement
 set target [mean_arrival $plain]
@@ -1173,6 +1178,13 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   }
   lassign [center_of $inst] x y
   dict lappend flop_nets [[[$inst findITerm CLK] getNet] getName] [list [get_full_name $pin] $x $y]
+}
+set leaf_drivers [dict create]
+foreach net_name [dict keys $flop_nets] {
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set leaf_drivers $net_name [center_of [$driver getInst]]
+  }
 }
 set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
 set moved_latches 0
@@ -1188,7 +1200,16 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
   lassign [center_of $latch] latch_x latch_y
   set best $from
   set best_error [expr {abs($falling - $target)}]
+  set best_wire -
   dict for {net_name points} $flop_nets {
+    if {![dict exists $leaf_drivers $net_name]} {
+      continue
+    }
+    lassign [dict get $leaf_drivers $net_name] driver_x driver_y
+    set wire [expr {abs($driver_x - $latch_x) + abs($driver_y - $latch_y)}]
+    if {$wire > $::env(LATCH_WIRE_UM)} {
+      continue
+    }
     set near {}
     foreach point $points {
       lassign $point name x y
@@ -1203,6 +1224,7 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     if {$error < $best_error} {
       set best $net_name
       set best_error $error
+      set best_wire [format %.1f $wire]
     }
   }
   if {$best ne $from} {
@@ -1210,8 +1232,8 @@ foreach pin [all_registers -clock core_clk -clock_pins] {
     $iterm connect [$block findNet $best]
     incr moved_latches
   }
-  note [format "lockup latch %s at %.1f ps (falling edge %.1f ps after rising) on %s, now %.1f ps from the ungated mean" \
-    [$latch getName] $falling $offset $best $best_error]
+  note [format "lockup latch %s at %.1f ps (falling edge %.1f ps after rising) on %s, now %.1f ps from the ungated mean, driver %s um away" \
+    [$latch getName] $falling $offset $best $best_error $best_wire]
 }
 note "$moved_latches lockup latches moved"
 
