@@ -410,3 +410,13 @@ The findings are listed below.
      - The ECO rounds read the extraction first, and a hold round swaps a buffer on a path under its margin for the
        hold buffer of the same width (commit 87e109f)
      - make timing-final on run 23: hold +6.1 ps (mode_a) and +5.9 ps (mode_b) at FF after 24 swaps
+   * - 46
+     - The testbench's flit stream always wrote a first-packet offset that agreed with the packet carried over from
+       the flit before, so no run could tell whether extraction follows the carried packet or the offset. A fault
+       that never sets resume_in_packet in packet_extractor, so that every flit and every checkpoint starts outside
+       a packet, passed every run of the bench.
+     - Medium
+     - +test=replay now ends with traffic in both directions whose flits begin inside a packet and carry a wrong
+       offset, packets of up to 63 dwords, replays of those flits from their checkpoints and a directed case in each
+       direction (specification, section 19)
+     - make bench: every run passes on the RTL, and +test=replay fails with 134 errors with that line removed

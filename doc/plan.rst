@@ -1594,7 +1594,10 @@ Its runs are listed below by their +test name.
    * - replay
      - Replay and rewind, identical and corrupted replays, credit returns inside replayed flits, repeated replays,
        a packet whose header is at dword 30 replayed with the flit that holds its payload, and the replay of such a
-       flit lost at the tap
+       flit lost at the tap. Then, after a core reset, new flits in both directions that begin inside a packet
+       from the previous flit and carry a wrong first-packet offset (0, a dword of the carried packet or another
+       value), packets of up to 63 dwords over three flits, replays of such flits, which restart from their
+       checkpoints, and four flits in each direction whose packet records and credit counts are worked out by hand
    * - taploss
      - Tap-only CRC errors, ordinary retries, tap losses, loss of the last replayed flit at the tap, CRC failures and
        replays before the first adoption, a first good copy followed by an ack of a flit the tap dropped, a replay

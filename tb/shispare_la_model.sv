@@ -201,6 +201,10 @@ package shispare_la_model_pkg;
     int data_vc          = -1;
     bit header_at_end    = 0;
 
+    // New flits that begin inside a packet and carry a wrong first-packet offset
+    int wrong_offset_percent = 0;
+    int wrong_offsets        = 0;
+
     // Credits sent and owed to the other direction
     int data_sent[8];
     int credit_owed[8];
@@ -263,6 +267,7 @@ package shispare_la_model_pkg;
     function flit_t build(int flit_type, bit [7:0] seq, bit ack_valid, bit [7:0] ack_seq);
       flit_t   flit;
       int      position;
+      int      carried;
       bit [4:0] offset;
       dword_t  words[$];
 
@@ -271,6 +276,7 @@ package shispare_la_model_pkg;
         flit[32*d +: 32] = rng.next();
       offset = 0;
       position = 1;
+      carried = carry.size();
 
       if (flit_type == FLIT_NEW) begin
         while (carry.size() > 0 && position <= 30) begin
@@ -306,6 +312,21 @@ package shispare_la_model_pkg;
               carry.push_back(words[i]);
             end
           end
+        end
+
+        // Wrong offset: 0, a dword of the carried packet, or any other value. The draw is skipped
+        // at 0%, so that the other runs keep their stimulus.
+        if (wrong_offset_percent > 0 && carried > 0 && rng.chance(wrong_offset_percent)) begin
+          bit [4:0] wrong;
+          do begin
+            case (rng.range(0, 2))
+              0:       wrong = 5'd0;
+              1:       wrong = 5'(rng.range(1, (carried < 30) ? carried : 30));
+              default: wrong = 5'(rng.range(0, 31));
+            endcase
+          end while (wrong == offset);
+          offset = wrong;
+          wrong_offsets++;
         end
       end
 

@@ -918,6 +918,8 @@ module shispare_la_tb;
   localparam int CASE_HEADER_AT_END          = 6;
   localparam int CASE_LOST_REPLAY            = 7;
   localparam int CASE_OVERLAP                = 8;
+  localparam int CASE_CARRY_OFFSET           = 9;
+  localparam int CASE_CARRY_TRAFFIC          = 10;
 
   bit tracker_case_busy;
   bit stream_case_busy;
@@ -965,6 +967,14 @@ module shispare_la_tb;
         CASE_LOST_REPLAY: begin
           restart_core();
           case_lost_replay(case_argument);
+        end
+        CASE_CARRY_OFFSET: begin
+          restart_core();
+          case_carry_offset(case_argument);
+        end
+        CASE_CARRY_TRAFFIC: begin
+          restart_core();
+          carry_traffic();
         end
         default: overlapped_resets();
       endcase
@@ -1198,6 +1208,11 @@ module shispare_la_tb;
       run_case(CASE_HEADER_AT_END, d);
       run_case(CASE_LOST_REPLAY, d);
     end
+
+    // Wrong offsets inside a packet
+    run_case(CASE_CARRY_TRAFFIC);
+    for (int d = 0; d < 2; d++)
+      run_case(CASE_CARRY_OFFSET, d);
   endtask
 
   // A header at dword 30 of flit 0x10 completed by flit 0x11, then 0x11 replayed
@@ -3263,6 +3278,125 @@ module shispare_la_tb;
     expect_read(12'h004, 32'h0, "RATE back in mode A");
     lockstep_traffic(20);
     check_all("rate");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Offsets inside a packet
+  // ---------------------------------------------------------------------------
+
+  // New flits of one direction, then replays of those that began inside a packet with a wrong
+  // offset, and two new flits after them
+  task automatic carry_replays(int d, int flits);
+    bit [7:0] misled[$];
+    for (int k = 0; k < flits; k++) begin
+      int       earlier;
+      bit [7:0] seq;
+      earlier = stream[d].wrong_offsets;
+      seq = next_seq[d];
+      send(d, new_flit(d));
+      if (stream[d].wrong_offsets != earlier)
+        misled.push_back(seq);
+    end
+    lanes.push_gap(d, 48);
+    lanes.even_up();
+    if (misled.size() == 0)
+      fail($sformatf("no %s flit of %0d began inside a packet with a wrong offset", direction_name(d), flits));
+
+    foreach (misled[i])
+      send(d, replay_flit(d, misled[i]));
+    lanes.push_gap(d, 48);
+    lanes.even_up();
+    send(d, new_flit(d));
+    send(d, new_flit(d), 48);
+  endtask
+
+  // Flit 0x30 holds a 40-dword packet that ends at dword 10 of 0x31, written with offset 0.
+  // 0x31 ends with a header at dword 30, and 0x32 gives offset 1, which is that header's payload.
+  // 0x33 begins with 16 dwords of a packet from 0x32 and gives offset 9, inside them. Dwords 5
+  // of 0x31, 1 of 0x32 and 9 of 0x33 look like headers. Then 0x31 and 0x33 are replayed.
+  task automatic case_carry_offset(int d);
+    string     tag;
+    int        from;
+    flit_t     flit[4];
+    dword_t    header[5];
+    bit [63:0] expected[$];
+    tag = {direction_name(d), " carried packet"};
+    header[0] = packet_header(2, 1, 40, 0, 8'h3C);
+    header[1] = packet_header(3, 2, 19, 0, 8'h3C);
+    header[2] = packet_header(4, 3, 2, 0, 8'h3C);
+    header[3] = packet_header(5, 4, 45, 0, 8'h3C);
+    header[4] = packet_header(6, 5, 3, 0, 8'h3C);
+    foreach (flit[i])
+      flit[i] = random_payload();
+    flit[0][32*1 +: 32]  = header[0];
+    flit[1][32*5 +: 32]  = packet_header(7, 6, 2, 0, 8'hC3);
+    flit[1][32*11 +: 32] = header[1];
+    flit[1][32*30 +: 32] = header[2];
+    flit[2][32*1 +: 32]  = packet_header(8, 6, 2, 0, 8'hC3);
+    flit[2][32*2 +: 32]  = header[3];
+    flit[3][32*9 +: 32]  = packet_header(9, 6, 2, 0, 8'hC3);
+    flit[3][32*17 +: 32] = header[4];
+    flit[3][32*20 +: 32] &= 32'hFFFF_FFF0;
+    flit[0] = finished(flit[0], FLIT_NEW, 8'h30, 5'd1);
+    flit[1] = finished(flit[1], FLIT_NEW, 8'h31, 5'd0);
+    flit[2] = finished(flit[2], FLIT_NEW, 8'h32, 5'd1);
+    flit[3] = finished(flit[3], FLIT_NEW, 8'h33, 5'd9);
+
+    from = observed[d].size();
+    foreach (flit[i])
+      send(d, flit[i]);
+    lanes.push_gap(d, 48);
+    lanes.even_up();
+    send(d, restamp(flit[1], FLIT_REPLAY, 0, 8'd0), 48);
+    send(d, restamp(flit[3], FLIT_REPLAY, 0, 8'd0), 48);
+    check_all(tag);
+    expected = '{packet_record(0, 2, 8'h30, 5'd1, get_dword(flit[0], 2), header[0]),
+                 packet_record(0, 2, 8'h31, 5'd11, get_dword(flit[1], 12), header[1]),
+                 packet_record(0, 2, 8'h31, 5'd30, get_dword(flit[2], 1), header[2]),
+                 packet_record(0, 2, 8'h32, 5'd2, get_dword(flit[2], 3), header[3]),
+                 packet_record(0, 2, 8'h33, 5'd17, get_dword(flit[3], 18), header[4]),
+                 packet_record(1, 2, 8'h31, 5'd11, get_dword(flit[1], 12), header[1]),
+                 packet_record(1, 2, 8'h33, 5'd17, get_dword(flit[3], 18), header[4])};
+    expect_packets(tag, d, from, expected);
+    for (int v = 0; v < 8; v++)
+      expect_read(available_register(d, v), (v >= 1 && v <= 5) ? 32'd254 : 32'd255,
+                  $sformatf("%s VC %0d available", tag, v), 32'hFF);
+  endtask
+
+  // Random traffic after a core reset. The credits owed and the packet left open by the runs before
+  // it are dropped, so that every flit from the first on is in step with the model.
+  task automatic carry_traffic();
+    for (int d = 0; d < 2; d++) begin
+      stream[d].carry.delete();
+      foreach (stream[d].credit_owed[v])
+        stream[d].credit_owed[v] = 0;
+      stream[d].fixed_length         = 0;
+      stream[d].data_vc              = -1;
+      stream[d].max_length           = 63;
+      stream[d].wrong_offset_percent = 50;
+      sent_history[d].delete();
+      returned_base[d] = stream[1 - d].data_sent;
+    end
+
+    // Both directions in step
+    lockstep_traffic(40);
+    check_all("carry offset traffic");
+
+    // Replays restore the in-packet state from the checkpoint
+    for (int d = 0; d < 2; d++)
+      carry_replays(d, 8);
+    check_all("carry offset replay");
+
+    // 63-dword packets, each over three flits
+    for (int d = 0; d < 2; d++) begin
+      stream[d].fixed_length         = 63;
+      stream[d].wrong_offset_percent = 100;
+    end
+    lockstep_traffic(12);
+    for (int d = 0; d < 2; d++)
+      carry_replays(d, 6);
+    check_all("carry offset long packets");
+    $display("flits with a wrong offset: up %0d, down %0d", stream[UP].wrong_offsets, stream[DOWN].wrong_offsets);
   endtask
 
   initial begin
