@@ -220,8 +220,11 @@ ECO_INPUTS = flow/eco.tcl flow/route_access.tcl flow/platform.tcl $(SDC_FILES)
 # database missed hold at FF on two lane inputs (-1.6 and -0.2 ps in mode_a
 # and mode_b), where the threshold rounds had no swap left. The margin is
 # read in a session with both corners, which read those two 2.8 ps worse
-# than make timing-final.
-SWAP_ECO_MODES ?= mode_a
+# than make timing-final. On run 24's database the round's detailed route
+# stopped on DRT-1231, and both it and the retry left 1,260 metal spacing
+# violations between clock nets and the M1 and M2 rails, so the round
+# failed. It runs only when asked for (SWAP_ECO_MODES=mode_a).
+SWAP_ECO_MODES ?=
 export SWAP_ECO_HOLD_MARGIN_PS  := 3
 export SWAP_ECO_SETUP_MARGIN_PS := 10
 export SWAP_ECO_MAX_SWAPS       := 100
