@@ -400,8 +400,10 @@ The findings are listed below.
        leaf's driver. In run 23 scan_lockup_2_1, at the south edge, hung on a leaf whose BUFx16f stands 80 um north,
        and its clock pin read 71.2 ps at TT against 60 ps, which fails sign-off.
      - High
-     - Open. The move must bound the wire from the leaf's driver to the latch or check the slew it gives.
-     - Sign-off of run 23, clocks: 71.192 ps at scan_lockup_2_1/CLK, 1 of 15,753 pins over
+     - A latch moves only to a leaf whose driver stands within 50 um of it (specification, section 18.3, commit
+       0486299)
+     - Sign-off of run 24, clocks: 27 of 27 items pass, worst clock pin slew 44.0 ps at TT, every latch's leaf driver
+       23.1 to 48.3 um away
    * - 45
      - The ECO rounds read the SDC before the extraction, so the port budgets took their reference register from
        arrivals without wires. On the first routed pass of run 23 the threshold round read two up-lane inputs at
@@ -420,3 +422,11 @@ The findings are listed below.
        offset, packets of up to 63 dwords, replays of those flits from their checkpoints and a directed case in each
        direction (specification, section 19)
      - make bench: every run passes on the RTL, and +test=replay fails with 134 errors with that line removed
+   * - 47
+     - The hold round by same-width swaps, which mended the lane input hold on run 23, fails on run 24's database. Its
+       detailed route stopped on DRT-1231 at an SI pin that no swap touched, and both attempts ended at 1,260 metal
+       spacing violations between clock nets and the M1 and M2 rails, where the first route of the block had none.
+     - High
+     - Open. The round is off by default until its routing works, and hold at FF misses by 1.0 ps on one lane input.
+     - Sign-off of run 24, slack: hold -1.011 ps (mode_a) and -0.639 ps (mode_b) at FF, up_lane_data[1] to
+       u_up.u_destripe.lane_data_reg[1]

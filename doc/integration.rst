@@ -12,32 +12,35 @@ hard block, shispare_la, on ASAP7, with 12 SRAM macros and its own power grid up
 given in Shispare-LA interface, called the interface specification here, and the rules behind it in Shispare-LA
 specification, called the specification.
 
-Limits quoted here are those of the specification. Measured figures come from run 23, the latest run of the flow,
-unless a table or paragraph names another source. Run 23 is not a release, because it fails sign-off, and release 1.4
-(run 22) stays the latest release. Run 23 has the RTL of commit a11cd99, unchanged from release 1.4, and the flow of
-commit 87e109f. Run 23 built the slice with make final views timing-final at commit 87e109f, in a
-build folder that started as a copy of run 22's, so the content stamps kept the synthesis, scan replacement, floorplan
-and placement of run 22. The clock tree was built again by the tree stage of commit c545205. Where the box of a clock
-gate's register group overlaps a macro, the group is cut at the widest gap between its registers, and every clock gate
-and gate copy is placed at the centre of the pins that it drives. The whole slice was then routed again. A hold round
-after routing (flow/eco_swap.tcl, commit 87e109f) swaps cells for others of the same width, and it replaced 24
-BUFx4_ASAP7_75t_L input buffers of the up lanes with HB4xp67_ASAP7_75t_L. The sign-off command (signoff run
-signoff/shispare_la.toml --record) and the own checks then ran at 87e109f on that build. The clock tree and the
-routing of run 23 are new, and no figure of the final database of an earlier run holds for it.
+Limits quoted here are those of the specification. Measured figures come from run 24, the latest run of the flow,
+unless a table or paragraph names another source. Run 24 is not a release, because it fails sign-off, and release 1.4
+(run 22) stays the latest release. Run 24 has the RTL of commit a11cd99, unchanged from release 1.4, and the flow of
+commit 0486299, and it built the slice from synthesis in an empty build folder. Where the box of a clock gate's
+register group overlaps a macro, the tree stage cuts the group at the widest gap between its registers, and it places
+every clock gate and gate copy at the centre of the pins that it drives. It moves each scan lockup latch to the leaf
+that brings its falling edge nearest the mean arrival of the ungated registers, and from run 24 on only to a leaf
+whose driver stands within 50 um of the latch. The hold round after routing (flow/eco_swap.tcl), which swaps cells for
+others of the same width, failed in detailed routing on run 24. The final database was therefore finished without it
+(make final views timing-final SWAP_ECO_MODES=), which commit 2ad4813 makes the default. The sign-off command (signoff
+run signoff/shispare_la.toml --record) and the own checks then ran at commit 26c427d on that build. The placement,
+clock tree and routing of run 24 are new, and no figure of the final database of an earlier run holds for it.
 
-The sign-off command ended in SIGNOFF FAIL on run 23, so the slice is not signed off. It passed 26 groups, failed the
-clock group and left the equivalence proof open. The clock group fails on one register clock pin, that of the scan
-lockup latch scan_lockup_2_1, whose slew is 71.2 ps at TT against 60 ps in every mode (section 9). The next worst
-clock pin slew is 48.7 ps (scan_lockup_3_1). The equivalence proof leaves the next states of the two CRC verdict
-registers (u_down.u_crc.verdict_pass and u_up.u_crc.verdict_pass) undecided and proves the other 19,057 of 19,059
-registers and every output, clock, reset and macro input. signoff/pending lists it as a fault of the tool, and make
-check-cones of run 23, which passed, stands in for it by comparing both cones of the final netlist with those after
-synthesis. The worst data pin slew is 304.3 ps at SS against 320 ps. core_clk now meets its insertion delay and skew
-limits in both modes at SS and FF (section 3.2). Not every target of the specification is met. The lockup latch slew
-is over its limit, the core_clk low phase on the final netlist is short of its limit (section 3.3), and make
-check-views of run 23 fails on the view models (section 8). The targets that are still missed are listed in section 9.
+The sign-off command ended in SIGNOFF FAIL on run 24 at commit 26c427d, and in SIGNOFF OPEN at commit 2ad4813,
+whose pending list names the hold misses, so the slice is not signed off. It passed 26 groups, failed the
+slack group and left the equivalence proof open. The slack group fails on hold at FF on one endpoint, the path from
+up_lane_data[1] to u_up.u_destripe.lane_data_reg[1], by 1.011 ps in mode_a and 0.639 ps in mode_b (section 5). The
+hold round that mended this path on run 23 failed in routing on run 24, and signoff/pending lists both misses under
+their sign-off items. The equivalence proof leaves the next states of the two CRC verdict registers
+(u_down.u_crc.verdict_pass and u_up.u_crc.verdict_pass) undecided and proves the other 19,056 of 19,058 registers and
+every output, clock, reset and macro input. signoff/pending lists it as a fault of the tool, and make check-cones of
+run 24, which passed, stands in for it by comparing both cones of the final netlist with those after synthesis. The
+clock group passes all 27 items. The worst register clock pin slew is 44.0 ps at TT (u_counters.u_gray_sync.meta[17])
+against 60 ps, and the worst data pin slew is 295.0 ps at SS against 320 ps. core_clk meets its insertion delay and
+skew limits in both modes at SS and FF (section 3.2). Not every target of the specification is met. Hold at FF misses
+on one lane input, the core_clk low phase on the final netlist of run 23 is short of its limit (section 3.3), and make
+check-views of run 24 fails on the view models (section 8). The targets that are still missed are listed in section 9.
 
-The outline of the slice is listed below from the final database of run 23 (build/flow/final.odb) and its LEF view, in
+The outline of the slice is listed below from the final database of run 24 (build/flow/final.odb) and its LEF view, in
 die coordinates, which are those of the LEF view, with the origin at the south-west corner.
 
 .. list-table::
@@ -102,7 +105,7 @@ the east edge at y 56.220 um, 57.3 um below the keep-out.
 2.3 Supply pins and bumps
 -------------------------
 
-The supply pins of the slice are M9 straps, listed below from the LEF view of run 23 (build/views/shispare_la.lef).
+The supply pins of the slice are M9 straps, listed below from the LEF view of run 24 (build/views/shispare_la.lef).
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +128,7 @@ The grid is fed from bumps at a 50 um pitch for each rail with 16 um pads, VSS o
 and y, and the array centred on the die. Every pad covers an M9 strap of its own net 6.25 um from its centre, east of
 the centre for VDD and west of it for VSS. Sign-off feeds each bump as points 2 um apart along that strap under the
 pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). Its 190 VDD and 126 VSS points
-all lie on the centre lines of the M9 straps of run 23's LEF view. make check-bumps of run 23 passed, with the file
+all lie on the centre lines of the M9 straps of run 24's LEF view. make check-bumps of run 24 passed, with the file
 generated again from the floorplan equal to the committed one. The bump centres are listed below.
 
 .. list-table::
@@ -191,9 +194,9 @@ has been checked at chip level, neither DRC across a shared edge nor IR drop wit
 ---------------
 
 The clock ports are listed below. The uncertainty is the allowance with which the slice was timed, and the jitter of
-each clock must fit inside it. The capacitance is that of the SS Liberty views of run 23, which lump the port net and
+each clock must fit inside it. The capacitance is that of the SS Liberty views of run 24, which lump the port net and
 the pins on it into one pin capacitance and give the same figure in mode_a, mode_b and scan_shift. The port buffer of
-clk_a and clk_b is read from the final netlist of run 23.
+clk_a and clk_b is read from the final netlist of run 24.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +213,7 @@ clk_a and clk_b is read from the final netlist of run 23.
      - PHY PLL A
      - 1.125 GHz (888.9 ps)
      - 27 / 8 ps
-     - BUFx2_ASAP7_75t_SL, 0.78 fF
+     - BUFx2_ASAP7_75t_SL, 0.77 fF
    * - clk_b
      - West
      - PHY PLL B
@@ -222,7 +225,7 @@ clk_a and clk_b is read from the final netlist of run 23.
      - Capture fabric
      - 1.0 GHz
      - 30 / 8 ps
-     - 0.83 fF
+     - 0.84 fF
    * - apb_clk
      - South
      - Control fabric
@@ -234,7 +237,7 @@ clk_a and clk_b is read from the final netlist of run 23.
      - Tester
      - 200 MHz, scan_shift only
      - 100 / 8 ps
-     - 1.34 fF
+     - 1.26 fF
 
 clk_a and clk_b are asynchronous to each other, and trace_clk and apb_clk are asynchronous to both and to each other.
 core_clk is formed inside the slice by the rate mux from clk_a in mode A and from clk_b in mode B. Both PLL clocks
@@ -245,7 +248,7 @@ changes its enable only on its own clock.
 -------------------
 
 Insertion delay is counted from the clock port to the register clock pins, with nominal cell delays and the extracted
-parasitics of the final database. The figures at SS are listed below from make clock-report of run 23. The limits are
+parasitics of the final database. The figures at SS are listed below from make clock-report of run 24. The limits are
 350 ps of insertion delay and 80 ps of skew on core_clk in both modes and on trace_clk.
 
 .. list-table::
@@ -264,25 +267,25 @@ parasitics of the final database. The figures at SS are listed below from make c
      - core_clk
      - mode_a
      - 13,352
-     - 278.8
-     - 314.2
-     - 342.0
-     - 63.2
+     - 276.3
+     - 311.0
+     - 337.5
+     - 61.2
    * - clk_b
      - core_clk
      - mode_b
      - 13,352
-     - 278.2
-     - 313.6
-     - 342.2
-     - 63.9
+     - 275.7
+     - 310.4
+     - 336.9
+     - 61.2
    * - clk_a
      - clk_a
      - mode_a
      - 13
-     - 66.0
-     - 66.8
-     - 68.2
+     - 65.8
+     - 66.5
+     - 68.0
      - 2.2
    * - clk_b
      - clk_b
@@ -296,26 +299,26 @@ parasitics of the final database. The figures at SS are listed below from make c
      - trace_clk
      - mode_a
      - 459
-     - 148.8
-     - 156.1
+     - 149.0
+     - 156.0
      - 165.6
-     - 16.7
+     - 16.6
    * - apb_clk
      - apb_clk
      - mode_a
      - 1,916
-     - 256.4
-     - 290.6
-     - 363.7
-     - 107.2
+     - 248.9
+     - 281.0
+     - 358.0
+     - 109.1
    * - scan_clk
      - scan_clk
      - scan_shift
      - 15,727
-     - 291.4
-     - 429.1
-     - 484.5
-     - 193.1
+     - 303.3
+     - 434.0
+     - 481.7
+     - 178.4
 
 The same report at FF is listed below.
 
@@ -335,74 +338,75 @@ The same report at FF is listed below.
      - core_clk
      - mode_a
      - 13,352
-     - 191.6
-     - 221.8
-     - 246.7
-     - 55.1
+     - 189.5
+     - 219.2
+     - 243.1
+     - 53.6
    * - clk_b
      - core_clk
      - mode_b
      - 13,352
-     - 191.1
-     - 221.3
-     - 246.3
-     - 55.1
+     - 189.0
+     - 218.7
+     - 242.6
+     - 53.6
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 86.3
+     - 86.7
      - 93.9
      - 102.1
-     - 15.8
+     - 15.4
    * - apb_clk
      - apb_clk
      - mode_a
      - 1,916
-     - 162.3
-     - 187.1
-     - 258.4
-     - 96.2
+     - 157.5
+     - 180.9
+     - 254.9
+     - 97.4
    * - scan_clk
      - scan_clk
      - scan_shift
      - 15,727
-     - 183.6
-     - 292.4
-     - 337.4
-     - 153.8
+     - 191.1
+     - 294.3
+     - 330.2
+     - 139.1
 
 The 13 registers on clk_a and on clk_b are the flops of that branch of the rate mux, with its power-on synchronizer
-and hold counter. At TT, core_clk reads 221.9 to 279.3 ps with 57.4 ps of skew in mode_a.
+and hold counter. At TT, core_clk reads 219.7 to 275.2 ps with 55.5 ps of skew in mode_a.
 
 The rate mux has a NAND3x2_ASAP7_75t_SL branch gate for each of clk_a, clk_b and scan_clk, with the clock on pin C,
 and a NAND3x2_ASAP7_75t_SL join of the three gate outputs (specification, section 12.3). The enable of each PLL branch
 drives pins A and B of its gate through a BUFx4f_ASAP7_75t_SL placed beside the gate. test_mode opens the scan_clk
 gate and holds both PLL gates off, so no test clock mux lies on either PLL branch, and clk_b passes the same two
-stages as clk_a. The rate mux output is reached 56.5 ps after the clk_a port at SS (55.9 ps after clk_b in mode_b),
-through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 144.2 ps
-after the clk_a port. The ten macro clock pins on core_clk are clocked at 299.7 to 349.0 ps at SS and are left out of
-the skew figure.
+stages as clk_a. The rate mux output is reached 56.4 ps after the clk_a port at SS (55.8 ps after clk_b in mode_b),
+through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 141.2 ps
+after the clk_a port. The ten macro clock pins on core_clk are clocked at 297.1 to 344.2 ps at SS in mode_a and are
+left out of the skew figure.
 
-core_clk meets both limits in both modes at SS and FF, and make clock-report of run 23 passes. The core_clk arrival at
-every register clock pin of the final database (make clock-arrivals) places the latest flops of mode_a on the ungated
-leaf core_clk_leaf_50 (342.0 ps, u_up.u_credit.g_vc[1].second_consume and its neighbours) and the earliest on the
-ungated leaf core_clk_leaf_18 (278.8 ps). The latest register behind a clock gate is reached at 330.4 ps, on the gate
-copy u_down.u_tracker.u_channel.g_capture[0].u_read_gate.u_cell_copy124, and every clock gate stands within 2.1 um of
-the centre of its loads. The scan lockup latches, which the report times on their falling edge less half a period,
-read 316.6 to 340.2 ps in mode_a. The latest of them, scan_lockup_2_1, is reached at 342.2 ps in mode_b and sets the
-maximum of that mode. It is placed at (62.9, 3.0) um, about 80 um south of the leaf buffer at (61.3, 83.2) um that
-clocks it and the other five registers of its leaf, so its clock pin slew is over the limit (section 9). A chip clock
-tree must be balanced from these figures and not from the Liberty view (section 8).
+core_clk meets both limits in both modes at SS and FF, and make clock-report of run 24 passes. The core_clk arrival at
+every register clock pin of run 24's final database (make clock-arrivals) places the latest flops of mode_a on the
+ungated leaf core_clk_leaf_50 (337.5 ps, u_up.u_credit.g_vc[1].second_consume and its neighbours) and the earliest on
+the ungated leaf core_clk_leaf_18 (276.3 ps). The latest register behind a clock gate is reached at 325.1 ps, on the
+gate copy u_down.u_tracker.u_channel.g_capture[0].u_read_gate.u_cell_copy124. The tree stage of run 24 moved 233
+clock gates to the centre of their loads, by 2.0 um on average. The scan lockup latches, which the report times on
+their falling edge less half a period, read 313.9 to 329.1 ps in mode_a and 315.9 to 331.1 ps in mode_b, inside the
+range of the flops. Each latch hangs on a leaf whose driver stands 23.1 to 48.3 um from it (tree stage log of run 24),
+and every latch clock pin stays below the worst clock pin slew of 44.0 ps at TT, which is that of a flop (section 1).
+A chip clock tree must be balanced from these figures and not from the Liberty view (section 8).
 
 3.3 Rate mux duty cycle
 -----------------------
 
 Every core_clk edge passes one rising and one falling transition in the rate mux, where the clk_a branch gate and the
 join are the same cell so that their rise-fall differences offset. No core_clk high or low phase at the rate mux
-output may be shorter than half a clk_a period (444.4 ps). The phases of steady mode A are listed below from make
-mode-switch on the RTL and make mode-switch-netlist on the final netlist of run 23, with delays and ideal 50% PLL
-clocks. The netlist simulations ran on a copy of run 23's final netlist and extraction.
+output may be shorter than half a clk_a period (444.4 ps). The phases of steady mode A are listed below, with ideal
+50% PLL clocks. The RTL row is from make mode-switch of run 24. The SS and FF rows are from make mode-switch-netlist of
+run 23, which ran with delays on a copy of run 23's final netlist and extraction. The netlist simulation of run 24 had
+not finished when these notes were written, so no phase of run 24's final netlist is given here.
 
 .. list-table::
    :header-rows: 1
@@ -427,12 +431,12 @@ clocks. The netlist simulations ran on a copy of run 23's final netlist and extr
 
 The low phase is 0.18 ps short of the limit at SS and 0.06 ps short at FF, in every cycle of steady mode A, so make
 mode-switch-netlist of run 23 fails at both corners. Power-on and the two switches add no shorter phase at either
-corner, and every data check passes. In mode B the phases are 669.47 and 663.83 ps at SS and 667.86 and 665.44 ps at
-FF, far above the limit.
+corner, and every data check passes. In mode B the phases of run 23 are 669.47 and 663.83 ps at SS and 667.86 and
+665.44 ps at FF, far above the limit.
 
 A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
 already missed with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
-pulse width check passed with 348.7 ps of slack in mode_a at SS in run 23.
+pulse width check passed with 380.5 ps of slack in mode_a at SS in run 24.
 
 3.4 Rate change
 ---------------
@@ -447,7 +451,7 @@ The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS
 #. Start the traffic at the new lane rate.
 
 During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch of
-run 23 on the RTL and by make mode-switch-netlist on the final netlist of run 23 are listed below.
+run 24 on the RTL and by make mode-switch-netlist on the final netlist of run 23 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +460,7 @@ run 23 on the RTL and by make mode-switch-netlist on the final netlist of run 23
    * - Change
      - RATE write to RATE_STATUS showing the new branch alone
      - core_clk low, RTL
-     - core_clk low, final netlist at SS and FF
+     - core_clk low, final netlist of run 23 at SS and FF
    * - A to B
      - 61.0 ns
      - 3.41 ns
@@ -506,7 +510,7 @@ after the pins fall. It resets RATE to mode A and selects clk_a in both branches
 from clk_a within 50 ns of the fall while the core is reset. Two resets that overlap by any amount take the power-on
 in RATE and both branches, or in none of them. After the release each branch keeps the clk_a selection for 63 of its
 own cycles (56 ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation (make
-four-state of run 23) holds all three pins low together for 100 ns with every clock running and releases them
+four-state of run 24) holds all three pins low together for 100 ns with every clock running and releases them
 together. core_clk first rises from a known 0 at 31.7 ns, and no control output is unknown after the release.
 
 A reset of one domain alone never stops or switches core_clk, and the rate survives it. Its effect at every port and
@@ -515,8 +519,8 @@ crossing is given in the specification, section 13.3.
 5. Port budgets
 ===============
 
-The port budgets as the slice was timed in run 23 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
-functional.sdc and scan_shift.sdc of commit 87e109f. Each external delay counts from the clock arrival at a
+The port budgets as the slice was timed in run 24 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
+functional.sdc and scan_shift.sdc of commit 0486299. Each external delay counts from the clock arrival at a
 reference register, which is the register of the slice nearest the mean clock arrival of all registers on that clock.
 Every minimum delay is 0. Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The time left
 inside the slice is that of the specification, section 18.5.
@@ -562,7 +566,7 @@ inside the slice is that of the specification, section 18.5.
      - 2,760 ps
 
 The budgets assume that the chip delivers the clock edge to the register outside at the same time as the slice's
-reference register sees it. The mean register arrivals of run 23, read by sign-off with the extracted parasitics, are
+reference register sees it. The mean register arrivals of run 24, read by sign-off with the extracted parasitics, are
 listed below together with the port register farthest from the mean at SS. They are means over the port registers
 alone, so they differ from the means over every register in section 3.2.
 
@@ -578,40 +582,40 @@ alone, so they differ from the means over every register in section 3.2.
      - Farthest port register at SS
    * - core_clk
      - mode_a
-     - 304.8
-     - 246.4
-     - 216.1
-     - 19.0 ps from the mean
+     - 301.5
+     - 243.5
+     - 213.4
+     - 19.2 ps from the mean
    * - core_clk
      - mode_b
-     - 304.1
-     - 245.8
-     - 215.6
-     - 19.0 ps from the mean
+     - 300.7
+     - 242.9
+     - 212.9
+     - 19.2 ps from the mean
    * - trace_clk
      - mode_a, mode_b
-     - 151.5
-     - 112.7
-     - 91.6
+     - 151.4
+     - 112.6
+     - 91.7
      - 6.9 ps from the mean
    * - apb_clk
      - mode_a, mode_b
-     - 284.4
-     - 219.0
-     - 183.4
-     - 55.5 ps from the mean
+     - 274.8
+     - 211.6
+     - 177.2
+     - 57.8 ps from the mean
    * - scan_clk
      - scan_shift
-     - 418.0
-     - 332.1
-     - 285.7
-     - 114.5 ps from the mean
+     - 422.8
+     - 335.1
+     - 287.5
+     - 109.8 ps from the mean
 
-The boundary SDC views of run 23 (section 8) resolve every budget against the clock port. Each adds the clock arrival
+The boundary SDC views of run 24 (section 8) resolve every budget against the clock port. Each adds the clock arrival
 at the reference register to an input delay and takes it from an output delay, the late arrival for a maximum delay
 and the early arrival for a minimum delay, read with the extracted parasitics and the 5% derate. The arrivals so added
 are listed below from those files. They are the arrivals at one register with the derate, not the means above. The
-lane input delay of 356.0 ps in mode_a thus reads 686.3 ps (max) and 279.4 ps (min) against clk_a in
+lane input delay of 356.0 ps in mode_a thus reads 683.1 ps (max) and 275.8 ps (min) against clk_a in
 shispare_la_SS_mode_a.sdc.
 
 .. list-table::
@@ -627,40 +631,40 @@ shispare_la_SS_mode_a.sdc.
    * - core_clk
      - mode_a
      - clk_a
-     - 330.3 / 279.4
-     - 266.5 / 226.4
-     - 233.0 / 199.2
+     - 327.1 / 275.8
+     - 263.3 / 223.7
+     - 230.6 / 196.2
    * - core_clk
      - mode_b
      - clk_b
-     - 329.8 / 278.4
-     - 265.9 / 225.8
-     - 232.6 / 198.6
+     - 326.5 / 275.0
+     - 262.4 / 223.4
+     - 229.7 / 196.1
    * - trace_clk
      - mode_a, mode_b
      - trace_clk
-     - 164.0 / 139.1
-     - 121.6 / 103.8
+     - 163.8 / 139.0
+     - 121.6 / 103.7
      - 98.6 / 84.7
    * - apb_clk
      - mode_a, mode_b
      - apb_clk
-     - 305.1 / 263.7
-     - 234.8 / 203.3
-     - 196.4 / 170.4
+     - 295.2 / 254.3
+     - 227.0 / 196.1
+     - 189.9 / 164.5
    * - scan_clk
      - scan_shift
      - scan_clk
-     - 440.1 / 378.3
-     - 348.2 / 299.8
-     - 298.5 / 257.7
+     - 446.1 / 382.6
+     - 351.8 / 302.9
+     - 300.8 / 259.7
 
-The port slack of run 23 is listed below. The sign-off figures are those of the sign-off report. The flat figures are
+The port slack of run 24 is listed below. The sign-off figures are those of the sign-off report. The flat figures are
 those of the flow's final timing, which times the final database with its extracted parasitics (flow/timing.tcl,
 reports in build/flow/final_timing/reports) and lists the five worst paths of each clock group, or, where a port is
 not among them, those of the flat session of make check-views on the same database. The model figures come from the
 model session of make check-views, which reads the SS Liberty view of the mode, its boundary SDC and the kit's INVBUF
-library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (47.5 ps, in sign-off and
+library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (48.2 ps, in sign-off and
 in the flat timing, from u_down.u_credit.return_count[0] to u_down.u_credit.available[42]), and the worst port path
 starts at trace_down_ready.
 
@@ -676,45 +680,47 @@ starts at trace_down_ready.
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 84.0
+     - 87.9
      - Sign-off in mode_b and flat timing in both modes, trace_down_ready to the u_down_fifo.prefetch_data[60]
        prefetch register
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 102.9
-     - SS model of run 23
+     - 106.6
+     - SS model of run 24
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 109.6
+     - 105.0
      - Flat session of make check-views
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 131.9
-     - SS model of run 23
+     - 127.6
+     - SS model of run 24
    * - trace_up_*, trace_down_* data and valid, out
      - Setup
      - mode_a, mode_b, SS
-     - 219.7
+     - 220.4
      - Sign-off, at trace_down_data[60]
    * - trace_up_*, trace_down_* data and valid, out
      - Hold
      - mode_a, mode_b, FF
-     - 52.5
+     - 52.4
      - Sign-off, at trace_up_data[31]
    * - up_lane_*, down_lane_*, in
      - Hold
      - mode_a, mode_b, FF
-     - 5.9
-     - Sign-off and flat timing in mode_b, at up_lane_data[78] (6.1 ps in mode_a)
+     - -1.0
+     - Sign-off and flat timing in mode_a, at up_lane_data[1] (-0.6 ps in mode_b). The next lane input,
+       up_lane_data[17], leaves 0.4 ps (0.8 ps in mode_b) in the flat session of make check-views.
 
-The trace ready budget of 500 ps leaves 84.0 ps in run 23, on the path from trace_down_ready to the
-u_down_fifo.prefetch_data[60] prefetch register. The model reads 18.9 ps more on trace_down_ready and 22.3 ps more on
+The trace ready budget of 500 ps leaves 87.9 ps in run 24, on the path from trace_down_ready to the
+u_down_fifo.prefetch_data[60] prefetch register. The model reads 18.7 ps more on trace_down_ready and 22.5 ps more on
 trace_up_ready, because its check arcs take no derate (section 8), so the flat and sign-off figures are the ones to
-budget with. The lane inputs leave 5.9 ps of hold slack at FF with the minimum input delay of 0, so lane data from
-the chip must not change before the clock edge reaches the reference register.
+budget with. With the minimum input delay of 0 the lane inputs have no hold margin at FF. up_lane_data[1] misses by
+1.011 ps in mode_a and 0.639 ps in mode_b (section 9), and lane data from the chip must not change before the clock
+edge reaches the reference register. The miss is the slice's to mend, and the budget stays as specified.
 
 The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
 maximum delay of 888.9 ps to their synchronizers, with no hold check. In mode_a and mode_b the constraints hold
@@ -727,7 +733,7 @@ outside scan_shift.
 The IR drop limit is a static drop of 2% per rail. The slice is one level fed directly from its bumps and takes the
 whole 2%, which at the SS supply of 0.63 V is 12.6 mV per rail (specification, section 17.5). Because the drops of the
 levels add, the drop of the package, the bumps and any chip grid above the bump points is not inside this budget. The
-drop measured by sign-off in run 23 is listed below. It is static, with the TT power of the workload run in mode_a
+drop measured by sign-off in run 24 is listed below. It is static, with the TT power of the workload run in mode_a
 (111.7 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
 
 .. list-table::
@@ -740,19 +746,19 @@ drop measured by sign-off in run 23 is listed below. It is static, with the TT p
      - Of 0.63 V
      - Worst point (um)
    * - VDD
-     - 10.75
-     - 1.536%
-     - 1.707%
+     - 10.78
+     - 1.540%
+     - 1.711%
      - core_clk_leaf_59 (BUFx24_ASAP7_75t_SL), 1.03 um west of the keep-out, (201.366, 125.010)
    * - VSS
-     - 12.95
+     - 12.955
      - 1.851%
      - 2.056%
      - u_down_fifo.u_storage.u_ram, (252.904, 57.600)
 
-Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.95 mV,
+Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.955 mV,
 which is more than the 12.6 mV that the specification designs to at the SS supply (2.056% of 0.63 V) and leaves no
-share of the drop to the chip. The power of run 23's workload at TT is 111.7 mW a slice, 81.3 mW of it in the SRAM
+share of the drop to the chip. The power of run 24's workload at TT is 111.7 mW a slice, 81.3 mW of it in the SRAM
 macros and 16.4 mW in the clock network. Both the power and the drop are estimates, because the macro power rests on
 the macros' Liberty views and on the per-macro figures of the specification, section 17.5 (4 mW for each
 fakeram_256x128, 1.5 mW for each 128x64 macro), and because the activity comes from a simulation without cell delays,
@@ -796,7 +802,7 @@ and LVS treats them as black boxes. The chip must merge the macro layouts and ch
 ========
 
 make views builds the hand-off views into build/views from the final database and its extraction, and make signoff
-builds them as well. The views are those of run 23, and they are listed below with CORNER one of SS, TT
+builds them as well. The views are those of run 24, and they are listed below with CORNER one of SS, TT
 and FF and MODE one of mode_a, mode_b and scan_shift. README.txt in the same folder states how each view was written.
 
 .. list-table::
@@ -846,14 +852,14 @@ make check-views compares the slack of every timed port from each Liberty view w
 session that reads nothing else, against the flat slice with the design SDC and the same parasitics, in each mode at
 SS and FF. It allows 5 ps beyond the difference that the way the model is built explains. It also checks that the LEF,
 the Liberty views and the netlist have the same ports and that the LEF pins equal those of the final database, and
-these checks pass. make check-views of run 23 fails with 169 mismatches, all on the APB ports and on the trace ports
-of the down direction. The model's slack lies up to 18.63 ps outside its expected range on the APB inputs
-(apb_addr[9], hold at SS) and up to 10.91 ps on the down trace outputs (trace_down_data[30], setup at FF). These port
-nets are long, because global placement draws their port buffers towards the loads and away from the pins, and the
-model lumps that wire into the pin (section 9).
+these checks pass. make check-views of run 24 fails with 171 mismatches, all on the APB ports and on the trace ports
+of the down direction. The model's slack lies up to 15.84 ps outside its expected range on the APB inputs
+(apb_addr[9], hold at SS) and up to 11.06 ps on the down trace outputs (trace_down_data[36], setup at FF in mode_a
+and mode_b, 11.02 ps in scan_shift). These port nets are long, because global placement draws their port buffers
+towards the loads and away from the pins, and the model lumps that wire into the pin (section 9).
 
-In the Liberty views of run 23 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
-against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 58.4 ps to 346.1
+In the Liberty views of run 24 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
+against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 58.1 ps to 341.4
 ps for a rising edge at SS. scan_in and scan_en carry arcs only in the scan_shift views, and there the functional
 inputs carry none, because every scan flop loads SI during a shift. scan_out carries clock-to-output arcs in the
 mode_a and mode_b views as well, against clk_a and clk_b, because every chain ends on a core_clk register. The
@@ -862,7 +868,7 @@ no cell of the slice reads them.
 
 The models carry nominal delays, and the boundary SDC applies the 5% derate again, which covers the clock-to-output
 arcs. The setup and hold arcs take no derate, so they leave out 5% of the slice's own data delay and capture clock
-insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 18.9 to 22.3 ps
+insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 18.7 to 22.5 ps
 more setup slack than the flat timing (section 5). Each port net is held as one lumped pin capacitance, so on a long,
 resistive port net the model's slack reads high (section 9). A clock-to-output arc holds the latest arrival only,
 so output hold read from a model is optimistic by the early-late spread of the path. The reset ports keep a maximum
@@ -874,7 +880,7 @@ figures of section 3.2.
 9. Open items
 =============
 
-The items still open on run 23 are listed below, each with the run that measured it. The targets among
+The items still open on run 24 are listed below, each with the run that measured it. The targets among
 them stand in signoff/pending.
 
 .. list-table::
@@ -884,38 +890,40 @@ them stand in signoff/pending.
    * - Item
      - Measured
      - Target
-   * - Clock pin slew of scan_lockup_2_1
-     - Run 23, sign-off: 71.2 ps at TT in every mode, the only clock pin of 15,753 over the limit. The latch is
-       clocked from the leaf of the gate copy u_up.u_tracker.g_beat_stage[0].u_beat_gate.u_cell_copy46, whose buffer
-       and other five registers lie near y 83 um, about 80 um north of the latch. The next worst clock pin reads
-       48.7 ps (scan_lockup_3_1). Moving the latch to a leaf near it needs a change of the tree stage and a new route,
-       or a routing ECO.
-     - 60 ps at TT
+   * - Hold at FF on up_lane_data[1]
+     - Run 24, sign-off: -1.011 ps in mode_a and -0.639 ps in mode_b, 1 of 32,733 endpoints, from up_lane_data[1]
+       to u_up.u_destripe.lane_data_reg[1] through the hold buffer hold8960 (HB4xp67_ASAP7_75t_R) and the input
+       buffer input229 (BUFx4_ASAP7_75t_R). Both cells are at their slowest threshold already, so no threshold swap
+       mends it. The hold round by same-width swaps mended this path on run 23, but on run 24 its detailed route ended
+       at 1,260 spacing violations between clock nets and the M1 and M2 rails, for a cause not yet found, and the
+       round is now off by default.
+     - Hold slack of at least 0
    * - core_clk phases at the rate mux output, final netlist
      - Run 23, make mode-switch-netlist: low phase 444.22 ps at SS and 444.34 ps at FF in steady mode A, in every
-       cycle, with no data error. Power-on and the switches add no shorter phase. A cell sweep on run 20's extraction
-       found one choice within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a NAND3x2_ASAP7_75t_R gate
-       ahead of the NAND3x2_ASAP7_75t_SL join. The gate is an RTL cell, so that choice needs an RTL change and a new
-       run.
+       cycle, with no data error. Power-on and the switches add no shorter phase. The netlist simulation of run 24 had
+       not finished when these notes were written, and its rate mux has the same cells as that of run 23. A cell sweep
+       on run 20's extraction found one choice within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a
+       NAND3x2_ASAP7_75t_R gate ahead of the NAND3x2_ASAP7_75t_SL join. The gate is an RTL cell, so that choice needs
+       an RTL change and a new run.
      - 444.4 ps
    * - View models on long port nets
-     - Run 23: make check-views compares every timed port and fails with 169 mismatches. The model's slack lies up to
-       18.63 ps outside its expected range on the APB inputs (apb_addr[9], hold at SS) and up to 10.91 ps on the down
-       trace outputs (trace_down_data[30], setup at FF). Global placement draws the port buffers of the APB ports and
-       of the down trace ports towards their loads, and the model lumps that wire into the pin. Placing every port
-       buffer beside its pin needs a new run.
+     - Run 24: make check-views compares every timed port and fails with 171 mismatches. The model's slack lies up to
+       15.84 ps outside its expected range on the APB inputs (apb_addr[9], hold at SS) and up to 11.06 ps on the down
+       trace outputs (trace_down_data[36], setup at FF, 11.02 ps in scan_shift). Global placement draws the port
+       buffers of the APB ports and of the down trace ports towards their loads, and the model lumps that wire into
+       the pin. Placing every port buffer beside its pin needs a new run.
      - Within 5 ps of the difference that the model explains
    * - Equivalence proof of the CRC verdict registers
-     - Run 23: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
-       u_up.u_crc.verdict_pass undecided and proves the other 19,057 of 19,059 registers. It stands in signoff/pending
+     - Run 24: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
+       u_up.u_crc.verdict_pass undecided and proves the other 19,056 of 19,058 registers. It stands in signoff/pending
        as a fault of the tool. make check-cones finds both cones of the final netlist equal to those after synthesis
        (1,570 and 1,554 logic cells, no difference).
      - Every register proved
    * - IR drop share
-     - Run 23: 12.95 mV on VSS, 1.851% of 0.7 V and 2.056% of 0.63 V. The grid is designed to 12.6 mV.
+     - Run 24: 12.955 mV on VSS, 1.851% of 0.7 V and 2.056% of 0.63 V. The grid is designed to 12.6 mV.
      - The chip's share of the drop above the bumps
    * - DRC
-     - Run 23: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
+     - Run 24: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
        blocks break too
      - Every window
    * - Scan capture
@@ -926,7 +934,7 @@ them stand in signoff/pending.
 =============
 
 The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order). make
-pin-order on run 23's final database writes the tables unchanged. The groups and their order are those of the
+pin-order on run 24's final database writes the tables unchanged. The groups and their order are those of the
 specification, section 17.3, spread over the fixed outline. The tables are not edited by hand.
 
 .. include:: pin_order.rst

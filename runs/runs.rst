@@ -215,3 +215,14 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 65,986 standard cells
+   * - 24
+     - The flow of 0486299 from synthesis (lockup latch leaves within 50 um of their driver); the hold swap round
+       failed in routing, and make final views timing-final SWAP_ECO_MODES= finished the database; the sign-off
+       command and the own checks at 26c427d: SIGNOFF FAIL on hold at FF by 1.0 ps, clocks pass, not a release
+       (runs/24_latch_wire.rst)
+     - 48.2
+     - 0
+     - -1.0
+     - 0
+     - 0
+     - 65,956 standard cells

@@ -7,69 +7,68 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 23: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/23_routed.png)
+![Routed layout of run 24: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/24_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the plan review with every later finding is in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the pin orders, are in
 [doc/integration.rst](doc/integration.rst).
 
-## Current state: run 23 (flow of 87e109f), not a release
+## Current state: run 24 (flow of 0486299), not a release
 
-The flow at commit 87e109f, with the RTL of commit a11cd99, built run 23 ([runs/23_gate_clusters.rst](runs/23_gate_clusters.rst)):
-`make final views timing-final` from run 22's placement, then the sign-off command (`signoff run
-signoff/shispare_la.toml --record`, 1,851 s) and the own checks at 87e109f on the same build. The sign-off command
-ended in **SIGNOFF FAIL**: 26 groups passed, equiv is open on its 'tool:' row, and clocks failed on one clock pin
-slew (71.2 ps at TT against 60 ps, at the lockup latch scan_lockup_2_1). Run 23 is therefore not signed off and is
-not a release. Release 1.4 (commit 1025aa5, run 22, [runs/22_release.rst](runs/22_release.rst)) stays the latest
-release. Of the own checks, make check-views and make mode-switch-netlist fail, as on release 1.4, and every other one
-passes, make clock-report included. CI passed at 796b0c7 in 825 s.
+The flow at commit 0486299, with the RTL of commit a11cd99, built run 24 ([runs/24_latch_wire.rst](runs/24_latch_wire.rst))
+from synthesis in an empty build folder: `make place cts post_cts global_route route`, then `make final views
+timing-final SWAP_ECO_MODES=`, 8 threads. The sign-off command (`signoff run signoff/shispare_la.toml --record`)
+and the own checks ran on that build. At commit 26c427d the sign-off command ended in **SIGNOFF FAIL**: 26 groups
+passed, equiv is open on its 'tool:' row, and slack failed on hold at FF on one endpoint (-1.011 ps in mode_a,
+-0.639 ps in mode_b). Both misses now stand in signoff/pending under their sign-off items, with figure and cause, so
+the same command at 2ad4813 on the same build ends in **SIGNOFF OPEN** (26 passed; open: equiv, slack). Run 24 is
+not signed off and is not a release. Release 1.4
+(commit 1025aa5, run 22, [runs/22_release.rst](runs/22_release.rst)) stays the latest release. Of the own checks,
+make check-views fails, as on release 1.4, and every other one that finished passes; make mode-switch-netlist
+was still running. CI passed at
+26c427d.
 
-Run 23 mends the core_clk insertion delay, which release 1.4 missed in mode_a by 0.1 ps. The latest registers of
-run 22 hung on a gate copy whose registers stood on both sides of a tracker bank SRAM, so the copy stood at the
-macro's edge, 23 um across it from half of its cluster buffers. The tree stage (c545205, specification 18.3) now
-cuts a gated group at the widest gap between its registers where its box overlaps a macro, and after the tree
-builder moves each clock gate and gate copy to the centre of the pins it drives. On run 23 every gate stands within
-2.1 um of that centre (run 22: up to 31.2 um) and its farthest load within 16.4 um (run 22: 51.8 um). make
-clock-report passes in every mode and corner: core_clk at SS reads 278.8 to 342.0 ps in mode_a and 278.2 to 342.2 ps
-in mode_b, with 63.2 and 63.9 ps of skew (run 22: up to 350.1 and 350.0 ps, 68.1 ps). The latest gated register
-reads 330.4 ps.
+Run 24 mends the clock pin slew that failed run 23. The tree stage moves each scan lockup latch to the leaf that
+brings its falling edge nearest the ungated mean, and on run 23 it hung scan_lockup_2_1 on a leaf whose driver stood
+80 um away (71.2 ps at TT against 60 ps). A latch now moves only to a leaf whose driver stands within 50 um of it
+(0486299, specification 18.3). Every latch's leaf driver is 23.1 to 48.3 um away, the sign-off clocks group passes
+27 of 27 items, and the worst clock pin slew at TT is 44.0 ps. make clock-report passes: core_clk at SS reads 276.3
+to 337.5 ps in mode_a and 275.7 to 336.9 ps in mode_b, with 61.2 ps of skew.
 
-The new tree lowered the mean core_clk arrival, and the first routed pass missed hold at FF on two up-lane inputs
-(-1.6 and -0.2 ps). The ECO rounds now read the extraction before the SDC, so that they time the port budgets as make
-timing-final does, and a hold round swaps a buffer on such a path for the hold buffer of the same width (87e109f,
-flow/eco_swap.tcl). It made 24 swaps on the up-lane input buffers, and hold at FF is now +6.1 ps (mode_a) and
-+5.9 ps (mode_b).
+The hold round by same-width swaps, which mended the lane input hold on run 23, failed on run 24's database: its
+detailed route stopped on DRT-1231 at an SI pin that no swap touched, and both attempts ended at 1,260 metal spacing
+violations between clock nets and the M1 and M2 rails. The cause was not found, the round is now off by default,
+and without it hold at FF misses by 1.0 ps on the path from up_lane_data[1] to u_up.u_destripe.lane_data_reg[1].
 
-The tree stage also moves each scan lockup latch to the leaf within 80 um of its registers that brings its falling
-edge nearest the ungated mean (07b3345). On run 23 that hung scan_lockup_2_1 on a leaf whose driver stands 80 um
-away, and its clock pin reads 71.2 ps at TT, which fails sign-off. Bounding the wire of that move, or a routing ECO
-that moves the latch to a near leaf, needs another run.
+The testbench gained flits that begin inside a packet and carry a wrong first-packet offset (26c427d). A fault that
+drops the resume_in_packet load of packet_extractor passed every bench run before; +test=replay now fails on it.
 
-What run 23 closes:
+What run 24 closes:
 
-- Setup and hold in mode_a, mode_b and scan_shift at SS, TT and FF on one routed database, with 5% OCV: worst setup
-  +47.5 ps (mode_a, SS), worst hold +5.9 ps (mode_b, FF), as listed in the table below.
+- Setup in mode_a, mode_b and scan_shift at SS, TT and FF on one routed database, with 5% OCV: worst +48.2 ps
+  (mode_a, SS). Hold at SS and TT in every mode and at FF in scan_shift.
+- Clock pin slew, capacitance and fanout, the port register skew, and every other item of the clocks group.
 - core_clk insertion delay and skew at SS and FF in both modes, and trace_clk insertion and skew (make clock-report).
 - Routing, DRC on the sampled windows, LVS, the power grid, IR drop, crossings (13 of 13), the benches, coverage and
   mutants, as the sign-off command judges them.
 
 What is open, each with its figure and cause in signoff/pending:
 
-- The clock pin slew of the lockup latch scan_lockup_2_1, 71.2 ps at TT against 60 ps, which fails sign-off.
-- The sign-off equivalence proof leaves the next states of the two CRC verdict registers undecided (19,057 of 19,059
-  registers proved), as on runs 15, 21 and 22. This is a 'tool:' row of signoff/pending, and make check-cones, which
+- Hold at FF on one lane input path: -1.011 ps in mode_a and -0.639 ps in mode_b, 1 of 32,733 endpoints, because the
+  hold round by same-width swaps failed in routing (above).
+- The sign-off equivalence proof leaves the next states of the two CRC verdict registers undecided (19,056 of 19,058
+  registers proved), as on runs 15 and 21 to 23. This is a 'tool:' row of signoff/pending, and make check-cones, which
   compares both cones of the final netlist with those after synthesis, stands in and passes.
-- The core_clk phase at the rate mux output. On run 23's final netlist the steady low phase in mode A is 444.22 ps at
-  SS and 444.34 ps at FF against 444.4 ps, so make mode-switch-netlist fails by 0.18 and 0.06 ps, with no data error
-  and no shorter phase at the switches (release 1.4: 444.27 and 444.34 ps, release 1.2: 444.21 and 444.33 ps). The
-  sweep of port buffer and NAND3 cells on run 20's extraction found one choice within 0.04 ps at both corners, which
-  needs an RTL change and a new run.
-- The hand-off Liberty views are optimistic on long port nets. make check-views fails on run 23's views with 169
-  mismatches, up to 18.63 ps outside the expected range (apb_addr[9], hold at SS) and 10.86 ps on the trace outputs in
-  scan_shift, because global placement leaves those port buffers far from their pins and the model lumps that wire.
-  Its fault target passes. Placing every port buffer beside its pin needs a new run (branch port-buffers).
-- Static IR drop on VSS is 13.0 mV, 1.85% of 0.7 V, which the sign-off command passes, but 0.4 mV over the 12.6 mV
+- The core_clk phase at the rate mux output. On run 23's final netlist the steady low phase in mode A is 444.22 ps
+  at SS and 444.34 ps at FF against 444.4 ps, with no data error. The netlist simulation of run 24 was still running
+  when this was written. The sweep of port buffer and NAND3 cells on run
+  20's extraction found one choice within 0.04 ps at both corners, which needs an RTL change and a new run.
+- The hand-off Liberty views are optimistic on long port nets. make check-views fails on run 24's views with 171
+  mismatches, up to 15.84 ps outside the expected range (apb_addr[9], hold at SS) and 11.02 ps on the trace outputs
+  in scan_shift, because global placement leaves those port buffers far from their pins and the model lumps that
+  wire. Its fault target passes. Placing every port buffer beside its pin needs a new run (branch port-buffers).
+- Static IR drop on VSS is 12.955 mV, 1.85% of 0.7 V, which the sign-off command passes, but 0.36 mV over the 12.6 mV
   (2% of the SS supply of 0.63 V) that the specification designs the grid to.
 - The DRC deck of the sign-off command draws 101 of the die's 504 windows in one run, and 203 windows with layout
   were never drawn over six seeds on run 15's layout (runs/15_drc_windows.txt).
@@ -83,31 +82,31 @@ their run records.
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured results of run 23 (flow of 87e109f), which is
-not a release: it fails the clock pin slew at one lockup latch.
+The targets of the specification are listed below against the measured results of run 24 (flow of 0486299), which is
+not a release: it misses hold at FF on one endpoint.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 23 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +47.5 ps mode_a, +84.0 ps mode_b, +1,975.2 ps scan_shift | 23 |
-| Hold, every mode at SS and FF | slack >= 0 | +6.1 ps mode_a, +5.9 ps mode_b and +9.2 ps scan_shift at FF, +25.6 ps at SS | 23 |
-| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +242.8 / hold +129.6 ps at SS, +323.6 / +66.0 ps at FF; gate B +456.3 / +129.3 ps at SS, +534.9 / +65.0 ps at FF; equal in mode_a and mode_b | 23 |
-| core_clk insertion delay at SS, extracted | <= 350 ps | 278.8 to 342.0 ps (mode_a), 278.2 to 342.2 ps (mode_b); FF 246.7 and 246.3 ps | 23 |
-| core_clk skew at SS, extracted | <= 80 ps | 63.2 ps (mode_a), 63.9 ps (mode_b); FF 55.1 ps | 23 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 148.8 to 165.6 ps, 16.7 ps | 23 |
-| Clock pin slew at TT | <= 60 ps | **fails**: 71.2 ps at scan_lockup_2_1, 1 of 15,753 clock pins over | 23 |
-| Data slew | <= 320 ps | 304.3 ps worst (SS), 276.6 ps at FF | 23 |
-| SLVT share | <= 28% of cells | 3.9% of 65,986 | 23 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 53.94% (58.9% at the final database) | 23 |
-| Static IR drop | <= 2% per rail | VSS 1.85%, VDD 1.54% of 0.7 V (VSS 13.0 mV, specification's grid figure 12.6 mV) | 23 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 23 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 23 |
-| Equivalence of the final netlist | every register proved | 19,057 of 19,059 next states proved; the two CRC verdict cones undecided by the tool, equal by make check-cones | 23 |
-| Cells | about 48,000 placed (ceiling 96,000) | 50,190 at synthesis; 65,986 standard cells as placed without fill and taps (11,537 um2) and 12 macros | 23 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.68/444.22 ps at SS and 444.56/444.34 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns at SS | 23 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 23 |
-| Coverage | 90% of lines and branches | 728 of 728 lines, 255 of 255 branches | 23 |
-| Power at the workload | recorded | 111.7 mW at TT (clock network 16.4 mW, macros 81.3 mW from Liberty and the per-macro figures) | 23 |
+| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 24 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +48.2 ps mode_a, +87.9 ps mode_b, +1,999.3 ps scan_shift | 24 |
+| Hold, every mode at SS and FF | slack >= 0 | **misses** at FF on one endpoint: -1.0 ps mode_a, -0.6 ps mode_b; +8.8 ps scan_shift at FF, +25.0 ps at SS | 24 |
+| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +244.5 / hold +127.6 ps at SS, +324.3 / +65.1 ps at FF; gate B +456.0 / +129.5 ps at SS, +534.6 / +65.1 ps at FF; equal in mode_a and mode_b | 24 |
+| core_clk insertion delay at SS, extracted | <= 350 ps | 276.3 to 337.5 ps (mode_a), 275.7 to 336.9 ps (mode_b); FF 243.1 and 242.6 ps | 24 |
+| core_clk skew at SS, extracted | <= 80 ps | 61.2 ps (mode_a), 61.2 ps (mode_b); FF 53.6 ps | 24 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 149.0 to 165.6 ps, 16.6 ps | 24 |
+| Clock pin slew at TT | <= 60 ps | 44.0 ps worst (u_counters.u_gray_sync.meta[17]), 0 of 15,753 clock pins over | 24 |
+| Data slew | <= 320 ps | 295.0 ps worst (SS), 271.8 ps at FF | 24 |
+| SLVT share | <= 28% of cells | 3.9% of 65,956 | 24 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.94% (58.9% at the final database) | 24 |
+| Static IR drop | <= 2% per rail | VSS 1.85%, VDD 1.54% of 0.7 V (VSS 12.955 mV, specification's grid figure 12.6 mV) | 24 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 24 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 24 |
+| Equivalence of the final netlist | every register proved | 19,056 of 19,058 next states proved; the two CRC verdict cones undecided by the tool, equal by make check-cones | 24 |
+| Cells | about 48,000 placed (ceiling 96,000) | 50,190 at synthesis; 65,956 standard cells as placed without fill and taps (11,533 um2) and 12 macros | 24 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12 (run 24). Final netlist of run 23: no data error; steady mode A high/low 444.68/444.22 ps at SS and 444.56/444.34 ps at FF | 23, 24 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 24 |
+| Coverage | 90% of lines and branches | 728 of 728 lines, 255 of 255 branches | 24 |
+| Power at the workload | recorded | 111.7 mW at TT (clock network 16.4 mW, macros 81.3 mW from Liberty and the per-macro figures) | 24 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
@@ -125,7 +124,7 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make bench` | The twelve testbench runs on the RTL with Verilator |
 | `make model` | The two Murphi models (outside CI) |
 | `make place` | Synthesis, scan replacement, floorplan, placement |
-| `make final` | Clock tree, repair, routing, fill, net renaming, the hold round by same-width swaps (SWAP_ECO_MODES, default mode_a), the threshold-swap ECO rounds (VT_ECO_MODES, default mode_a then scan_shift), final database, parasitics and GDS |
+| `make final` | Clock tree, repair, routing, fill, net renaming, the hold round by same-width swaps (SWAP_ECO_MODES, off by default), the threshold-swap ECO rounds (VT_ECO_MODES, default mode_a then scan_shift), final database, parasitics and GDS |
 | `make final ECO_MODES="mode_a"` | The same with a routing ECO round per listed mode before the swap and threshold rounds (default: none) |
 | `make views` | Hand-off views under build/views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, standalone SDC |
 | `make check-views`, `make check-views-fault` | The check that the views agree with each other and with the final database, on every timed port |
