@@ -37,7 +37,7 @@ run 24, which passed, stands in for it by comparing both cones of the final netl
 clock group passes all 27 items. The worst register clock pin slew is 44.0 ps at TT (u_counters.u_gray_sync.meta[17])
 against 60 ps, and the worst data pin slew is 295.0 ps at SS against 320 ps. core_clk meets its insertion delay and
 skew limits in both modes at SS and FF (section 3.2). Not every target of the specification is met. Hold at FF misses
-on one lane input, the core_clk low phase on the final netlist of run 23 is short of its limit (section 3.3), and make
+on one lane input, the core_clk low phase on the final netlist of run 24 is short of its limit (section 3.3), and make
 check-views of run 24 fails on the view models (section 8). The targets that are still missed are listed in section 9.
 
 The outline of the slice is listed below from the final database of run 24 (build/flow/final.odb) and its LEF view, in
@@ -405,8 +405,7 @@ Every core_clk edge passes one rising and one falling transition in the rate mux
 join are the same cell so that their rise-fall differences offset. No core_clk high or low phase at the rate mux
 output may be shorter than half a clk_a period (444.4 ps). The phases of steady mode A are listed below, with ideal
 50% PLL clocks. The RTL row is from make mode-switch of run 24. The SS and FF rows are from make mode-switch-netlist of
-run 23, which ran with delays on a copy of run 23's final netlist and extraction. The netlist simulation of run 24 had
-not finished when these notes were written, so no phase of run 24's final netlist is given here.
+run 24, which ran with delays on a copy of run 24's final netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -421,17 +420,17 @@ not finished when these notes were written, so no phase of run 24's final netlis
      - 444.45
      - 0
    * - SS
-     - 444.68
-     - 444.22
-     - +0.23
+     - 444.66
+     - 444.24
+     - +0.21
    * - FF
-     - 444.56
-     - 444.34
-     - +0.11
+     - 444.55
+     - 444.35
+     - +0.10
 
-The low phase is 0.18 ps short of the limit at SS and 0.06 ps short at FF, in every cycle of steady mode A, so make
-mode-switch-netlist of run 23 fails at both corners. Power-on and the two switches add no shorter phase at either
-corner, and every data check passes. In mode B the phases of run 23 are 669.47 and 663.83 ps at SS and 667.86 and
+The low phase is 0.16 ps short of the limit at SS and 0.05 ps short at FF, in every cycle of steady mode A, so make
+mode-switch-netlist of run 24 fails at both corners. Power-on and the two switches add no shorter phase at either
+corner, and every data check passes. In mode B the phases of run 24 are 669.46 and 663.84 ps at SS and 667.86 and
 665.44 ps at FF, far above the limit.
 
 A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
@@ -451,7 +450,7 @@ The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS
 #. Start the traffic at the new lane rate.
 
 During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch of
-run 24 on the RTL and by make mode-switch-netlist on the final netlist of run 23 are listed below.
+run 24 on the RTL and by make mode-switch-netlist on the final netlist of run 24 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +459,7 @@ run 24 on the RTL and by make mode-switch-netlist on the final netlist of run 23
    * - Change
      - RATE write to RATE_STATUS showing the new branch alone
      - core_clk low, RTL
-     - core_clk low, final netlist of run 23 at SS and FF
+     - core_clk low, final netlist of run 24 at SS and FF
    * - A to B
      - 61.0 ns
      - 3.41 ns
@@ -899,9 +898,8 @@ them stand in signoff/pending.
        round is now off by default.
      - Hold slack of at least 0
    * - core_clk phases at the rate mux output, final netlist
-     - Run 23, make mode-switch-netlist: low phase 444.22 ps at SS and 444.34 ps at FF in steady mode A, in every
-       cycle, with no data error. Power-on and the switches add no shorter phase. The netlist simulation of run 24 had
-       not finished when these notes were written, and its rate mux has the same cells as that of run 23. A cell sweep
+     - Run 24, make mode-switch-netlist: low phase 444.24 ps at SS and 444.35 ps at FF in steady mode A, in every
+       cycle, with no data error (run 23: 444.22 and 444.34 ps). Power-on and the switches add no shorter phase. A cell sweep
        on run 20's extraction found one choice within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a
        NAND3x2_ASAP7_75t_R gate ahead of the NAND3x2_ASAP7_75t_SL join. The gate is an RTL cell, so that choice needs
        an RTL change and a new run.

@@ -221,12 +221,15 @@ of the final files in a clone of its own.
          scan-sim-fault, layout-report, layout-report-fault
    FAIL  check-views
    PASS  check-views-fault, check-cones, check-cones-fault
-   RUNNING  mode-switch-netlist
+   FAIL  mode-switch-netlist
 
 check-views fails with 171 mismatches (run 23: 169), up to 15.84 ps on the APB inputs (apb_addr[9], hold at SS) and
 11.02 ps on the trace outputs in scan_shift, for the unchanged cause: the port buffers stand far from their pins and
 the model lumps that wire.
-make mode-switch-netlist was still running when this record was written.
+make mode-switch-netlist (on a copy of the final files, in a clone of its own) has no data error at either corner
+and fails the phase check in steady mode A, as on run 23: high and low 444.66 and 444.24 ps at SS and 444.55 and
+444.35 ps at FF (run 23: 444.68 and 444.22 ps, 444.56 and 444.34 ps). The switches and the power-on add no shorter
+phase, and core_clk is held low 3.853 and 2.658 ns at the switches at SS.
 
 Weaknesses found in this run and left in the flow:
 

@@ -25,8 +25,7 @@ passed, equiv is open on its 'tool:' row, and slack failed on hold at FF on one 
 the same command at 2ad4813 on the same build ends in **SIGNOFF OPEN** (26 passed; open: equiv, slack). Run 24 is
 not signed off and is not a release. Release 1.4
 (commit 1025aa5, run 22, [runs/22_release.rst](runs/22_release.rst)) stays the latest release. Of the own checks,
-make check-views fails, as on release 1.4, and every other one that finished passes; make mode-switch-netlist
-was still running. CI passed at
+make check-views and make mode-switch-netlist fail, as on release 1.4, and every other one passes. CI passed at
 26c427d.
 
 Run 24 mends the clock pin slew that failed run 23. The tree stage moves each scan lockup latch to the leaf that
@@ -60,9 +59,9 @@ What is open, each with its figure and cause in signoff/pending:
 - The sign-off equivalence proof leaves the next states of the two CRC verdict registers undecided (19,056 of 19,058
   registers proved), as on runs 15 and 21 to 23. This is a 'tool:' row of signoff/pending, and make check-cones, which
   compares both cones of the final netlist with those after synthesis, stands in and passes.
-- The core_clk phase at the rate mux output. On run 23's final netlist the steady low phase in mode A is 444.22 ps
-  at SS and 444.34 ps at FF against 444.4 ps, with no data error. The netlist simulation of run 24 was still running
-  when this was written. The sweep of port buffer and NAND3 cells on run
+- The core_clk phase at the rate mux output. On run 24's final netlist the steady low phase in mode A is 444.24 ps
+  at SS and 444.35 ps at FF against 444.4 ps, so make mode-switch-netlist fails by 0.16 and 0.05 ps, with no data
+  error and no shorter phase at the switches (run 23: 444.22 and 444.34 ps). The sweep of port buffer and NAND3 cells on run
   20's extraction found one choice within 0.04 ps at both corners, which needs an RTL change and a new run.
 - The hand-off Liberty views are optimistic on long port nets. make check-views fails on run 24's views with 171
   mismatches, up to 15.84 ps outside the expected range (apb_addr[9], hold at SS) and 11.02 ps on the trace outputs
@@ -103,7 +102,7 @@ not a release: it misses hold at FF on one endpoint.
 | DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 24 |
 | Equivalence of the final netlist | every register proved | 19,056 of 19,058 next states proved; the two CRC verdict cones undecided by the tool, equal by make check-cones | 24 |
 | Cells | about 48,000 placed (ceiling 96,000) | 50,190 at synthesis; 65,956 standard cells as placed without fill and taps (11,533 um2) and 12 macros | 24 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12 (run 24). Final netlist of run 23: no data error; steady mode A high/low 444.68/444.22 ps at SS and 444.56/444.34 ps at FF | 23, 24 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.66/444.24 ps at SS and 444.55/444.35 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns at SS | 24 |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 24 |
 | Coverage | 90% of lines and branches | 728 of 728 lines, 255 of 255 branches | 24 |
 | Power at the workload | recorded | 111.7 mW at TT (clock network 16.4 mW, macros 81.3 mW from Liberty and the per-macro figures) | 24 |
