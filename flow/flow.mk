@@ -174,8 +174,8 @@ cts: place
 	@$(STAGE) cts "$(PLACED_ODB) flow/cts.tcl flow/platform.tcl $(SDC_FILES)" "$(CTS_SETTINGS)" -- $(OPENROAD) flow/cts.tcl
 
 # One session per mode, each on the database of the one before.
-REPAIR_INPUTS = flow/post_cts.tcl flow/platform.tcl $(SDC_FILES)
-ROUTE_INPUTS  = flow/global_route.tcl flow/platform.tcl $(SDC_FILES)
+REPAIR_INPUTS = flow/post_cts.tcl flow/repair_sdc.tcl flow/platform.tcl $(SDC_FILES)
+ROUTE_INPUTS  = flow/global_route.tcl flow/repair_sdc.tcl flow/platform.tcl $(SDC_FILES)
 
 post_cts: cts
 	@$(STAGE) post_cts_mode_a "$(FLOW_BUILD)/cts.odb $(REPAIR_INPUTS)" "mode_a $(REPAIR_SETTINGS)" -- \

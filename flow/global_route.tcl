@@ -18,16 +18,8 @@ set_thread_count 8
 set_platform_rc
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 allow_hold_cells
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
-# As after the tree: scan_en stays free in the functional modes, and the
-# shift mode holds the scan flops in shift instead.
-if {$mode eq "scan_shift"} {
-  hold_shift_on_scan_flops
-} else {
-  unset_case_analysis [get_ports scan_en]
-}
+source flow/repair_sdc.tcl
+read_repair_sdc $mode
 
 # ------------------------------------------------------------------------------
 # Layers
@@ -46,6 +38,10 @@ set prefix $build/reports/global_route_$mode
 global_route -congestion_iterations 50 -congestion_report_file $prefix.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# The SDC once more, so that the port budgets' reference register is picked
+# on the routed estimates.
+read_repair_sdc $mode
 report_worst_slack -max -digits 1 >  $prefix.slack.txt
 report_worst_slack -min -digits 1 >> $prefix.slack.txt
 report_tns -digits 1              >> $prefix.slack.txt

@@ -13,20 +13,12 @@ set_platform_rc
 set_dont_use [get_lib_cells $::env(DONT_USE)]
 allow_hold_cells
 
-# Port budgets count from the propagated register arrival from here on.
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-
-# scan_en stays free in the functional modes, so that shift paths get hold
-# repair with the rest. The shift mode holds the scan flops instead of
-# scan_en, which would stop the clock at every gate in OpenSTA.
-if {$mode eq "scan_shift"} {
-  hold_shift_on_scan_flops
-} else {
-  unset_case_analysis [get_ports scan_en]
-}
-
+# Port budgets count from the propagated register arrival from here on, and
+# from a reference register picked with the estimates in place.
+source flow/repair_sdc.tcl
+read_repair_sdc $mode
 estimate_parasitics -placement
+read_repair_sdc $mode
 
 # ------------------------------------------------------------------------------
 # Trace tree in the shift mode
