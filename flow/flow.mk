@@ -202,41 +202,17 @@ route: global_route
 # ECO rounds on the routed database, one session per mode
 # ------------------------------------------------------------------------------
 
-# Net names are first set apart from instance names. Each routing round then
-# reads the database and parasitics of the one before, repairs its mode and
-# routes only what changed. Run 07's scan_shift round stopped on a pin
-# without access (DRT-1231) and left 4,164 violations after its retry, and
-# run 10's mode_a round, with the nets of the blocked pins routed again, stood
-# at 8,121 violations ten minutes into its second attempt and was stopped, so
-# no round ran from run 10 to run 22. Run 23's mode_a round took 93 hold
-# buffers, stopped on DRT-1231 and stood at 11,893 violations 18 minutes into
-# its second attempt; it was stopped, and no routing round runs by default.
-ECO_MODES ?=
-ECO_INPUTS = flow/eco.tcl flow/route_access.tcl flow/platform.tcl $(SDC_FILES)
-
-# Hold rounds by same-width swaps (eco_swap.tcl) follow the routing rounds:
-# a buffer on a path under the hold margin takes the hold buffer of its
-# width, and only the swapped cells' nets are routed again. Run 23's routed
-# database missed hold at FF on two lane inputs (-1.6 and -0.2 ps in mode_a
-# and mode_b), where the threshold rounds had no swap left. The margin is
-# read in a session with both corners, which read those two 2.8 ps worse
-# than make timing-final. On run 24's database the round's detailed route
-# stopped on DRT-1231, and both it and the retry left 1,260 metal spacing
-# violations between clock nets and the M1 and M2 rails, so the round
-# failed. It runs only when asked for (SWAP_ECO_MODES=mode_a).
-SWAP_ECO_MODES ?=
-export SWAP_ECO_HOLD_MARGIN_PS  := 3
-export SWAP_ECO_SETUP_MARGIN_PS := 10
-export SWAP_ECO_MAX_SWAPS       := 100
-SWAP_ECO_SETTINGS := $(SWAP_ECO_HOLD_MARGIN_PS) $(SWAP_ECO_SETUP_MARGIN_PS) $(SWAP_ECO_MAX_SWAPS) $(SIGNAL_TOP_LAYER)
-SWAP_ECO_INPUTS    = flow/eco_swap.tcl flow/route_access.tcl flow/platform.tcl $(SDC_FILES)
-
-# Threshold rounds (eco_vt.tcl) follow, on the parasitics of the last routed
-# database, since a swap moves no wire. Run 10's routed database missed mode_a
-# setup by 66.9 ps at SS on the trace_down_ready input, where global route's
-# scan_shift hold repair had put a 128 ps delay cell, and scan_shift output
-# hold on apb_ready by 7.4 ps at FF. The hold margin covers the 4.7 ps by
-# which sign-off read that output hold worse than this session did.
+# Net names are first set apart from instance names. Threshold rounds
+# (eco_vt.tcl) then swap cells for their other threshold flavours on the
+# parasitics of the routed database, since a swap moves no wire. The rounds
+# that inserted or swapped cells and routed again are in eco/, outside the
+# flow (eco/README.rst).
+#
+# Run 10's routed database missed mode_a setup by 66.9 ps at SS on the
+# trace_down_ready input, where global route's scan_shift hold repair had
+# put a 128 ps delay cell, and scan_shift output hold on apb_ready by 7.4 ps
+# at FF. The hold margin covers the 4.7 ps by which sign-off read that output
+# hold worse than this session did.
 VT_ECO_MODES ?= mode_a scan_shift
 export VT_ECO_SETUP_MARGIN_PS := 10
 export VT_ECO_HOLD_MARGIN_PS  := 12
@@ -249,21 +225,7 @@ VT_ECO_SETTINGS = $(VT_ECO_SETUP_MARGIN_PS) $(VT_ECO_HOLD_MARGIN_PS) $(VT_ECO_MA
 
 eco: route
 	@$(STAGE) names "$(FLOW_BUILD)/filled.odb flow/names.tcl" "" -- $(OPENROAD_ONE) flow/names.tcl
-	@previous=$(FLOW_BUILD)/named; drc=$(FLOW_BUILD)/reports/route_drc.rpt; \
-	for mode in $(ECO_MODES); do \
-	  $(STAGE) extract_$$(basename $$previous) "$$previous.odb flow/extract.tcl" "" -- \
-	    env EXTRACT_DB=$$previous.odb SPEF_OUT=$$previous.spef $(OPENROAD) flow/extract.tcl || exit 1; \
-	  $(STAGE) eco_$$mode "$$previous.odb $$previous.spef $$drc $(ECO_INPUTS)" "$$mode $(REPAIR_SETTINGS) $(SIGNAL_TOP_LAYER)" -- \
-	    env ECO_MODE=$$mode ECO_IN=$$previous ECO_DRC=$$drc ECO_OUT=$(FLOW_BUILD)/eco_$$mode $(OPENROAD) flow/eco.tcl || exit 1; \
-	  previous=$(FLOW_BUILD)/eco_$$mode; drc=$(FLOW_BUILD)/reports/eco_$$mode.drc.rpt; \
-	done; \
-	for mode in $(SWAP_ECO_MODES); do \
-	  $(STAGE) extract_$$(basename $$previous) "$$previous.odb flow/extract.tcl" "" -- \
-	    env EXTRACT_DB=$$previous.odb SPEF_OUT=$$previous.spef $(OPENROAD) flow/extract.tcl || exit 1; \
-	  $(STAGE) eco_swap_$$mode "$$previous.odb $$previous.spef $(SWAP_ECO_INPUTS)" "$$mode $(SWAP_ECO_SETTINGS)" -- \
-	    env ECO_MODE=$$mode ECO_IN=$$previous ECO_OUT=$(FLOW_BUILD)/eco_swap_$$mode $(OPENROAD) flow/eco_swap.tcl || exit 1; \
-	  previous=$(FLOW_BUILD)/eco_swap_$$mode; \
-	done; \
+	@previous=$(FLOW_BUILD)/named; \
 	if [ -n "$(VT_ECO_MODES)" ]; then \
 	  $(STAGE) extract_$$(basename $$previous) "$$previous.odb flow/extract.tcl" "" -- \
 	    env EXTRACT_DB=$$previous.odb SPEF_OUT=$$previous.spef $(OPENROAD) flow/extract.tcl || exit 1; \

@@ -123,8 +123,7 @@ for `make model` only. `build/` may be a link to a scratch folder; every result 
 | `make bench` | The twelve testbench runs on the RTL with Verilator |
 | `make model` | The two Murphi models (outside CI) |
 | `make place` | Synthesis, scan replacement, floorplan, placement |
-| `make final` | Clock tree, repair, routing, fill, net renaming, the hold round by same-width swaps (SWAP_ECO_MODES, off by default), the threshold-swap ECO rounds (VT_ECO_MODES, default mode_a then scan_shift), final database, parasitics and GDS |
-| `make final ECO_MODES="mode_a"` | The same with a routing ECO round per listed mode before the swap and threshold rounds (default: none) |
+| `make final` | Clock tree, repair, routing, fill, net renaming, the threshold-swap ECO rounds (VT_ECO_MODES, default mode_a then scan_shift), final database, parasitics and GDS |
 | `make views` | Hand-off views under build/views: GDS, LEF, Liberty for each mode and corner, netlist, SPEF, standalone SDC |
 | `make check-views`, `make check-views-fault` | The check that the views agree with each other and with the final database, on every timed port |
 | `make check-cones`, `make check-cones-fault` | The next-state cones of the CRC verdict registers, final netlist against synthesis |
@@ -150,6 +149,7 @@ CI runs `bash .ci/run`, which checks for the tools, links build/ to an empty scr
 | model/ | Murphi models of the replay protocol and the extractor pipeline |
 | constraints/ | SDC for mode_a, mode_b and scan_shift |
 | flow/ | Yosys and OpenROAD scripts, one per stage, driven by make |
+| eco/ | ECO rounds that earlier layouts needed and the current one does not, outside the build and CI; they run with the flow of commit c3e4f76 (eco/README.rst) |
 | scripts/ | The project's own checks (floorplan, clocks, layout, scan shift, views, cones, SDF) and the pin order |
 | signoff/ | Sign-off configuration; the limits file is the specification's and is kept unchanged |
 | runs/ | Run table and records |
