@@ -13,7 +13,8 @@ of them is also a testbench case. Findings 27 to 31 come from a review of the cl
 before its flow change, and findings 32 to 38 from a review of the fourth structure (commit 635aeea) before its first
 full run. Findings 39 to 42 are faults of release 1.2 that were found at the ports of the design and traced to its RTL,
 which commit 419b10d mends. Commit a11cd99 completes the fixes of findings 39 and 42. Findings 43 to 45 are faults of
-the flow found on the layouts of runs 22 and 23 (runs/23_gate_clusters.rst). Findings 27, 28 and 31 were read
+the flow found on the layouts of runs 22 and 23 (runs/23_gate_clusters.rst). Finding 46 is a gap of the testbench, and
+findings 47 and 48 are faults of the flow found on run 24 (runs/24_latch_wire.rst). Findings 27, 28 and 31 were read
 with OpenSTA at SS in mode_a on placement estimates, on a trial tree that the new tree step (top levels by the flow,
 leaves by the tree builder) built on a placed database of commit abb0da8, which still had the NAND2 and NAND3 rate mux.
 Findings 29 and 30 were computed by OpenSTA from the kit Liberty alone, with the new rate mux cells. The fixes of
@@ -427,6 +428,19 @@ The findings are listed below.
        detailed route stopped on DRT-1231 at an SI pin that no swap touched, and both attempts ended at 1,260 metal
        spacing violations between clock nets and the M1 and M2 rails, where the first route of the block had none.
      - High
-     - Open. The round is off by default until its routing works, and hold at FF misses by 1.0 ps on one lane input.
+     - Open, since the cause of the spacing violations is not known. The layout no longer needs the round (finding
+       48), so it and the routing round of eco.tcl are outside the flow, in eco/, and run with the flow of commit
+       c3e4f76 (commit e607626).
      - Sign-off of run 24, slack: hold -1.011 ps (mode_a) and -0.639 ps (mode_b) at FF, up_lane_data[1] to
        u_up.u_destripe.lane_data_reg[1]
+   * - 48
+     - The repair stages after the tree and at global route read the SDC before their parasitic estimates, so the
+       port budgets took their reference register from arrivals without wires, as finding 45 found in the ECO rounds.
+       On run 24's global-route database this read the hold of up_lane_data[1] at FF in mode_a as +16.0 ps, where
+       the same estimates with the register picked after them read +3.6 ps. The repair left the lane inputs at its
+       margin, and the extracted layout missed by 1.0 ps.
+     - High
+     - Each repair session reads the SDC before its estimates, which need the clocks, and again after them
+       (flow/repair_sdc.tcl, commit c3e4f76)
+     - Sign-off of run 25, slack: hold +4.262 ps at FF in every mode, inside the core; the lane inputs read +9.20 ps
+       (mode_a) and +9.25 ps (mode_b) at FF

@@ -12,35 +12,38 @@ hard block, shispare_la, on ASAP7, with 12 SRAM macros and its own power grid up
 given in Shispare-LA interface, called the interface specification here, and the rules behind it in Shispare-LA
 specification, called the specification.
 
-Limits quoted here are those of the specification. Measured figures come from run 24, the latest run of the flow,
-unless a table or paragraph names another source. Run 24 is not a release, because it fails sign-off, and release 1.4
-(run 22) stays the latest release. Run 24 has the RTL of commit a11cd99, unchanged from release 1.4, and the flow of
-commit 0486299, and it built the slice from synthesis in an empty build folder. Where the box of a clock gate's
-register group overlaps a macro, the tree stage cuts the group at the widest gap between its registers, and it places
-every clock gate and gate copy at the centre of the pins that it drives. It moves each scan lockup latch to the leaf
-that brings its falling edge nearest the mean arrival of the ungated registers, and from run 24 on only to a leaf
-whose driver stands within 50 um of the latch. The hold round after routing (flow/eco_swap.tcl), which swaps cells for
-others of the same width, failed in detailed routing on run 24. The final database was therefore finished without it
-(make final views timing-final SWAP_ECO_MODES=), which commit 2ad4813 makes the default. The sign-off command (signoff
-run signoff/shispare_la.toml --record) and the own checks then ran at commit 26c427d on that build. The placement,
-clock tree and routing of run 24 are new, and no figure of the final database of an earlier run holds for it.
+Limits quoted here are those of the specification. Measured figures come from run 25, the latest run of the flow,
+unless a table or paragraph names another source. Run 25 is release 1.5, and release 1.4 was run 22. Run 25 has the
+RTL of commit a11cd99, unchanged from release 1.4, and the flow of commit c3e4f76. It was built on the synthesis,
+placement and tree-stage databases of run 24, which that commit leaves unchanged, and every stage from the repair
+after the tree on ran again. Where the box of a clock gate's register group overlaps a macro, the tree stage cuts the
+group at the widest gap between its registers, and it places every clock gate and gate copy at the centre of the pins
+that it drives. It moves each scan lockup latch to the leaf that brings its falling edge nearest the mean arrival of
+the ungated registers, and only to a leaf whose driver stands within 50 um of the latch. The repair sessions after
+the tree and at global route read the SDC again once their parasitic estimates are in place (flow/repair_sdc.tcl), so
+the reference register of the port budgets is picked on arrivals with wires (section 5). The hold round by same-width
+swaps is off by default since commit 2ad4813, and the final database was finished without it. Commit e607626 has
+since moved the ECO rounds that route again (eco.tcl and eco_swap.tcl) out of the flow into eco/, and the threshold
+rounds (flow/eco_vt.tcl) remain in the flow. make final timing-final, make views and make picture-final built run 25,
+and the sign-off command (signoff run signoff/shispare_la.toml --record) ran at commit 945f02e on that build. The
+repair, routing and ECO stages of run 25 are new, and no figure of the final database of an earlier run holds for it.
 
-The sign-off command ended in SIGNOFF FAIL on run 24 at commit 26c427d, and in SIGNOFF OPEN at commit 2ad4813,
-whose pending list names the hold misses, so the slice is not signed off. It passed 26 groups, failed the
-slack group and left the equivalence proof open. The slack group fails on hold at FF on one endpoint, the path from
-up_lane_data[1] to u_up.u_destripe.lane_data_reg[1], by 1.011 ps in mode_a and 0.639 ps in mode_b (section 5). The
-hold round that mended this path on run 23 failed in routing on run 24, and signoff/pending lists both misses under
-their sign-off items. The equivalence proof leaves the next states of the two CRC verdict registers
+The sign-off command ended in SIGNOFF OPEN on run 25. It passed 27 groups and left only the equivalence proof open,
+on its tool row. The equivalence proof leaves the next states of the two CRC verdict registers
 (u_down.u_crc.verdict_pass and u_up.u_crc.verdict_pass) undecided and proves the other 19,056 of 19,058 registers and
 every output, clock, reset and macro input. signoff/pending lists it as a fault of the tool, and make check-cones of
-run 24, which passed, stands in for it by comparing both cones of the final netlist with those after synthesis. The
-clock group passes all 27 items. The worst register clock pin slew is 44.0 ps at TT (u_counters.u_gray_sync.meta[17])
-against 60 ps, and the worst data pin slew is 295.0 ps at SS against 320 ps. core_clk meets its insertion delay and
-skew limits in both modes at SS and FF (section 3.2). Not every target of the specification is met. Hold at FF misses
-on one lane input, the core_clk low phase on the final netlist of run 24 is short of its limit (section 3.3), and make
-check-views of run 24 fails on the view models (section 8). The targets that are still missed are listed in section 9.
+run 25, which passed, stands in for it by comparing both cones of the final netlist with those after synthesis. The
+slack group passes in every mode and corner. Hold at FF leaves 4.262 ps in every mode, on the internal path from
+u_up.u_tracker.u_channel.g_capture[1].captured[88] to the SI pin of g_capture[3].captured[97], and setup leaves
+49.4 ps in mode_a at SS. The lane inputs, on which run 24 missed hold at FF, leave 9.20 ps in mode_a and 9.25 ps in
+mode_b (section 5). The clock group passes all 27 items. The worst register clock pin slew is 43.0 ps at TT
+(u_counters.u_gray_sync.meta[17]) against 60 ps, and the worst data pin slew is 294.5 ps at SS against 320 ps.
+core_clk meets its insertion delay and skew limits in both modes at SS and FF (section 3.2). Not every target of the
+specification is met. The core_clk low phase on the final netlist of run 25 is short of its limit (section 3.3), and
+make check-views of run 25 fails on the view models (section 8). The targets that are still missed are listed in
+section 9.
 
-The outline of the slice is listed below from the final database of run 24 (build/flow/final.odb) and its LEF view, in
+The outline of the slice is listed below from the final database of run 25 (build/flow/final.odb) and its LEF view, in
 die coordinates, which are those of the LEF view, with the origin at the south-west corner.
 
 .. list-table::
@@ -105,7 +108,7 @@ the east edge at y 56.220 um, 57.3 um below the keep-out.
 2.3 Supply pins and bumps
 -------------------------
 
-The supply pins of the slice are M9 straps, listed below from the LEF view of run 24 (build/views/shispare_la.lef).
+The supply pins of the slice are M9 straps, listed below from the LEF view of run 25 (build/views/shispare_la.lef).
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +131,7 @@ The grid is fed from bumps at a 50 um pitch for each rail with 16 um pads, VSS o
 and y, and the array centred on the die. Every pad covers an M9 strap of its own net 6.25 um from its centre, east of
 the centre for VDD and west of it for VSS. Sign-off feeds each bump as points 2 um apart along that strap under the
 pad (signoff/shispare_la.bumps.toml, generated from the floorplan by flow/bumps.tcl). Its 190 VDD and 126 VSS points
-all lie on the centre lines of the M9 straps of run 24's LEF view. make check-bumps of run 24 passed, with the file
+all lie on the centre lines of the M9 straps of run 25's LEF view. make check-bumps of run 25 passed, with the file
 generated again from the floorplan equal to the committed one. The bump centres are listed below.
 
 .. list-table::
@@ -194,9 +197,9 @@ has been checked at chip level, neither DRC across a shared edge nor IR drop wit
 ---------------
 
 The clock ports are listed below. The uncertainty is the allowance with which the slice was timed, and the jitter of
-each clock must fit inside it. The capacitance is that of the SS Liberty views of run 24, which lump the port net and
+each clock must fit inside it. The capacitance is that of the SS Liberty views of run 25, which lump the port net and
 the pins on it into one pin capacitance and give the same figure in mode_a, mode_b and scan_shift. The port buffer of
-clk_a and clk_b is read from the final netlist of run 24.
+clk_a and clk_b is read from the final netlist of run 25.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +240,7 @@ clk_a and clk_b is read from the final netlist of run 24.
      - Tester
      - 200 MHz, scan_shift only
      - 100 / 8 ps
-     - 1.26 fF
+     - 1.46 fF
 
 clk_a and clk_b are asynchronous to each other, and trace_clk and apb_clk are asynchronous to both and to each other.
 core_clk is formed inside the slice by the rate mux from clk_a in mode A and from clk_b in mode B. Both PLL clocks
@@ -248,7 +251,7 @@ changes its enable only on its own clock.
 -------------------
 
 Insertion delay is counted from the clock port to the register clock pins, with nominal cell delays and the extracted
-parasitics of the final database. The figures at SS are listed below from make clock-report of run 24. The limits are
+parasitics of the final database. The figures at SS are listed below from make clock-report of run 25. The limits are
 350 ps of insertion delay and 80 ps of skew on core_clk in both modes and on trace_clk.
 
 .. list-table::
@@ -267,58 +270,58 @@ parasitics of the final database. The figures at SS are listed below from make c
      - core_clk
      - mode_a
      - 13,352
-     - 276.3
-     - 311.0
-     - 337.5
-     - 61.2
+     - 281.9
+     - 316.5
+     - 342.5
+     - 60.6
    * - clk_b
      - core_clk
      - mode_b
      - 13,352
-     - 275.7
-     - 310.4
-     - 336.9
-     - 61.2
+     - 281.3
+     - 315.9
+     - 341.9
+     - 60.6
    * - clk_a
      - clk_a
      - mode_a
      - 13
      - 65.8
-     - 66.5
-     - 68.0
+     - 66.6
+     - 68.1
      - 2.2
    * - clk_b
      - clk_b
      - mode_a
      - 13
      - 64.9
-     - 66.3
+     - 66.2
      - 67.1
      - 2.2
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 149.0
-     - 156.0
-     - 165.6
-     - 16.6
+     - 150.2
+     - 156.4
+     - 166.2
+     - 15.9
    * - apb_clk
      - apb_clk
      - mode_a
      - 1,916
-     - 248.9
-     - 281.0
-     - 358.0
-     - 109.1
+     - 258.7
+     - 290.8
+     - 348.3
+     - 89.6
    * - scan_clk
      - scan_clk
      - scan_shift
      - 15,727
-     - 303.3
-     - 434.0
-     - 481.7
-     - 178.4
+     - 296.2
+     - 434.3
+     - 485.6
+     - 189.3
 
 The same report at FF is listed below.
 
@@ -338,64 +341,65 @@ The same report at FF is listed below.
      - core_clk
      - mode_a
      - 13,352
-     - 189.5
-     - 219.2
-     - 243.1
-     - 53.6
+     - 194.4
+     - 224.1
+     - 248.4
+     - 54.0
    * - clk_b
      - core_clk
      - mode_b
      - 13,352
-     - 189.0
-     - 218.7
-     - 242.6
-     - 53.6
+     - 193.9
+     - 223.6
+     - 247.9
+     - 54.0
    * - trace_clk
      - trace_clk
      - mode_a
      - 459
-     - 86.7
-     - 93.9
-     - 102.1
-     - 15.4
+     - 87.6
+     - 94.1
+     - 102.3
+     - 14.6
    * - apb_clk
      - apb_clk
      - mode_a
      - 1,916
-     - 157.5
-     - 180.9
-     - 254.9
-     - 97.4
+     - 164.1
+     - 187.0
+     - 244.2
+     - 80.0
    * - scan_clk
      - scan_clk
      - scan_shift
      - 15,727
-     - 191.1
-     - 294.3
-     - 330.2
-     - 139.1
+     - 185.5
+     - 294.8
+     - 332.0
+     - 146.5
 
 The 13 registers on clk_a and on clk_b are the flops of that branch of the rate mux, with its power-on synchronizer
-and hold counter. At TT, core_clk reads 219.7 to 275.2 ps with 55.5 ps of skew in mode_a.
+and hold counter. At TT, core_clk reads 224.7 to 279.9 ps with 55.2 ps of skew in mode_a.
 
 The rate mux has a NAND3x2_ASAP7_75t_SL branch gate for each of clk_a, clk_b and scan_clk, with the clock on pin C,
 and a NAND3x2_ASAP7_75t_SL join of the three gate outputs (specification, section 12.3). The enable of each PLL branch
 drives pins A and B of its gate through a BUFx4f_ASAP7_75t_SL placed beside the gate. test_mode opens the scan_clk
 gate and holds both PLL gates off, so no test clock mux lies on either PLL branch, and clk_b passes the same two
-stages as clk_a. The rate mux output is reached 56.4 ps after the clk_a port at SS (55.8 ps after clk_b in mode_b),
-through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 141.2 ps
-after the clk_a port. The ten macro clock pins on core_clk are clocked at 297.1 to 344.2 ps at SS in mode_a and are
+stages as clk_a. The rate mux output is reached 56.5 ps after the clk_a port at SS (55.9 ps after clk_b in mode_b),
+through the BUFx2_ASAP7_75t_SL port buffer, the branch gate and the join, and the end of the core_clk trunk 142.7 ps
+after the clk_a port. The ten macro clock pins on core_clk are clocked at 302.8 to 348.4 ps at SS in mode_a and are
 left out of the skew figure.
 
-core_clk meets both limits in both modes at SS and FF, and make clock-report of run 24 passes. The core_clk arrival at
-every register clock pin of run 24's final database (make clock-arrivals) places the latest flops of mode_a on the
-ungated leaf core_clk_leaf_50 (337.5 ps, u_up.u_credit.g_vc[1].second_consume and its neighbours) and the earliest on
-the ungated leaf core_clk_leaf_18 (276.3 ps). The latest register behind a clock gate is reached at 325.1 ps, on the
-gate copy u_down.u_tracker.u_channel.g_capture[0].u_read_gate.u_cell_copy124. The tree stage of run 24 moved 233
-clock gates to the centre of their loads, by 2.0 um on average. The scan lockup latches, which the report times on
-their falling edge less half a period, read 313.9 to 329.1 ps in mode_a and 315.9 to 331.1 ps in mode_b, inside the
-range of the flops. Each latch hangs on a leaf whose driver stands 23.1 to 48.3 um from it (tree stage log of run 24),
-and every latch clock pin stays below the worst clock pin slew of 44.0 ps at TT, which is that of a flop (section 1).
+core_clk meets both limits in both modes at SS and FF, and make clock-report of run 25 passes. The core_clk arrival at
+every register clock pin of run 25's final database (make clock-arrivals) places the latest flops of mode_a on the
+ungated leaf core_clk_leaf_50 (342.5 ps, u_up.u_credit.g_vc[1].second_consume and its neighbours) and the earliest on
+the ungated leaf core_clk_leaf_18 (281.9 ps). The latest register behind a clock gate is reached at 330.2 ps, on the
+gate copy u_down.u_tracker.u_channel.g_capture[0].u_read_gate.u_cell_copy124. The tree stage, which run 25 takes over
+from run 24, moved 233 clock gates to the centre of their loads, by 2.0 um on average. The scan lockup latches, which
+the report times on their falling edge less half a period, read 318.2 to 333.5 ps in mode_a and 320.2 to 335.4 ps in
+mode_b, inside the range of the flops. Each latch hangs on a leaf whose driver stands 23.1 to 48.3 um from it (log of
+that tree stage), and every latch clock pin stays below the worst clock pin slew of 43.0 ps at TT, which is that of a
+flop (section 1).
 A chip clock tree must be balanced from these figures and not from the Liberty view (section 8).
 
 3.3 Rate mux duty cycle
@@ -404,8 +408,8 @@ A chip clock tree must be balanced from these figures and not from the Liberty v
 Every core_clk edge passes one rising and one falling transition in the rate mux, where the clk_a branch gate and the
 join are the same cell so that their rise-fall differences offset. No core_clk high or low phase at the rate mux
 output may be shorter than half a clk_a period (444.4 ps). The phases of steady mode A are listed below, with ideal
-50% PLL clocks. The RTL row is from make mode-switch of run 24. The SS and FF rows are from make mode-switch-netlist of
-run 24, which ran with delays on a copy of run 24's final netlist and extraction.
+50% PLL clocks. The RTL row is from make mode-switch of run 25. The SS and FF rows are from make mode-switch-netlist of
+run 25, which ran with delays on a copy of run 25's final netlist and extraction.
 
 .. list-table::
    :header-rows: 1
@@ -420,22 +424,26 @@ run 24, which ran with delays on a copy of run 24's final netlist and extraction
      - 444.45
      - 0
    * - SS
-     - 444.66
-     - 444.24
-     - +0.21
+     - 444.67
+     - 444.23
+     - +0.22
    * - FF
-     - 444.55
-     - 444.35
-     - +0.10
+     - 444.56
+     - 444.34
+     - +0.11
 
-The low phase is 0.16 ps short of the limit at SS and 0.05 ps short at FF, in every cycle of steady mode A, so make
-mode-switch-netlist of run 24 fails at both corners. Power-on and the two switches add no shorter phase at either
-corner, and every data check passes. In mode B the phases of run 24 are 669.46 and 663.84 ps at SS and 667.86 and
-665.44 ps at FF, far above the limit.
+On the RTL no phase is shorter than 444.45 ps in steady mode A, at power-on or in either switch, and none is shorter
+than 666.65 ps in steady mode B.
+
+The low phase is 0.17 ps short of the limit at SS and 0.06 ps short at FF, in every cycle of steady mode A, so make
+mode-switch-netlist of run 25 fails at both corners. Power-on and the two switches add no shorter phase at either
+corner, and every data check passes. In mode B the phases of run 25 are 669.45 and 663.85 ps at SS and 667.85 and
+665.45 ps at FF, far above the limit.
 
 A duty-cycle error of the PLL clock at the clk_a or clk_b port adds to these figures one for one, and the rule is
-already missed with ideal clocks (section 9). The register clock pins have ample margin, because sign-off's minimum
-pulse width check passed with 380.5 ps of slack in mode_a at SS in run 24.
+already missed with ideal clocks (section 9). The
+register clock pins have ample margin, because sign-off's minimum pulse width check passed with 379.6 ps of slack in
+mode_a at SS in run 25.
 
 3.4 Rate change
 ---------------
@@ -450,7 +458,7 @@ The rate is changed with the link idle, in the steps below. RATE and RATE_STATUS
 #. Start the traffic at the new lane rate.
 
 During the change core_clk stays low for a few cycles of each PLL clock. The times measured by make mode-switch of
-run 24 on the RTL and by make mode-switch-netlist on the final netlist of run 24 are listed below.
+run 25 on the RTL and by make mode-switch-netlist on the final netlist of run 25 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +467,7 @@ run 24 on the RTL and by make mode-switch-netlist on the final netlist of run 24
    * - Change
      - RATE write to RATE_STATUS showing the new branch alone
      - core_clk low, RTL
-     - core_clk low, final netlist of run 24 at SS and FF
+     - core_clk low, final netlist of run 25 at SS and FF
    * - A to B
      - 61.0 ns
      - 3.41 ns
@@ -509,7 +517,7 @@ after the pins fall. It resets RATE to mode A and selects clk_a in both branches
 from clk_a within 50 ns of the fall while the core is reset. Two resets that overlap by any amount take the power-on
 in RATE and both branches, or in none of them. After the release each branch keeps the clk_a selection for 63 of its
 own cycles (56 ns on clk_a, 84 ns on clk_b), and RATE_STATUS then reads 0x1. The four-state simulation (make
-four-state of run 24) holds all three pins low together for 100 ns with every clock running and releases them
+four-state of run 25) holds all three pins low together for 100 ns with every clock running and releases them
 together. core_clk first rises from a known 0 at 31.7 ns, and no control output is unknown after the release.
 
 A reset of one domain alone never stops or switches core_clk, and the rate survives it. Its effect at every port and
@@ -518,11 +526,12 @@ crossing is given in the specification, section 13.3.
 5. Port budgets
 ===============
 
-The port budgets as the slice was timed in run 24 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
-functional.sdc and scan_shift.sdc of commit 0486299. Each external delay counts from the clock arrival at a
-reference register, which is the register of the slice nearest the mean clock arrival of all registers on that clock.
-Every minimum delay is 0. Every input is driven by BUFx2_ASAP7_75t_R and every output drives 10 fF. The time left
-inside the slice is that of the specification, section 18.5.
+The port budgets as the slice was timed in run 25 are listed below, from constraints/mode_a.sdc, mode_b.sdc,
+functional.sdc and scan_shift.sdc of commit c3e4f76, unchanged since commit 0486299. Each external delay counts from
+the clock arrival at a reference register, which is the register of the slice nearest the mean clock arrival of all
+registers on that clock at the moment the SDC is read. Every minimum delay is 0. Every input is driven by
+BUFx2_ASAP7_75t_R and every output drives 10 fF. The time left inside the slice is that of the specification,
+section 18.5.
 
 .. list-table::
    :header-rows: 1
@@ -565,9 +574,44 @@ inside the slice is that of the specification, section 18.5.
      - 2,760 ps
 
 The budgets assume that the chip delivers the clock edge to the register outside at the same time as the slice's
-reference register sees it. The mean register arrivals of run 24, read by sign-off with the extracted parasitics, are
-listed below together with the port register farthest from the mean at SS. They are means over the port registers
-alone, so they differ from the means over every register in section 3.2.
+reference register sees it. The reference register is picked each time the SDC is read, so it depends on the corner
+and on the parasitics in place. Up to run 24 the repair sessions after the tree and at global route picked it on
+arrivals without wires, and the extracted layout then missed hold at FF on a lane input. From run 25 on they read the
+SDC again after their parasitic estimates. The reference registers that sign-off picked on run 25 with the extracted
+parasitics are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 35 35
+
+   * - Clock
+     - Mode
+     - Reference register at SS
+     - Reference register at FF
+   * - core_clk
+     - mode_a
+     - u_down.u_hold.g_buffer[1].g_row[4].row_data[103]
+     - u_up.u_hold.g_buffer[1].g_row[4].row_data[28]
+   * - core_clk
+     - mode_b
+     - u_up.u_destripe.lane_data_reg[117]
+     - u_up.u_hold.g_buffer[1].g_row[1].row_data[0]
+   * - trace_clk
+     - mode_a, mode_b
+     - u_up_fifo.prefetch_data[36]
+     - u_up_fifo.capture_data[47]
+   * - apb_clk
+     - mode_a, mode_b
+     - u_counters.count[11][29]
+     - u_counters.snapshot[37][1]
+   * - scan_clk
+     - scan_shift
+     - u_down.u_tracker.u_channel.g_channel[0].channel_data[48]
+     - u_down.u_tracker.slot_lap[79]
+
+The mean register arrivals of run 25, read by sign-off with the extracted parasitics, are listed below together with
+the port register farthest from the mean at SS. They are means over the port registers alone, so they differ from the
+means over every register in section 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -581,40 +625,40 @@ alone, so they differ from the means over every register in section 3.2.
      - Farthest port register at SS
    * - core_clk
      - mode_a
-     - 301.5
-     - 243.5
-     - 213.4
-     - 19.2 ps from the mean
+     - 306.9
+     - 248.5
+     - 218.3
+     - 19.5 ps from the mean
    * - core_clk
      - mode_b
-     - 300.7
-     - 242.9
-     - 212.9
-     - 19.2 ps from the mean
+     - 306.2
+     - 247.9
+     - 217.7
+     - 19.5 ps from the mean
    * - trace_clk
      - mode_a, mode_b
-     - 151.4
-     - 112.6
-     - 91.7
-     - 6.9 ps from the mean
+     - 151.9
+     - 112.9
+     - 91.8
+     - 7.3 ps from the mean
    * - apb_clk
      - mode_a, mode_b
-     - 274.8
-     - 211.6
-     - 177.2
-     - 57.8 ps from the mean
+     - 284.5
+     - 219.2
+     - 183.3
+     - 42.2 ps from the mean
    * - scan_clk
      - scan_shift
-     - 422.8
-     - 335.1
-     - 287.5
-     - 109.8 ps from the mean
+     - 423.0
+     - 335.5
+     - 288.0
+     - 116.4 ps from the mean
 
-The boundary SDC views of run 24 (section 8) resolve every budget against the clock port. Each adds the clock arrival
+The boundary SDC views of run 25 (section 8) resolve every budget against the clock port. Each adds the clock arrival
 at the reference register to an input delay and takes it from an output delay, the late arrival for a maximum delay
 and the early arrival for a minimum delay, read with the extracted parasitics and the 5% derate. The arrivals so added
 are listed below from those files. They are the arrivals at one register with the derate, not the means above. The
-lane input delay of 356.0 ps in mode_a thus reads 683.1 ps (max) and 275.8 ps (min) against clk_a in
+lane input delay of 356.0 ps in mode_a thus reads 688.9 ps (max) and 280.9 ps (min) against clk_a in
 shispare_la_SS_mode_a.sdc.
 
 .. list-table::
@@ -630,40 +674,40 @@ shispare_la_SS_mode_a.sdc.
    * - core_clk
      - mode_a
      - clk_a
-     - 327.1 / 275.8
-     - 263.3 / 223.7
-     - 230.6 / 196.2
+     - 332.9 / 280.9
+     - 268.7 / 228.4
+     - 235.8 / 200.7
    * - core_clk
      - mode_b
      - clk_b
-     - 326.5 / 275.0
-     - 262.4 / 223.4
-     - 229.7 / 196.1
+     - 331.8 / 280.6
+     - 268.1 / 227.7
+     - 235.2 / 200.3
    * - trace_clk
      - mode_a, mode_b
      - trace_clk
-     - 163.8 / 139.0
-     - 121.6 / 103.7
-     - 98.6 / 84.7
+     - 164.2 / 139.5
+     - 121.9 / 103.9
+     - 98.8 / 84.8
    * - apb_clk
      - mode_a, mode_b
      - apb_clk
-     - 295.2 / 254.3
-     - 227.0 / 196.1
-     - 189.9 / 164.5
+     - 305.3 / 263.8
+     - 235.2 / 203.1
+     - 196.3 / 170.3
    * - scan_clk
      - scan_shift
      - scan_clk
-     - 446.1 / 382.6
-     - 351.8 / 302.9
-     - 300.8 / 259.7
+     - 444.5 / 382.6
+     - 350.7 / 303.0
+     - 300.0 / 259.7
 
-The port slack of run 24 is listed below. The sign-off figures are those of the sign-off report. The flat figures are
+The port slack of run 25 is listed below. The sign-off figures are those of the sign-off report. The flat figures are
 those of the flow's final timing, which times the final database with its extracted parasitics (flow/timing.tcl,
 reports in build/flow/final_timing/reports) and lists the five worst paths of each clock group, or, where a port is
 not among them, those of the flat session of make check-views on the same database. The model figures come from the
 model session of make check-views, which reads the SS Liberty view of the mode, its boundary SDC and the kit's INVBUF
-library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (48.2 ps, in sign-off and
+library, and nothing else. The worst setup path of the slice at SS in mode_a lies inside it (49.4 ps, in sign-off and
 in the flat timing, from u_down.u_credit.return_count[0] to u_down.u_credit.available[42]), and the worst port path
 starts at trace_down_ready.
 
@@ -679,47 +723,47 @@ starts at trace_down_ready.
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 87.9
-     - Sign-off in mode_b and flat timing in both modes, trace_down_ready to the u_down_fifo.prefetch_data[60]
-       prefetch register
+     - 86.5
+     - Sign-off and flat timing in both modes, trace_down_ready to the u_down_fifo.prefetch_data[62] prefetch
+       register
    * - trace_down_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 106.6
-     - SS model of run 24
+     - 105.3
+     - SS model of run 25
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 105.0
-     - Flat session of make check-views
+     - 96.4
+     - Sign-off and flat session of make check-views, trace_up_ready to the trace_up_data[28] output register
    * - trace_up_ready, in
      - Setup
      - mode_a, mode_b, SS
-     - 127.6
-     - SS model of run 24
+     - 119.2
+     - SS model of run 25
    * - trace_up_*, trace_down_* data and valid, out
      - Setup
      - mode_a, mode_b, SS
-     - 220.4
+     - 219.8
      - Sign-off, at trace_down_data[60]
    * - trace_up_*, trace_down_* data and valid, out
      - Hold
      - mode_a, mode_b, FF
-     - 52.4
+     - 52.8
      - Sign-off, at trace_up_data[31]
    * - up_lane_*, down_lane_*, in
      - Hold
      - mode_a, mode_b, FF
-     - -1.0
-     - Sign-off and flat timing in mode_a, at up_lane_data[1] (-0.6 ps in mode_b). The next lane input,
-       up_lane_data[17], leaves 0.4 ps (0.8 ps in mode_b) in the flat session of make check-views.
+     - 9.2
+     - Sign-off and flat timing, at up_lane_data[12] (9.20 ps in mode_a, 9.25 ps in mode_b). The next lane input,
+       down_lane_data[14], leaves 12.1 ps in both modes in sign-off and in the flat session of make check-views.
 
-The trace ready budget of 500 ps leaves 87.9 ps in run 24, on the path from trace_down_ready to the
-u_down_fifo.prefetch_data[60] prefetch register. The model reads 18.7 ps more on trace_down_ready and 22.5 ps more on
+The trace ready budget of 500 ps leaves 86.5 ps in run 25, on the path from trace_down_ready to the
+u_down_fifo.prefetch_data[62] prefetch register. The model reads 18.8 ps more on trace_down_ready and 22.9 ps more on
 trace_up_ready, because its check arcs take no derate (section 8), so the flat and sign-off figures are the ones to
-budget with. With the minimum input delay of 0 the lane inputs have no hold margin at FF. up_lane_data[1] misses by
-1.011 ps in mode_a and 0.639 ps in mode_b (section 9), and lane data from the chip must not change before the clock
-edge reaches the reference register. The miss is the slice's to mend, and the budget stays as specified.
+budget with. With the minimum input delay of 0 the lane inputs keep 9.20 ps of hold margin at FF in mode_a and
+9.25 ps in mode_b, at up_lane_data[12], where run 24 missed by 1.011 ps on up_lane_data[1]. Lane data from the chip
+must not change before the clock edge reaches the reference register, and the budget stays as specified.
 
 The other ports are constrained as follows. core_rst_n, trace_rst_n and apb_rst_n are asynchronous and bounded by a
 maximum delay of 888.9 ps to their synchronizers, with no hold check. In mode_a and mode_b the constraints hold
@@ -732,7 +776,7 @@ outside scan_shift.
 The IR drop limit is a static drop of 2% per rail. The slice is one level fed directly from its bumps and takes the
 whole 2%, which at the SS supply of 0.63 V is 12.6 mV per rail (specification, section 17.5). Because the drops of the
 levels add, the drop of the package, the bumps and any chip grid above the bump points is not inside this budget. The
-drop measured by sign-off in run 24 is listed below. It is static, with the TT power of the workload run in mode_a
+drop measured by sign-off in run 25 is listed below. It is static, with the TT power of the workload run in mode_a
 (111.7 mW) at 0.7 V and ideal supplies at the 190 VDD and 126 VSS feed points.
 
 .. list-table::
@@ -745,19 +789,19 @@ drop measured by sign-off in run 24 is listed below. It is static, with the TT p
      - Of 0.63 V
      - Worst point (um)
    * - VDD
-     - 10.78
-     - 1.540%
-     - 1.711%
+     - 10.705
+     - 1.529%
+     - 1.699%
      - core_clk_leaf_59 (BUFx24_ASAP7_75t_SL), 1.03 um west of the keep-out, (201.366, 125.010)
    * - VSS
-     - 12.955
+     - 12.957
      - 1.851%
-     - 2.056%
+     - 2.057%
      - u_down_fifo.u_storage.u_ram, (252.904, 57.600)
 
-Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.955 mV,
-which is more than the 12.6 mV that the specification designs to at the SS supply (2.056% of 0.63 V) and leaves no
-share of the drop to the chip. The power of run 24's workload at TT is 111.7 mW a slice, 81.3 mW of it in the SRAM
+Sign-off holds the drop to 2% of the TT supply of 0.7 V, and both rails pass there. On VSS the slice uses 12.957 mV,
+which is more than the 12.6 mV that the specification designs to at the SS supply (2.057% of 0.63 V) and leaves no
+share of the drop to the chip. The power of run 25's workload at TT is 111.7 mW a slice, 81.3 mW of it in the SRAM
 macros and 16.4 mW in the clock network. Both the power and the drop are estimates, because the macro power rests on
 the macros' Liberty views and on the per-macro figures of the specification, section 17.5 (4 mW for each
 fakeram_256x128, 1.5 mW for each 128x64 macro), and because the activity comes from a simulation without cell delays,
@@ -801,7 +845,7 @@ and LVS treats them as black boxes. The chip must merge the macro layouts and ch
 ========
 
 make views builds the hand-off views into build/views from the final database and its extraction, and make signoff
-builds them as well. The views are those of run 24, and they are listed below with CORNER one of SS, TT
+builds them as well. The views are those of run 25, and they are listed below with CORNER one of SS, TT
 and FF and MODE one of mode_a, mode_b and scan_shift. README.txt in the same folder states how each view was written.
 
 .. list-table::
@@ -851,14 +895,14 @@ make check-views compares the slack of every timed port from each Liberty view w
 session that reads nothing else, against the flat slice with the design SDC and the same parasitics, in each mode at
 SS and FF. It allows 5 ps beyond the difference that the way the model is built explains. It also checks that the LEF,
 the Liberty views and the netlist have the same ports and that the LEF pins equal those of the final database, and
-these checks pass. make check-views of run 24 fails with 171 mismatches, all on the APB ports and on the trace ports
-of the down direction. The model's slack lies up to 15.84 ps outside its expected range on the APB inputs
-(apb_addr[9], hold at SS) and up to 11.06 ps on the down trace outputs (trace_down_data[36], setup at FF in mode_a
-and mode_b, 11.02 ps in scan_shift). These port nets are long, because global placement draws their port buffers
+these checks pass. make check-views of run 25 fails with 174 mismatches, all on the APB ports and on the trace ports
+of the down direction. The model's slack lies up to 22.02 ps outside its expected range on the APB inputs
+(apb_addr[8], hold at SS) and up to 11.00 ps on the down trace outputs (trace_down_data[36], setup at FF in mode_a
+and mode_b, 10.94 ps in scan_shift). These port nets are long, because global placement draws their port buffers
 towards the loads and away from the pins, and the model lumps that wire into the pin (section 9).
 
-In the Liberty views of run 24 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
-against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 58.1 ps to 341.4
+In the Liberty views of run 25 the 264 lane inputs carry setup and hold arcs, against clk_a in the mode_a views and
+against clk_b in the mode_b views. The clock tree path of clk_a reaches into the core_clk tree, from 58.2 ps to 345.6
 ps for a rising edge at SS. scan_in and scan_en carry arcs only in the scan_shift views, and there the functional
 inputs carry none, because every scan flop loads SI during a shift. scan_out carries clock-to-output arcs in the
 mode_a and mode_b views as well, against clk_a and clk_b, because every chain ends on a core_clk register. The
@@ -867,7 +911,7 @@ no cell of the slice reads them.
 
 The models carry nominal delays, and the boundary SDC applies the 5% derate again, which covers the clock-to-output
 arcs. The setup and hold arcs take no derate, so they leave out 5% of the slice's own data delay and capture clock
-insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 18.7 to 22.5 ps
+insertion, and the clock reconvergence credit as well. On the trace ready ports the SS model reads 18.8 to 22.9 ps
 more setup slack than the flat timing (section 5). Each port net is held as one lumped pin capacitance, so on a long,
 resistive port net the model's slack reads high (section 9). A clock-to-output arc holds the latest arrival only,
 so output hold read from a model is optimistic by the early-late spread of the path. The reset ports keep a maximum
@@ -879,8 +923,8 @@ figures of section 3.2.
 9. Open items
 =============
 
-The items still open on run 24 are listed below, each with the run that measured it. The targets among
-them stand in signoff/pending.
+The items still open on run 25 are listed below, each with the run that measured it. The targets among
+them stand in signoff/pending. Hold at FF, which run 24 missed on up_lane_data[1], is met in run 25 (section 5).
 
 .. list-table::
    :header-rows: 1
@@ -889,39 +933,32 @@ them stand in signoff/pending.
    * - Item
      - Measured
      - Target
-   * - Hold at FF on up_lane_data[1]
-     - Run 24, sign-off: -1.011 ps in mode_a and -0.639 ps in mode_b, 1 of 32,733 endpoints, from up_lane_data[1]
-       to u_up.u_destripe.lane_data_reg[1] through the hold buffer hold8960 (HB4xp67_ASAP7_75t_R) and the input
-       buffer input229 (BUFx4_ASAP7_75t_R). Both cells are at their slowest threshold already, so no threshold swap
-       mends it. The hold round by same-width swaps mended this path on run 23, but on run 24 its detailed route ended
-       at 1,260 spacing violations between clock nets and the M1 and M2 rails, for a cause not yet found, and the
-       round is now off by default.
-     - Hold slack of at least 0
+   * - Equivalence proof of the CRC verdict registers
+     - Run 25: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
+       u_up.u_crc.verdict_pass undecided and proves the other 19,056 of 19,058 registers. It is the only open row of
+       the sign-off command and stands in signoff/pending as a fault of the tool. make check-cones finds both cones of
+       the final netlist equal to those after synthesis (1,570 and 1,554 logic cells, no difference).
+     - Every register proved
    * - core_clk phases at the rate mux output, final netlist
-     - Run 24, make mode-switch-netlist: low phase 444.24 ps at SS and 444.35 ps at FF in steady mode A, in every
-       cycle, with no data error (run 23: 444.22 and 444.34 ps). Power-on and the switches add no shorter phase. A cell sweep
-       on run 20's extraction found one choice within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer and a
-       NAND3x2_ASAP7_75t_R gate ahead of the NAND3x2_ASAP7_75t_SL join. The gate is an RTL cell, so that choice needs
-       an RTL change and a new run.
+     - Run 25, make mode-switch-netlist: low phase 444.23 ps at SS and 444.34 ps at FF in steady mode A, in every
+       cycle, with no data error (run 24: 444.24 and 444.35 ps). Power-on and the switches add no shorter phase. The
+       rate mux of run 25 has the cells given in section 3.2. A
+       cell sweep on run 20's extraction found one choice within 0.04 ps at SS and FF, a BUFx2_ASAP7_75t_R port buffer
+       and a NAND3x2_ASAP7_75t_R gate ahead of the NAND3x2_ASAP7_75t_SL join. The gate is an RTL cell, so that choice
+       needs an RTL change and a new run.
      - 444.4 ps
    * - View models on long port nets
-     - Run 24: make check-views compares every timed port and fails with 171 mismatches. The model's slack lies up to
-       15.84 ps outside its expected range on the APB inputs (apb_addr[9], hold at SS) and up to 11.06 ps on the down
-       trace outputs (trace_down_data[36], setup at FF, 11.02 ps in scan_shift). Global placement draws the port
+     - Run 25: make check-views compares every timed port and fails with 174 mismatches. The model's slack lies up to
+       22.02 ps outside its expected range on the APB inputs (apb_addr[8], hold at SS) and up to 11.00 ps on the down
+       trace outputs (trace_down_data[36], setup at FF, 10.94 ps in scan_shift). Global placement draws the port
        buffers of the APB ports and of the down trace ports towards their loads, and the model lumps that wire into
        the pin. Placing every port buffer beside its pin needs a new run.
      - Within 5 ps of the difference that the model explains
-   * - Equivalence proof of the CRC verdict registers
-     - Run 24: the proof of the sign-off command leaves the next states of u_down.u_crc.verdict_pass and
-       u_up.u_crc.verdict_pass undecided and proves the other 19,056 of 19,058 registers. It stands in signoff/pending
-       as a fault of the tool. make check-cones finds both cones of the final netlist equal to those after synthesis
-       (1,570 and 1,554 logic cells, no difference).
-     - Every register proved
    * - IR drop share
-     - Run 24: 12.955 mV on VSS, 1.851% of 0.7 V and 2.056% of 0.63 V. The grid is designed to 12.6 mV.
+     - Run 25: 12.957 mV on VSS, 1.851% of 0.7 V and 2.057% of 0.63 V. The grid is designed to 12.6 mV.
      - The chip's share of the drop above the bumps
    * - DRC
-     - Run 24: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
+     - Run 25: the sign-off deck ran on 101 of the die's 504 windows and found no marker outside the rules that stock
        blocks break too
      - Every window
    * - Scan capture
@@ -932,7 +969,7 @@ them stand in signoff/pending.
 =============
 
 The order of the ports along each edge is listed below, generated by scripts/pin_order.tcl (make pin-order). make
-pin-order on run 24's final database writes the tables unchanged. The groups and their order are those of the
+pin-order on run 25's final database writes the tables unchanged. The groups and their order are those of the
 specification, section 17.3, spread over the fixed outline. The tables are not edited by hand.
 
 .. include:: pin_order.rst

@@ -226,3 +226,13 @@ extracted ones after it. Area is the standard-cell and macro area of that databa
      - 0
      - 0
      - 65,956 standard cells
+   * - 25
+     - The flow of c3e4f76 on run 24's tree-stage database (SDC read again after the repair stages' estimates), make
+       final timing-final, views and picture-final; the sign-off command and the own checks at 945f02e: SIGNOFF OPEN
+       on the equivalence tool row alone, release 1.5 (runs/25_repair_reference.rst)
+     - 49.4
+     - 0
+     - 4.3
+     - 0
+     - 0
+     - 66,097 standard cells

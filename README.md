@@ -7,67 +7,56 @@ credits on eight virtual channels and writes 64-bit trace records of selected pa
 trace ports. Its core runs at 1.125 GHz (mode A) or 750 MHz (mode B) from a glitch-free mux of two PLL clocks.
 It is implemented on ASAP7 as one flat block, shispare_la, with 12 SRAM macros.
 
-![Routed layout of run 24: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/24_routed.png)
+![Routed layout of run 25: shadow banks along the south edge, checkpoint memories on the north edge, trace FIFO memories in the east below the keep-out](runs/25_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the plan review with every later finding is in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip integration, with the pin orders, are in
 [doc/integration.rst](doc/integration.rst).
 
-## Current state: run 24 (flow of 0486299), not a release
+## Release 1.5: run 25 (flow of c3e4f76)
 
-The flow at commit 0486299, with the RTL of commit a11cd99, built run 24 ([runs/24_latch_wire.rst](runs/24_latch_wire.rst))
-from synthesis in an empty build folder: `make place cts post_cts global_route route`, then `make final views
-timing-final SWAP_ECO_MODES=`, 8 threads. The sign-off command (`signoff run signoff/shispare_la.toml --record`)
-and the own checks ran on that build. At commit 26c427d the sign-off command ended in **SIGNOFF FAIL**: 26 groups
-passed, equiv is open on its 'tool:' row, and slack failed on hold at FF on one endpoint (-1.011 ps in mode_a,
--0.639 ps in mode_b). Both misses now stand in signoff/pending under their sign-off items, with figure and cause, so
-the same command at 2ad4813 on the same build ends in **SIGNOFF OPEN** (26 passed; open: equiv, slack). Run 24 is
-not signed off and is not a release. Release 1.4
-(commit 1025aa5, run 22, [runs/22_release.rst](runs/22_release.rst)) stays the latest release. Of the own checks,
-make check-views and make mode-switch-netlist fail, as on release 1.4, and every other one passes. CI passed at
-26c427d.
+The flow at commit c3e4f76, with the RTL of commit a11cd99, built run 25 ([runs/25_repair_reference.rst](runs/25_repair_reference.rst))
+on run 24's synthesis, placement and tree-stage databases, which that commit leaves unchanged: `make final
+timing-final`, then `make views` and `make picture-final`, 8 threads. The sign-off command (`signoff run
+signoff/shispare_la.toml --record`) and the own checks ran at commit 945f02e on that build. The sign-off command ended
+in **SIGNOFF OPEN** with 27 groups passed and one open, equiv, on its 'tool:' row alone: slack, clocks, power, IR
+drop, routing, DRC and LVS all pass. Release 1.5 is run 25 with that verdict. It is not signed off, since only
+SIGNOFF PASS is, and the tool row is its only open group, as on releases 1.3 and 1.4. Of the own checks, make
+check-views and make mode-switch-netlist fail, as on run 24 and release 1.4, and every other one passes.
 
-Run 24 mends the clock pin slew that failed run 23. The tree stage moves each scan lockup latch to the leaf that
-brings its falling edge nearest the ungated mean, and on run 23 it hung scan_lockup_2_1 on a leaf whose driver stood
-80 um away (71.2 ps at TT against 60 ps). A latch now moves only to a leaf whose driver stands within 50 um of it
-(0486299, specification 18.3). Every latch's leaf driver is 23.1 to 48.3 um away, the sign-off clocks group passes
-27 of 27 items, and the worst clock pin slew at TT is 44.0 ps. make clock-report passes: core_clk at SS reads 276.3
-to 337.5 ps in mode_a and 275.7 to 336.9 ps in mode_b, with 61.2 ps of skew.
+Run 25 mends hold at FF on the lane inputs, which run 24 missed by 1.0 ps. The port budgets count from the register
+nearest the mean clock arrival at the moment the SDC is read, and the repair stages after the tree and at global
+route read the SDC before their parasitic estimates, so they timed the lane inputs from another register than
+sign-off does. Each of them now reads the SDC again once the estimates are in place (flow/repair_sdc.tcl). The lane
+inputs then read +9.2 ps at FF in both functional modes, and the worst hold at FF is +4.3 ps inside the core. No ECO
+round routes again: the hold round by same-width swaps, which failed in routing on run 24, and the routing round of
+eco.tcl are outside the flow in eco/, and they run with the flow of commit c3e4f76 (eco/README.rst).
 
-The hold round by same-width swaps, which mended the lane input hold on run 23, failed on run 24's database: its
-detailed route stopped on DRT-1231 at an SI pin that no swap touched, and both attempts ended at 1,260 metal spacing
-violations between clock nets and the M1 and M2 rails. The cause was not found, the round is now off by default,
-and without it hold at FF misses by 1.0 ps on the path from up_lane_data[1] to u_up.u_destripe.lane_data_reg[1].
+What run 25 closes, as the sign-off command and the own checks judge it:
 
-The testbench gained flits that begin inside a packet and carry a wrong first-packet offset (26c427d). A fault that
-drops the resume_in_packet load of packet_extractor passed every bench run before; +test=replay now fails on it.
-
-What run 24 closes:
-
-- Setup in mode_a, mode_b and scan_shift at SS, TT and FF on one routed database, with 5% OCV: worst +48.2 ps
-  (mode_a, SS). Hold at SS and TT in every mode and at FF in scan_shift.
-- Clock pin slew, capacitance and fanout, the port register skew, and every other item of the clocks group.
+- Setup in mode_a, mode_b and scan_shift at SS, TT and FF on one routed database, with 5% OCV: worst +49.4 ps
+  (mode_a, SS). Hold in every mode at SS, TT and FF: worst +4.3 ps at FF and +23.5 ps at SS.
+- Clock pin slew, capacitance and fanout, the port register skew, and every other item of the clocks group (27 of 27).
 - core_clk insertion delay and skew at SS and FF in both modes, and trace_clk insertion and skew (make clock-report).
 - Routing, DRC on the sampled windows, LVS, the power grid, IR drop, crossings (13 of 13), the benches, coverage and
-  mutants, as the sign-off command judges them.
+  mutants.
 
 What is open, each with its figure and cause in signoff/pending:
 
-- Hold at FF on one lane input path: -1.011 ps in mode_a and -0.639 ps in mode_b, 1 of 32,733 endpoints, because the
-  hold round by same-width swaps failed in routing (above).
 - The sign-off equivalence proof leaves the next states of the two CRC verdict registers undecided (19,056 of 19,058
-  registers proved), as on runs 15 and 21 to 23. This is a 'tool:' row of signoff/pending, and make check-cones, which
+  registers proved), as on runs 15 and 21 to 24. This is a 'tool:' row of signoff/pending, and make check-cones, which
   compares both cones of the final netlist with those after synthesis, stands in and passes.
-- The core_clk phase at the rate mux output. On run 24's final netlist the steady low phase in mode A is 444.24 ps
-  at SS and 444.35 ps at FF against 444.4 ps, so make mode-switch-netlist fails by 0.16 and 0.05 ps, with no data
-  error and no shorter phase at the switches (run 23: 444.22 and 444.34 ps). The sweep of port buffer and NAND3 cells on run
-  20's extraction found one choice within 0.04 ps at both corners, which needs an RTL change and a new run.
-- The hand-off Liberty views are optimistic on long port nets. make check-views fails on run 24's views with 171
-  mismatches, up to 15.84 ps outside the expected range (apb_addr[9], hold at SS) and 11.02 ps on the trace outputs
-  in scan_shift, because global placement leaves those port buffers far from their pins and the model lumps that
+- The core_clk phase at the rate mux output. On run 25's final netlist the steady low phase in mode A is 444.23 ps
+  at SS and 444.34 ps at FF against 444.4 ps, so make mode-switch-netlist fails by 0.17 and 0.06 ps, with no data
+  error and no shorter phase at the switches (run 24: 444.24 and 444.35 ps; release 1.2: 444.21 and 444.33 ps). The
+  sweep of port buffer and NAND3 cells on run 20's extraction found one choice within 0.04 ps at both corners, which
+  needs an RTL change and a new run.
+- The hand-off Liberty views are optimistic on long port nets. make check-views fails on run 25's views with 174
+  mismatches, up to 22.02 ps outside the expected range (apb_addr[8], hold at SS; run 24: 15.84 ps) and 11.0 ps on
+  the trace outputs, because global placement leaves those port buffers far from their pins and the model lumps that
   wire. Its fault target passes. Placing every port buffer beside its pin needs a new run (branch port-buffers).
-- Static IR drop on VSS is 12.955 mV, 1.85% of 0.7 V, which the sign-off command passes, but 0.36 mV over the 12.6 mV
+- Static IR drop on VSS is 12.957 mV, 1.85% of 0.7 V, which the sign-off command passes, but 0.36 mV over the 12.6 mV
   (2% of the SS supply of 0.63 V) that the specification designs the grid to.
 - The DRC deck of the sign-off command draws 101 of the die's 504 windows in one run, and 203 windows with layout
   were never drawn over six seeds on run 15's layout (runs/15_drc_windows.txt).
@@ -81,31 +70,31 @@ their run records.
 
 ## Targets and results
 
-The targets of the specification are listed below against the measured results of run 24 (flow of 0486299), which is
-not a release: it misses hold at FF on one endpoint.
+The targets of the specification are listed below against the measured results of run 25 (flow of c3e4f76), the run
+of release 1.5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 24 |
-| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +48.2 ps mode_a, +87.9 ps mode_b, +1,999.3 ps scan_shift | 24 |
-| Hold, every mode at SS and FF | slack >= 0 | **misses** at FF on one endpoint: -1.0 ps mode_a, -0.6 ps mode_b; +8.8 ps scan_shift at FF, +25.0 ps at SS | 24 |
-| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +244.5 / hold +127.6 ps at SS, +324.3 / +65.1 ps at FF; gate B +456.0 / +129.5 ps at SS, +534.6 / +65.1 ps at FF; equal in mode_a and mode_b | 24 |
-| core_clk insertion delay at SS, extracted | <= 350 ps | 276.3 to 337.5 ps (mode_a), 275.7 to 336.9 ps (mode_b); FF 243.1 and 242.6 ps | 24 |
-| core_clk skew at SS, extracted | <= 80 ps | 61.2 ps (mode_a), 61.2 ps (mode_b); FF 53.6 ps | 24 |
-| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 149.0 to 165.6 ps, 16.6 ps | 24 |
-| Clock pin slew at TT | <= 60 ps | 44.0 ps worst (u_counters.u_gray_sync.meta[17]), 0 of 15,753 clock pins over | 24 |
-| Data slew | <= 320 ps | 295.0 ps worst (SS), 271.8 ps at FF | 24 |
-| SLVT share | <= 28% of cells | 3.9% of 65,956 | 24 |
-| Utilization at the floorplan | 54% of the core less the keep-out | 53.94% (58.9% at the final database) | 24 |
-| Static IR drop | <= 2% per rail | VSS 1.85%, VDD 1.54% of 0.7 V (VSS 12.955 mV, specification's grid figure 12.6 mV) | 24 |
-| Routing | M1 to M7, no violation | no violation, no overflow | 24 |
-| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 24 |
-| Equivalence of the final netlist | every register proved | 19,056 of 19,058 next states proved; the two CRC verdict cones undecided by the tool, equal by make check-cones | 24 |
-| Cells | about 48,000 placed (ceiling 96,000) | 50,190 at synthesis; 65,956 standard cells as placed without fill and taps (11,533 um2) and 12 macros | 24 |
-| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.66/444.24 ps at SS and 444.55/444.35 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns at SS | 24 |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 24 |
-| Coverage | 90% of lines and branches | 728 of 728 lines, 255 of 255 branches | 24 |
-| Power at the workload | recorded | 111.7 mW at TT (clock network 16.4 mW, macros 81.3 mW from Liberty and the per-macro figures) | 24 |
+| Throughput | 8 core cycles a flit per direction | 8.0 (bench_cycles_per_flit) | 25 |
+| Setup, every mode at SS with 5% OCV | slack >= 0 at 888.9 ps | +49.4 ps mode_a, +86.5 ps mode_b, +1,990.0 ps scan_shift | 25 |
+| Hold, every mode at SS and FF | slack >= 0 | +4.3 ps at FF in every mode (inside the core; lane inputs +9.2 ps), +23.5 ps at SS | 25 |
+| Rate mux branch gates, clock-gating checks | slack >= 0 | gate A setup +242.0 / hold +130.1 ps at SS, +323.0 / +66.3 ps at FF; gate B +455.9 / +129.5 ps at SS, +534.5 / +65.1 ps at FF; equal in mode_a and mode_b | 25 |
+| core_clk insertion delay at SS, extracted | <= 350 ps | 281.9 to 342.5 ps (mode_a), 281.3 to 341.9 ps (mode_b); FF 248.4 and 247.9 ps | 25 |
+| core_clk skew at SS, extracted | <= 80 ps | 60.6 ps (mode_a), 60.6 ps (mode_b); FF 54.0 ps | 25 |
+| trace_clk insertion and skew at SS | <= 350 ps, <= 80 ps | 150.2 to 166.2 ps, 15.9 ps | 25 |
+| Clock pin slew at TT | <= 60 ps | 43.0 ps worst (u_counters.u_gray_sync.meta[17]), 0 of 15,753 clock pins over | 25 |
+| Data slew | <= 320 ps | 294.5 ps worst (SS), 286.9 ps at FF | 25 |
+| SLVT share | <= 28% of cells | 3.9% of 66,097 | 25 |
+| Utilization at the floorplan | 54% of the core less the keep-out | 53.94% (58.9% at the final database) | 25 |
+| Static IR drop | <= 2% per rail | VSS 1.85%, VDD 1.53% of 0.7 V (VSS 12.957 mV, specification's grid figure 12.6 mV) | 25 |
+| Routing | M1 to M7, no violation | no violation, no overflow | 25 |
+| DRC and LVS | no marker beyond a stock block's | pass, pass (DRC on 101 of 504 windows) | 25 |
+| Equivalence of the final netlist | every register proved | 19,056 of 19,058 next states proved; the two CRC verdict cones undecided by the tool, equal by make check-cones | 25 |
+| Cells | about 48,000 placed (ceiling 96,000) | 50,190 at synthesis; 66,097 standard cells as placed without fill and taps (11,548 um2) and 12 macros | 25 |
+| Mode switch A to B to A, 1,000 flits each way | no data error, no phase under 444.4 ps | RTL: pass, 12 of 12. Final netlist: no data error; steady mode A high/low 444.67/444.23 ps at SS and 444.56/444.34 ps at FF; the switches add no shorter phase; core_clk held low 3.85 and 2.66 ns at SS | 25 |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 25 |
+| Coverage | 90% of lines and branches | 728 of 728 lines, 255 of 255 branches | 25 |
+| Power at the workload | recorded | 111.7 mW at TT (clock network 16.4 mW, macros 81.3 mW from Liberty and the per-macro figures) | 25 |
 
 The SRAM macros have typical-only timing views, so every figure on a path that touches them is an estimate. So is the
 power and IR drop, since the macro power is what the specification states per macro.
