@@ -145,6 +145,15 @@ runs/signoff.csv) and ended as below.
    PASS  clocks       27 of 27 items passed, 1392 s
    SIGNOFF OPEN shispare_la (not signed off): 27 passed; open: equiv; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The same command at commit 2ffe605, which brings signoff/pending and the documents to run 25, ran again on the same
+build (signoff run signoff/shispare_la.toml --record --out build/signoff_release), took 1,796 s, wrote the same
+figures to runs/signoff.csv and ended as below. CI (bash .ci/run in a fresh clone with an empty HOME) passed at
+2ffe605 in about 15 minutes, beside that run.
+
+.. code-block:: text
+
+   SIGNOFF OPEN shispare_la (not signed off): 27 passed; open: equiv; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The slack items at FF read hold +4.262 ps in every mode, from u_up.u_tracker.u_channel.g_capture[1].captured[88] to
 g_capture[3].captured[97]/SI, and setup at SS reads +49.4 ps in mode_a (u_down.u_credit.return_count[0] to
 available[42]). Among the other figures: power 111.7 mW at TT (clock network 16.4 mW, macros 81.3 mW), IR drop 1.85%

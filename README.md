@@ -22,8 +22,10 @@ timing-final`, then `make views` and `make picture-final`, 8 threads. The sign-o
 signoff/shispare_la.toml --record`) and the own checks ran at commit 945f02e on that build. The sign-off command ended
 in **SIGNOFF OPEN** with 27 groups passed and one open, equiv, on its 'tool:' row alone: slack, clocks, power, IR
 drop, routing, DRC and LVS all pass. Release 1.5 is run 25 with that verdict. It is not signed off, since only
-SIGNOFF PASS is, and the tool row is its only open group, as on releases 1.3 and 1.4. Of the own checks, make
-check-views and make mode-switch-netlist fail, as on run 24 and release 1.4, and every other one passes.
+SIGNOFF PASS is, and the tool row is its only open group, as on releases 1.3 and 1.4. The same command
+at commit 2ffe605, which brings the records to run 25, ended the same way on the same build. Of the own checks, make
+check-views and make mode-switch-netlist fail, as on run 24 and release 1.4, and every other one passes. CI passed at
+2ffe605.
 
 Run 25 mends hold at FF on the lane inputs, which run 24 missed by 1.0 ps. The port budgets count from the register
 nearest the mean clock arrival at the moment the SDC is read, and the repair stages after the tree and at global
