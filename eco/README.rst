@@ -4,8 +4,9 @@ ECO rounds outside the flow
 
 The scripts in this folder repaired earlier routed databases of the project by changing cells and routing again.
 The layout that the flow builds now needs none of them: no make target runs them, CI does not read them, and they
-source their helpers from flow/, where they stood when they last ran. They run with the flow of commit c3e4f76,
-whose flow/flow.mk calls them from make final, each round with the database and parasitics of the one before.
+source flow/platform.tcl and flow/route_access.tcl, where those files stood when they last ran. They run with the
+flow of commit c3e4f76, whose flow/flow.mk calls them from make final, each round with the database and parasitics
+of the one before.
 
 .. list-table::
    :header-rows: 1
